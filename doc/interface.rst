@@ -1,0 +1,179 @@
+Brooklime-VFE interface
+=======================
+
+This document gives everything that is seen at the ports of ``vfe``. The
+function behind the ports (quantization, hashing, records, features and the
+configuration fields) is given in *Brooklime-VFE specification*.
+
+Ports
+-----
+
+Every output is driven from a flip-flop. Every input except the clocks and
+resets goes to a flip-flop, or to the first register of a synchronizer, with
+no logic on the way.
+
+==================================== === ===== ============ ===================================
+Port                                 Dir Bits  Clock        Meaning
+==================================== === ===== ============ ===================================
+``clk``                              in  1     --           core clock, 1.4 GHz
+``rst_n``                            in  1     async        core reset, active low
+``ring_clk``                         in  1     --           ring clock, 100 MHz
+``ring_rst_n``                       in  1     async        ring reset, active low
+``s_axis_tdata``                     in  256   ``clk``      four points
+``s_axis_tvalid``                    in  1     ``clk``
+``s_axis_tlast``                     in  1     ``clk``      the beat ends a sector
+``s_axis_tready``                    out 1     ``clk``
+``bb_sector_valid``                  out 1     ``clk``      a sector is offered
+``bb_sector_voxels``                 out 10    ``clk``      its voxel count, 0 to 511
+``bb_sector_done``                   in  1     ``clk``      pulse, releases the offered sector
+``bb_req_valid``                     in  1     ``clk``
+``bb_req_ready``                     out 1     ``clk``
+``bb_req_id``                        in  9     ``clk``      voxel ID
+``bb_rsp_valid``                     out 1     ``clk``
+``bb_rsp_ready``                     in  1     ``clk``
+``bb_rsp_id``                        out 9     ``clk``      ID of the request answered
+``bb_rsp_feature``                   out 128   ``clk``      sixteen INT8 features, output j in bits 8j+7:8j
+``bb_rsp_coord``                     out 32    ``clk``      coordinate record
+``stat_drop_outside``                out 16    ``clk``      points outside the grid
+``stat_drop_probe``                  out 16    ``clk``      points dropped at the probe limit
+``stat_drop_full``                   out 16    ``clk``      points dropped with 511 voxels
+``stat_sectors``                     out 16    ``clk``      sectors released by the backbone
+``stat_busy``                        out 1     ``clk``      a point or a sector is in the block
+``ring_sin``                         in  1     ``ring_clk`` serial data in
+``ring_shift``                       in  1     ``ring_clk`` shift one bit
+``ring_update``                      in  1     ``ring_clk`` request an update
+``ring_sout``                        out 1     ``ring_clk`` serial data out
+``ring_busy``                        out 1     ``ring_clk`` an update is in progress
+``scan_en``                          in  1     --           scan shift enable
+``scan_in``                          in  16    see below    scan chain inputs
+``scan_out``                         out 16    see below    scan chain outputs
+==================================== === ===== ============ ===================================
+
+The counters saturate at 65535 and clear only on a core reset. Chains 0 to
+14 hold ``clk`` registers and chain 15 the ``ring_clk`` registers.
+
+Point stream
+------------
+
+A beat is taken at a rising edge of ``clk`` where ``s_axis_tvalid`` and
+``s_axis_tready`` are high. ``s_axis_tready`` depends only on the block's
+own state. It is low while the core's internal reset is asserted, while the
+input buffer is full, and while a new sector waits for a free buffer set.
+Every beat holds four points. A beat with ``s_axis_tlast`` high ends the
+sector. A sector may be one beat long.
+
+Backbone port
+-------------
+
+The block offers the oldest encoded sector that has not been released by
+raising ``bb_sector_valid`` with ``bb_sector_voxels``. Both hold until the
+backbone releases the sector with a one-cycle ``bb_sector_done``. A
+``bb_sector_done`` while ``bb_sector_valid`` is low is ignored. Sectors are
+offered in the order in which they arrived.
+
+After ``bb_sector_done`` is sampled, ``bb_sector_valid`` falls at the next
+edge and stays low for at least one cycle, so the backbone must see it low
+before it takes the next offer. ``bb_req_ready`` is low whenever no sector is
+offered, and falls together with ``bb_sector_valid``. The backbone must send
+no request after ``bb_sector_done`` until the next offer. A request taken in
+the cycle after ``bb_sector_done`` (while ``bb_req_ready`` is still high) is
+answered from the released sector.
+
+A request is taken at an edge where ``bb_req_valid`` and ``bb_req_ready``
+are high. IDs may be requested in any order and more than once. Each request
+gets exactly one response, in request order. The response carries the ID,
+the voxel's feature word and its coordinate record. For an ID at or above
+``bb_sector_voxels`` both are zero.
+
+While ``bb_rsp_ready`` is high, a response appears exactly 5 cycles after
+its request is taken (a request taken at edge t is presented with
+``bb_rsp_valid`` high after edge t+5). A response is taken at an edge where
+``bb_rsp_valid`` and ``bb_rsp_ready`` are high. While ``bb_rsp_ready`` is
+low, responses wait in an 8-entry FIFO and ``bb_req_ready`` falls before it
+can overflow, so no response is lost.
+
+Configuration ring
+------------------
+
+The ring is a 1968-bit shift register on ``ring_clk``, with the field map of
+the specification. At a rising edge where ``ring_shift`` is high and the ring
+is neither busy nor in reset, ``ring_sin`` enters bit 1967, every bit moves
+down by one, and the old bit 0 appears on ``ring_sout``. So a configuration
+word C is shifted in from C[0] to C[1967], and the old contents come out in
+the same order.
+
+At a rising edge where ``ring_update`` is high and the ring is neither busy
+nor in reset, the update is accepted. ``ring_busy`` is high from the next
+edge until the core has copied the configuration and the handshake has
+closed. While it is high, ``ring_shift`` and ``ring_update`` are ignored. If
+``ring_shift`` and ``ring_update`` are high at the same edge, the bit is
+shifted and the update covers the new contents.
+
+An accepted update is applied at the first sector boundary after the core
+sees it: the first point of the next sector entering the block and every
+later point use the new grid, and that sector's features and every later
+sector's use the new encoder fields. An update accepted while the block is
+idle is applied to the next sector that arrives. ``ring_busy`` stays high
+until then. Shift the next configuration in only while ``ring_busy`` is low.
+
+Resets
+------
+
+================ =========================== ==========================================
+Reset            Minimum length              Effect
+================ =========================== ==========================================
+``rst_n``        8 ``clk`` cycles and         every sector in flight is dropped, the
+                 3 ``ring_clk`` cycles        counters clear, and the core's copy of the
+                                              configuration returns to reset values
+``ring_rst_n``   4 ``ring_clk`` cycles and    the ring clears; the core's copy is
+                 8 ``clk`` cycles             unchanged
+================ =========================== ==========================================
+
+Each reset is internally asserted at the third rising edge of its clock after
+the pin falls, and released at the third rising edge after the pin rises.
+Between the pin's fall and the internal assertion the ports go on working,
+and what they take then is discarded. While the core's internal reset is
+asserted, ``s_axis_tready``, ``bb_req_ready``, ``bb_sector_valid`` and
+``bb_rsp_valid`` are low. While the ring's internal reset is asserted,
+``ring_shift`` and ``ring_update`` are ignored and ``ring_busy`` is low.
+
+A core reset alone leaves the ring's contents as they are, and an update
+still pending in the ring is applied after the reset ends. A ring reset alone
+never changes the core's copy. An update that a ring reset interrupts before
+the core has copied it is not applied. One that the core had copied is
+applied as usual.
+
+Where requests meet
+-------------------
+
+==================================================== ===========================================
+Case                                                  Outcome
+==================================================== ===========================================
+Two lanes with one new key in one cycle               one voxel and one ID; the lower lane inserts
+Two new keys with one home slot                       the lower lane (or the earlier cycle) takes
+                                                      the slot, the other probes on; which voxel
+                                                      gets which ID is free
+A voxel returns while its record waits to be written  the fill takes the newest buffered record,
+back                                                  so no point is lost
+An update meets its entry's fill                      both are merged; the order is free
+A fill and a write-back in one record SRAM            served in either order; the fill returns
+                                                      the newest record
+Back-to-back sectors that reuse IDs                   kept apart by their buffer set; no record,
+                                                      feature or coordinate is shared
+A backbone read while ``bb_rsp_ready`` is low         held in the response FIFO, in order
+A ring update during traffic                          applied at the next sector boundary
+``ring_update`` with ``ring_shift``                   the shift first, then the update
+``bb_sector_done`` with no offer                      ignored
+Request for an ID at or above the voxel count         zeros
+==================================================== ===========================================
+
+Scan
+----
+
+In the ``shift`` mode ``scan_en`` is 1, both clocks run at 200 MHz, and every
+register shifts from ``scan_in[c]`` to ``scan_out[c]`` along chain c. The
+chains are stitched by location after placement. Each chain holds registers
+of one clock only. ``SDFH`` scan registers have only an inverted output, so a
+chain may invert the shifted data. The number of registers on each chain and
+its polarity are reported by the layout flow. In the ``func`` mode
+``scan_en`` must be 0.

@@ -1,0 +1,473 @@
+Brooklime-VFE specification
+===========================
+
+Brooklime-VFE is the dynamic voxelizer and voxel feature encoder of the lidar
+perception accelerator. It takes the point stream of a frame from the point
+aggregation DMA, groups the points into voxels of a configurable grid, and
+encodes every voxel of a sector into sixteen INT8 features that the
+sparse-convolution backbone reads by voxel ID.
+
+The block is one flat hard macro in ASAP7. Its level and top module are both
+named ``vfe``. It runs at 1.4 GHz (714 ps) at the SS corner (0.63 V, 100 C)
+with 5% on-chip variation, and hold is closed at the FF corner as well. The
+floorplan, clock tree and power grid are described in the floorplan document
+(*Brooklime-VFE floorplan and clocking*). What is seen at the ports and the
+rules for requests that meet on one resource are given in *Brooklime-VFE
+interface*.
+
+Sizing parameter
+----------------
+
+The top module has one parameter, ``LANES`` (L), from 1 to 3. It sets the
+number of quantizer and hash lanes (L), the sort window (8L points), the
+accumulator file's update ports (2L) and the encoder's multiply-accumulators
+(20L). The throughput requirement is stated at L = 2, which is the delivered
+value.
+
+Function
+--------
+
+Points
+~~~~~~
+
+Each 64-bit point holds the fields below. A beat of the point stream carries
+four points, point i in bits 64i+63 to 64i.
+
+========= ====== ====================================
+Bits      Field  Meaning
+========= ====== ====================================
+15:0      x      signed, cm
+31:16     y      signed, cm
+47:32     z      signed, cm
+55:48     int    intensity, unsigned
+63:56     lag    sweep lag, unsigned
+========= ====== ====================================
+
+Quantization
+~~~~~~~~~~~~
+
+The grid is set by an origin (``origin_x``, ``origin_y``, ``origin_z``,
+signed 16-bit, cm) and three reciprocal voxel sizes (``recip_x``,
+``recip_y``, ``recip_z``, unsigned Q0.16, voxels per cm). For each axis a:
+
+* ``d_a = a - origin_a`` is formed as a 17-bit signed value.
+* If ``d_a`` is negative, the point is outside the grid.
+* ``p_a = d_a * recip_a`` is a 33-bit unsigned product in Q17.16.
+* The voxel index is ``i_a = p_a[32:16]`` and the in-voxel offset is
+  ``o_a = p_a[15:8]``.
+
+A point is outside the grid when any ``d_a`` is negative, or ``i_x`` or
+``i_y`` is 1024 or more, or ``i_z`` is 32 or more. Such a point is dropped
+and counted in ``stat_drop_outside``.
+
+The 25-bit voxel key packs the indices as ``key = {i_x[9:0], i_y[9:0],
+i_z[4:0]}``, so ``i_x`` is in key bits 24:15, ``i_y`` in 14:5 and ``i_z``
+in 4:0.
+
+Coordinate record
+~~~~~~~~~~~~~~~~~
+
+Each voxel has a 32-bit coordinate record, written when its ID is assigned.
+
+====== ======= ======================================
+Bits   Field   Meaning
+====== ======= ======================================
+9:0    i_x     voxel index along x
+19:10  i_y     voxel index along y
+24:20  i_z     voxel index along z
+30:25  --      0
+31     valid   1 for every assigned voxel
+====== ======= ======================================
+
+A request for an ID at or above the sector's voxel count returns a record of
+zeros, which the valid bit tells apart from voxel (0, 0, 0).
+
+Hash table
+~~~~~~~~~~
+
+The slot of a key is a 10-bit H3 hash, ``slot = XOR of H[b] over every key
+bit b that is 1``, with the constants below (hexadecimal, ``H[0]`` for key
+bit 0). The columns for the five low bits of ``i_x`` and of ``i_y`` are
+linearly independent, so an aligned 32 x 32 patch of ground at one height
+fills 1024 distinct slots, and any 512 keys of such a patch need no second
+probe.
+
+======== ===== ===== ===== ===== =====
+Key bits +0    +1    +2    +3    +4
+======== ===== ===== ===== ===== =====
+0 to 4   0x2c9 0x1b7 0x365 0x0de 0x3a3
+5 to 9   0x001 0x002 0x004 0x008 0x010
+10 to 14 0x0f1 0x1e2 0x3c5 0x38a 0x315
+15 to 19 0x020 0x040 0x080 0x100 0x200
+20 to 24 0x22b 0x156 0x2ac 0x159 0x2b3
+======== ===== ===== ===== ===== =====
+
+The table has 1024 slots in four banks. The bank is ``slot[1:0]`` and the
+row is ``slot[9:2]``, so successive probes of one lookup go to successive
+banks. Each row holds ``{key[24:0], id[8:0]}`` (34 bits). The slot's valid
+bit is a flip-flop.
+
+A lookup probes ``slot, slot+1, ...`` (modulo 1024). A probe that finds the
+key returns its ID. A probe that finds an empty slot inserts the key there
+with the next free ID. A probe that finds another key moves to the next slot.
+A point is dropped and counted in ``stat_drop_probe`` when it would need a
+ninth probe. A point whose key is new when 511 voxels already exist is
+dropped and counted in ``stat_drop_full``. IDs run from 0 to 510 in order of
+insertion. ID 511 marks a dropped point inside the pipeline.
+
+IDs depend on the order in which the lanes reach the table, so which voxel
+gets which ID is not specified. The set of voxels of a sector, each voxel's
+coordinate record and its features are specified.
+
+Voxel record
+~~~~~~~~~~~~
+
+Points of a voxel are accumulated into a 96-bit record. Minima are kept
+inverted, so that every field accumulates as a sum or a maximum and a record
+of zeros is the correct starting value.
+
+====== ============ ====================================================
+Bits   Field        Accumulation
+====== ============ ====================================================
+7:0    count        sum, saturating at 255
+23:8   sum_ox       sum of ``o_x``, saturating at 65535
+39:24  sum_oy       sum of ``o_y``, saturating at 65535
+55:40  sum_oz       sum of ``o_z``, saturating at 65535
+71:56  sum_int      sum of intensity, saturating at 65535
+79:72  max_oz       maximum of ``o_z``
+87:80  inv_min_oz   maximum of ``~o_z`` (8-bit complement)
+95:88  inv_min_lag  maximum of ``~lag``
+====== ============ ====================================================
+
+A single point gives a record with count 1, its offsets and intensity as the
+sums, ``max_oz = o_z``, ``inv_min_oz = ~o_z`` and ``inv_min_lag = ~lag``.
+Two records merge field by field as the table says. Because every field is a
+saturating sum of non-negative values or a maximum, the result does not depend
+on the order in which points or partial records are merged. The record is
+stored in the record SRAMs as the low 96 bits of a 128-bit word whose upper
+32 bits are 0.
+
+Features
+~~~~~~~~
+
+The encoder forms ten unsigned 8-bit values from a voxel's record, using a
+reciprocal-of-count table ``R[c]`` of 17-bit unsigned entries in Q1.16:
+``R[0] = 0`` and ``R[c] = floor(65536 / c + 1/2)`` for c from 1 to 255.
+The mean of a sum s is ``mean(s) = min(255, (s * R[count] + 32768) >> 16)``.
+
+===== =========================================
+Index Value u
+===== =========================================
+0     mean(sum_ox)
+1     mean(sum_oy)
+2     mean(sum_oz)
+3     mean(sum_int)
+4     max_oz
+5     ``min_oz = ~inv_min_oz``
+6     ``min_lag = ~inv_min_lag``
+7     count
+8     ``max_oz - min_oz``
+9     ``max(0, max_oz - u2)``
+===== =========================================
+
+Each value is centred into an INT8 feature ``f_i = u_i - 128`` (bit 7
+inverted).
+
+The layer computes, for each output j from 0 to 15:
+
+* ``acc_j = bias_j + sum over i of w_ji * f_i`` in 32-bit two's complement,
+  with ``w_ji`` signed 8-bit and ``bias_j`` signed 16-bit.
+* ``y_j = acc_j * scale_j`` as a signed 48-bit product, with ``scale_j``
+  unsigned 16-bit.
+* ``q_j = y_j / 2^shift_j`` rounded half to even, with ``shift_j`` from 0 to
+  31.
+* ``q_j`` is saturated to the INT8 range and passed through a ReLU, so the
+  output is 0 to 127.
+
+Output j is byte j of the 128-bit feature word (bits 8j+7 to 8j).
+
+Configuration
+~~~~~~~~~~~~~
+
+The configuration is a ring of 1968 bits R[1967:0] on ``ring_clk``. Fields
+are packed from R[0] upwards in this order:
+
+============ ===== ====== ==========================================
+Field        Count Bits   Position of element n
+============ ===== ====== ==========================================
+origin_x/y/z 3     16     0, 16, 32
+recip_x/y/z  3     16     48, 64, 80
+w[j][i]      160   8      96 + 8 (10 j + i)
+bias[j]      16    16     1376 + 16 j
+scale[j]     16    16     1632 + 16 j
+shift[j]     16    5      1888 + 5 j
+============ ===== ====== ==========================================
+
+Every field resets to 0. With the reset values every point that is not
+outside the grid falls into voxel (0, 0, 0), and every feature is 0.
+
+Throughput
+----------
+
+Each lane takes one point a cycle while its first probes hit the recent-key
+table or land on banks that no other lane reads in that cycle. A probe that
+needs an SRAM read, or a bank conflict, holds that lane for at most three
+cycles, while the other lanes go on. The encoder needs ceil(8/L) cycles per
+voxel.
+
+The sustained workload (section *Sustained workload*) must give at least 1.4
+points a cycle at L = 2.
+
+Microarchitecture
+-----------------
+
+Every unit boundary is registered in both directions, so no combinational
+valid or ready path spans two units. Registers are plain flip-flops with a
+synchronous reset, except the SRAMs' own registers.
+
+Data flow
+~~~~~~~~~
+
+1. ``point_in`` takes beats into a two-beat skid buffer and a point FIFO, and
+   hands groups of L points to the lanes.
+2. ``quant_lane`` (L copies) quantizes a point in three stages.
+3. ``hash_insert`` resolves each point's key to a voxel ID. It owns the four
+   hash banks, the valid bits, the recent-key table, the voxel ID counter and
+   the coordinate writes.
+4. ``sort_window`` fills windows of 8L points and sorts them by voxel ID.
+5. ``segment_reduce`` turns each run of equal IDs into one update record and
+   issues up to 2L updates a cycle.
+6. ``acc_file`` accumulates updates into 16 entries backed by the four record
+   SRAMs, which it owns.
+7. ``sector_ctrl`` tracks sectors and buffer sets, and starts the encoder.
+8. ``encoder`` turns every voxel record of a closed sector into features.
+9. ``bb_port`` owns the feature and coordinate SRAMs and answers the
+   backbone.
+10. ``cfg_ring`` (ring clock) and ``cfg_core`` hold the configuration.
+11. ``status`` holds the counters and drives the ``stat_`` ports.
+
+Sectors and buffer sets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Sectors are numbered from 0 after a core reset. Sector k uses buffer set
+``k mod 2``: the two record SRAMs, two feature SRAMs and two coordinate
+SRAMs of that set. Within a set, the even SRAM holds IDs with bit 0 clear and
+the odd SRAM those with bit 0 set, each at address ``id[8:1]``.
+
+A set is free after reset. Sector k takes its set when its first point
+enters the hash unit, which needs the set to be free. The set stays busy
+while the sector is filled, flushed, encoded and offered, and becomes free
+when the backbone releases the sector. So sector k+2 waits at the entry of
+the hash unit until sector k has been released, and the point stream stalls
+behind it.
+
+A sector ends with the beat that carries TLAST. Its points never share a lane
+group, a window or a cycle of updates with the next sector's.
+
+Lanes and sector boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``point_in`` hands out groups of L points. The group that holds a sector's
+last point is marked last, and its lanes after that point are empty. The
+first group of a sector waits until the quantizer holds no point of the
+previous sector. ``cfg_core`` applies a pending quantizer copy in the cycle
+in which that group enters the quantizer, so every point of a sector uses one
+grid.
+
+Each hash lane has a small input FIFO, so lanes stall independently. The
+hash unit takes the first point of a sector only when every lane has finished
+the previous sector and its set is free. In that cycle it clears the valid
+bits, the recent-key table and the ID counter. When the last point of a
+sector has left every lane, it sends an end-of-sector marker with the
+sector's voxel count down the point path.
+
+Hash lookup
+~~~~~~~~~~~
+
+Each lane holds one point in its probe stage. In one cycle the probe stage
+compares the key with every entry of the recent-key table and with the keys
+of lower lanes in the same cycle, and compares the probe slot with the slots
+of the table's entries and of lower lanes' inserts in that cycle.
+
+* A key match gives the ID (for a lower lane's key that is still unresolved,
+  the lane waits a cycle).
+* A slot match with another key counts as an occupied slot, and the lane
+  moves to the next slot in the next cycle, without an SRAM read.
+* With no match, a clear valid bit means an insert. The lane takes the next
+  ID, sets the valid bit, adds ``{key, slot, id}`` to the table, and queues
+  the bank write and the coordinate write. At most one insert per bank and
+  at most two inserts are decided in a cycle, lower lanes first.
+* With no match and a set valid bit, the lane reads the bank (one read a bank
+  a cycle, lower lanes first). The row is registered at the macro's output
+  and compared in the next cycle. A hit adds the key to the table, and a miss
+  moves to the next slot.
+
+The recent-key table has 16 entries, replaced in order of insertion. Every
+entry holds a slot whose bank row already holds its key or will be written
+within two cycles, and an entry lives at least eight cycles, so the table
+covers every insert still in flight. Bank writes take priority over reads.
+
+From the lane's input register to the voxel ID, a lookup that reads one bank
+takes at most 8 cycles when no lane competes for the bank.
+
+Sort and segment
+~~~~~~~~~~~~~~~~
+
+``sort_window`` collects up to L points a cycle into a window of 8L entries.
+A window closes when it is full or when the end-of-sector marker arrives, and
+unused entries are empty. Dropped points (ID 511) are counted at the hash
+unit and never enter a window. The window is sorted by ID in a pipelined
+sorting network, with empty entries last.
+
+``segment_reduce`` turns each run of equal IDs into one update, a 96-bit
+record as in *Voxel record* with the run's ID and set, and issues up to 2L
+updates a cycle, all from one window. The end-of-sector marker follows the
+last update of its sector.
+
+Accumulator file
+~~~~~~~~~~~~~~~~
+
+The file has 16 entries of 96 bits in flip-flops, each tagged with
+``{set, id}`` and valid and dirty bits. A tag stage matches each incoming
+update with the tags and registers a one-hot entry select for the next cycle.
+
+A miss allocates an entry at once. The entry starts at zero, the update is
+applied to it in the next cycle like a hit, and the voxel's earlier record
+(if any) is merged into the entry later through the fill port. Because the
+merge is order-free, a miss never blocks updates to other entries, and a
+later update of the same voxel hits the new entry.
+
+* The victim is an entry with no fill outstanding, preferably of the other
+  ID parity and clean. A dirty victim passes through the evict port into the
+  write-back buffer (four records), which writes it to the record SRAM of its
+  set and parity at ``id[8:1]``.
+* The fill source is, in order: the newest matching record in the write-back
+  buffer, including one whose write is being issued; the record SRAM, if the
+  voxel's written-back flag is set; else nothing, and no fill is needed.
+* The written-back flag of ``{set, id}`` is set when the write is issued.
+  A set's flags are cleared when a sector takes that set.
+* A fill merge and an update never load one entry in the same cycle. The
+  merge waits a cycle instead.
+* The accumulate takes one cycle: read select, 16-bit saturating add or
+  8-bit maximum, write select. An update of the entry that the previous cycle
+  loaded reads the entry's flip-flops, so no forward multiplexer is needed.
+
+When the end-of-sector marker of set s arrives, every entry of set s is
+evicted (dirty ones into the write-back buffer) as the evict port allows.
+The file reports set s flushed when no entry, fill or buffered record of set
+s remains. Updates of the next sector go on meanwhile.
+
+Encoder
+~~~~~~~
+
+``sector_ctrl`` starts the encoder on a sector when the file has flushed the
+sector's set. ``cfg_core`` loads the encoder's fields when the encoder starts
+a sector (see *Configuration updates*). For each ID from 0 to n-1 the encoder
+reads the record, forms the ten features, runs the layer on 20L
+multiply-accumulators (2L outputs at a time, ten products each, products and
+sums in separate stages), scales, rounds, saturates and writes the 16 results
+as one word into the feature SRAM of the set. It starts a voxel every
+ceil(8/L) cycles and reports the sector done when the last word is written.
+
+Backbone port
+~~~~~~~~~~~~~
+
+After the encoder has finished sector k and sector k-1 has been released, the
+port offers sector k. It answers each request with the feature word and the
+coordinate record of the ID, in request order, a fixed 5 cycles after the
+request is accepted while ``bb_rsp_ready`` stays high. An 8-entry response
+FIFO holds every response when ``bb_rsp_ready`` falls, and ``bb_req_ready``
+is driven from its free count.
+
+Configuration updates
+~~~~~~~~~~~~~~~~~~~~~
+
+An update is a four-phase handshake of level signals. The ring raises its
+request, the core raises its acknowledge, the ring drops the request and the
+core drops the acknowledge. Each crosses through a two-flip-flop
+synchronizer and resets to 0. The ring ignores ``ring_shift`` and
+``ring_update`` from the accepted ``ring_update`` until it has seen the
+acknowledge fall, and ``ring_busy`` shows that interval.
+
+The core serves a request when the first group of the next sector enters the
+quantizer. In that cycle it copies the quantizer fields into the quantizer's
+copy and the encoder fields into holding registers, notes the sector's number,
+and raises the acknowledge. When the encoder starts that sector, the encoder's
+copy is loaded from the holding registers. The core serves no further request
+until that load has happened. So each sector uses one configuration
+throughout, and a ring reset after the first copy changes nothing in the core.
+
+Clocks and resets
+-----------------
+
+========== =========== ============ ============ ================================
+Clock      Port        func period  shift period Registers
+========== =========== ============ ============ ================================
+``clk``    ``clk``     714 ps       5 ns         everything but the ring
+``ring_clk`` ``ring_clk`` 10 ns     5 ns         the configuration ring
+========== =========== ============ ============ ================================
+
+The two clocks are asynchronous in both modes. In the ``func`` mode
+``scan_en`` is 0. In the ``shift`` mode ``scan_en`` is 1, every clock gate is
+held open by its test enable, and both clocks run at 200 MHz.
+
+Each domain has one active-low reset port: ``rst_n`` for the core and
+``ring_rst_n`` for the ring. The pin is sampled by a two-flip-flop
+synchronizer in its own domain, and the synchronized reset is registered once
+more before it resets the domain's registers synchronously. The internal
+reset is therefore asserted at the third rising edge after the pin falls, and
+released at the third rising edge after it rises.
+
+================ ======================= ======================= ====================
+Reset            Minimum length          Internal assertion      Clears
+================ ======================= ======================= ====================
+``rst_n``        8 ``clk`` cycles and    3rd ``clk`` edge        every core register,
+                 3 ``ring_clk`` cycles   after the pin falls     the core's copy of the
+                                                                 configuration, the
+                                                                 acknowledge
+``ring_rst_n``   4 ``ring_clk`` cycles   3rd ``ring_clk`` edge   the ring, its request
+                 and 8 ``clk`` cycles    after the pin falls     (one ring cycle ahead
+                                                                 of the fields)
+================ ======================= ======================= ====================
+
+A core reset alone drops every sector in flight and returns the core's copy
+of the configuration to its reset values. The ring keeps its contents, and a
+request still pending in the ring is served after the core reset ends. A ring
+reset alone clears the ring, and never changes the core's copy. An update
+that it interrupts before the core has copied it is not applied. No port
+accepts a transfer while the logic behind it is in reset: ``s_axis_tready``
+and ``bb_req_ready`` are low while the core's internal reset is asserted, and
+the ring ignores ``ring_shift`` and ``ring_update`` during a ring reset. A
+transfer accepted between the pin's fall and the internal assertion is
+discarded by the reset.
+
+The minimum lengths cover the synchronizer, the pipelines, which reset in one
+cycle, and the handshake: after 3 ring cycles of core reset the ring has seen
+the acknowledge fall, and after 8 core cycles of ring reset the core has seen
+the request fall.
+
+Clock gates take the synchronized reset ORed into their enable, so every
+gated register sees a clock edge during reset. Tags, valid bits and state
+machines are on ungated clocks. Each SRAM wrapper gates the macro's clock
+with its chip enable.
+
+Sustained workload
+------------------
+
+The sustained workload is a synthetic ten-sweep scene, generated by the
+workload generator of the reference model and by the testbench from one
+seed:
+
+* A sector is an azimuth wedge. Its points are ground returns (one height
+  band) and returns from vertical surfaces (walls and poles).
+* Points arrive sweep after sweep within each sector, and in azimuth order
+  within a sweep, so that consecutive points mostly share a voxel.
+* Each sector has about 200 to 500 voxels, with about four points per voxel
+  per sweep and ten sweeps, so a voxel is visited once per sweep.
+* At least four sectors are run back to back.
+
+The reference model reports the figures of the workload that it generates
+(points per voxel per sweep, voxels per sector) together with its estimate of
+the rate. The testbench's run ``test=workload`` measures the rate from the
+first accepted beat to the last accepted beat and prints ``FIGURE
+points_per_cycle``.
