@@ -88,9 +88,8 @@ Hash table
 The slot of a key is a 10-bit H3 hash, ``slot = XOR of H[b] over every key
 bit b that is 1``, with the constants below (hexadecimal, ``H[0]`` for key
 bit 0). The columns for the five low bits of ``i_x`` and of ``i_y`` are
-linearly independent, so an aligned 32 x 32 patch of ground at one height
-fills 1024 distinct slots, and any 512 keys of such a patch need no second
-probe.
+linearly independent, so the keys of an aligned 32 x 32 patch of ground at
+one height land on 1024 distinct home slots.
 
 ======== ===== ===== ===== ===== =====
 Key bits +0    +1    +2    +3    +4
