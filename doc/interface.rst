@@ -8,9 +8,10 @@ configuration fields) is given in *Brooklime-VFE specification*.
 Ports
 -----
 
-Every output is driven from a flip-flop. Every input except the clocks and
-resets goes to a flip-flop, or to the first register of a synchronizer, with
-no logic on the way.
+Every output is driven from a flip-flop. Every input except the clocks,
+resets and ``bb_rsp_ready`` goes to a flip-flop, or to the first register of
+a synchronizer, with no logic on the way. ``bb_rsp_ready`` also steers the
+response register, so that a response can be taken in every cycle.
 
 ==================================== === ===== ============ ===================================
 Port                                 Dir Bits  Clock        Meaning
