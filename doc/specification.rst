@@ -89,16 +89,18 @@ The slot of a key is a 10-bit H3 hash, ``slot = XOR of H[b] over every key
 bit b that is 1``, with the constants below (hexadecimal, ``H[0]`` for key
 bit 0). The columns for the five low bits of ``i_x`` and of ``i_y`` are
 linearly independent, so the keys of an aligned 32 x 32 patch of ground at
-one height land on 1024 distinct home slots.
+one height land on 1024 distinct home slots. Neighbouring voxels do not take
+neighbouring slots, so rows of ground voxels form no long runs of occupied
+slots for linear probing to cross.
 
 ======== ===== ===== ===== ===== =====
 Key bits +0    +1    +2    +3    +4
 ======== ===== ===== ===== ===== =====
-0 to 4   0x2c9 0x1b7 0x365 0x0de 0x3a3
-5 to 9   0x001 0x002 0x004 0x008 0x010
-10 to 14 0x0f1 0x1e2 0x3c5 0x38a 0x315
-15 to 19 0x020 0x040 0x080 0x100 0x200
-20 to 24 0x22b 0x156 0x2ac 0x159 0x2b3
+0 to 4   0x32d 0x24c 0x34a 0x053 0x1f1
+5 to 9   0x30d 0x10c 0x026 0x001 0x096
+10 to 14 0x2a7 0x259 0x1e2 0x3dd 0x30a
+15 to 19 0x2f1 0x17f 0x148 0x315 0x017
+20 to 24 0x118 0x1f5 0x336 0x0cb 0x2ec
 ======== ===== ===== ===== ===== =====
 
 The table has 1024 slots in four banks. The bank is ``slot[1:0]`` and the
@@ -205,13 +207,18 @@ shift[j]     16    5      1888 + 5 j
 Every field resets to 0. With the reset values every point that is not
 outside the grid falls into voxel (0, 0, 0), and every feature is 0.
 
+The core works from copies of its own: the quantizer copy (origins and
+reciprocals, 96 bits) and the encoder copy (weights, biases, scales and
+shifts, 1872 bits), with holding registers for the encoder fields between
+the ring and the encoder copy. You can therefore shift the next
+configuration into the ring while the block runs on the previous one.
+
 Throughput
 ----------
 
-Each lane takes one point a cycle while its first probes hit the recent-key
-table or land on banks that no other lane reads in that cycle. A probe that
-needs an SRAM read, or a bank conflict, holds that lane for at most three
-cycles, while the other lanes go on. The encoder needs ceil(8/L) cycles per
+Each lane takes one point a cycle. A probe that needs an SRAM read, or a
+bank conflict, delays that point by at most three cycles, while the lane
+goes on with the next point. The encoder needs ceil(8/L) cycles per
 voxel.
 
 The sustained workload (section *Sustained workload*) must give at least 1.4
@@ -283,28 +290,44 @@ sector's voxel count down the point path.
 Hash lookup
 ~~~~~~~~~~~
 
-Each lane holds one point in its probe stage. In one cycle the probe stage
-compares the key with every entry of the recent-key table and with the keys
-of lower lanes in the same cycle, and compares the probe slot with the slots
-of the table's entries and of lower lanes' inserts in that cycle.
+A lookup never blocks its lane. Each lane has a compare stage, which takes
+one point a cycle, and a read pipeline behind it. A point that comes back
+from the read pipeline for its next probe goes ahead of a new point from the
+lane's input FIFO.
 
-* A key match gives the ID (for a lower lane's key that is still unresolved,
-  the lane waits a cycle).
-* A slot match with another key counts as an occupied slot, and the lane
-  moves to the next slot in the next cycle, without an SRAM read.
+In the compare stage the key is compared with every entry of the recent-key
+table and with the keys that lower lanes insert in the same cycle, and the
+probe slot with the slots of the table's entries and of those inserts.
+
+* A key match gives the ID, and the point leaves the lane.
+* A slot match with another key counts as an occupied slot. The point moves
+  to the next slot and comes back to the compare stage, with no SRAM read.
 * With no match, a clear valid bit means an insert. The lane takes the next
   ID, sets the valid bit, adds ``{key, slot, id}`` to the table, and queues
   the bank write and the coordinate write. At most one insert per bank and
   at most two inserts are decided in a cycle, lower lanes first.
-* With no match and a set valid bit, the lane reads the bank (one read a bank
-  a cycle, lower lanes first). The row is registered at the macro's output
-  and compared in the next cycle. A hit adds the key to the table, and a miss
-  moves to the next slot.
+* With no match and a set valid bit, the point reads the bank and enters the
+  read pipeline, and the compare stage takes the next point in the next
+  cycle. A bank gives one read a cycle, lower lanes first, and a point that
+  loses its bank tries again in the next cycle.
 
-The recent-key table has 16 entries, replaced in order of insertion. Every
-entry holds a slot whose bank row already holds its key or will be written
-within two cycles, and an entry lives at least eight cycles, so the table
-covers every insert still in flight. Bank writes take priority over reads.
+In the read pipeline the row is registered at the macro's output and
+compared with the key. A hit gives the ID, the point leaves the lane, and
+the key is added to the table if fewer than two entries are added in that
+cycle. A miss moves the point to the next slot and back to the compare
+stage. Several points of one key may read the table at once, since they all
+find the same row. Each probe after the first counts towards the limit of
+eight.
+
+Points leave a lane out of order, from the compare stage or from the read
+pipeline, through a small output buffer that takes two points a cycle and
+gives one. The sort window accepts any order within a sector.
+
+The recent-key table has 16 entries, replaced in order of insertion, and at
+most two entries are added in a cycle, so an entry lives at least eight
+cycles. Every entry holds a slot whose bank row already holds its key or
+will be written within two cycles, so the table covers every insert still
+in flight. Bank writes take priority over reads.
 
 From the lane's input register to the voxel ID, a lookup that reads one bank
 takes at most 8 cycles when no lane competes for the bank.
@@ -384,17 +407,45 @@ Configuration updates
 An update is a four-phase handshake of level signals. The ring raises its
 request, the core raises its acknowledge, the ring drops the request and the
 core drops the acknowledge. Each crosses through a two-flip-flop
-synchronizer and resets to 0. The ring ignores ``ring_shift`` and
-``ring_update`` from the accepted ``ring_update`` until it has seen the
-acknowledge fall, and ``ring_busy`` shows that interval.
+synchronizer and resets to 0. The ring takes ``ring_update`` when
+``ring_busy`` is low and it is out of reset, and raises the request and
+``ring_busy`` at that edge. It then ignores ``ring_shift`` and
+``ring_update`` until it has seen the acknowledge fall, and only then drops
+``ring_busy``. Its fields are therefore stable whenever the core may copy
+them.
 
-The core serves a request when the first group of the next sector enters the
-quantizer. In that cycle it copies the quantizer fields into the quantizer's
-copy and the encoder fields into holding registers, notes the sector's number,
-and raises the acknowledge. When the encoder starts that sector, the encoder's
+The core serves a request when the first group of a sector enters the
+quantizer, provided that it sees the request high, its acknowledge is low and
+no encoder load is pending. In that cycle it copies the quantizer fields into
+the quantizer's copy, notes the sector's number and raises the acknowledge.
+The encoder fields enter the holding registers at the next edge, while the
+ring still holds them. When the encoder starts that sector, the encoder's
 copy is loaded from the holding registers. The core serves no further request
-until that load has happened. So each sector uses one configuration
-throughout, and a ring reset after the first copy changes nothing in the core.
+until that load has happened, so a second update waits in the ring with
+``ring_busy`` high. Each sector thus uses one configuration throughout.
+
+The core keeps the sector's number modulo 8, by counting the groups that
+start a sector and the encoder starts. This relies on every sector that
+enters the quantizer being started on the encoder exactly once and in order,
+a sector without voxels included, and on a sector reaching the encoder no
+sooner than two cycles after its first group. No more than three sectors lie
+between the two points, well within the count.
+
+A reset of one domain during an update has these outcomes.
+
+* A ring reset before the core has served the request drops the request one
+  ring cycle before the fields clear. The core stops seeing the request
+  within three core cycles, long before the fields clear, and the update is
+  not applied. A serve that still falls within those three cycles applies
+  the whole update.
+* A ring reset after the serve changes nothing in the core. The encoder copy
+  is loaded from the holding registers as usual.
+* A core reset returns the quantizer, holding and encoder copies and the
+  acknowledge to 0. A request that the ring still holds is served again at
+  the first sector after the reset. If the ring had already seen the
+  acknowledge, the update is complete on its side and the copies stay at 0.
+  Because the ring keeps its contents, you restore the configuration after a
+  core reset by pulsing ``ring_update`` once more.
 
 Clocks and resets
 -----------------
@@ -411,11 +462,18 @@ The two clocks are asynchronous in both modes. In the ``func`` mode
 held open by its test enable, and both clocks run at 200 MHz.
 
 Each domain has one active-low reset port: ``rst_n`` for the core and
-``ring_rst_n`` for the ring. The pin is sampled by a two-flip-flop
+``ring_rst_n`` for the ring. The inverted pin is sampled by a two-flip-flop
 synchronizer in its own domain, and the synchronized reset is registered once
-more before it resets the domain's registers synchronously. The internal
-reset is therefore asserted at the third rising edge after the pin falls, and
-released at the third rising edge after it rises.
+more before it resets the domain's registers synchronously. The core has one
+copy of that last register for each unit, so no reset net spans two units.
+The internal reset is therefore asserted at the third rising edge after the
+pin falls, and released at the third rising edge after it rises. Registers
+take their reset values at every edge at which they see it, from the fourth
+edge after the fall to the third after the rise. In the ring, the request
+and ``ring_busy`` reset from the synchronizer's output instead, one edge
+earlier, so the request falls one ring cycle before the fields clear. The
+edge-by-edge behaviour at the ports is given in *Brooklime-VFE interface*,
+Resets.
 
 ================ ======================= ======================= ====================
 Reset            Minimum length          Internal assertion      Clears
@@ -434,16 +492,19 @@ of the configuration to its reset values. The ring keeps its contents, and a
 request still pending in the ring is served after the core reset ends. A ring
 reset alone clears the ring, and never changes the core's copy. An update
 that it interrupts before the core has copied it is not applied. No port
-accepts a transfer while the logic behind it is in reset: ``s_axis_tready``
-and ``bb_req_ready`` are low while the core's internal reset is asserted, and
-the ring ignores ``ring_shift`` and ``ring_update`` during a ring reset. A
-transfer accepted between the pin's fall and the internal assertion is
-discarded by the reset.
+takes a transfer while the logic behind it is held in reset:
+``s_axis_tready`` and ``bb_req_ready`` are low after the fourth ``clk`` edge
+after the pin falls, until the core runs again, and the ring ignores
+``ring_shift`` and ``ring_update`` from the third ``ring_clk`` edge after its
+pin falls until its reset is released. A transfer taken up to the fourth
+edge is discarded by the reset.
 
 The minimum lengths cover the synchronizer, the pipelines, which reset in one
-cycle, and the handshake: after 3 ring cycles of core reset the ring has seen
-the acknowledge fall, and after 8 core cycles of ring reset the core has seen
-the request fall.
+cycle, and the handshake. A core reset of 3 ring cycles lasts until the ring
+has seen the acknowledge fall. A ring reset of 4 ring cycles lasts until the
+core has seen the request fall (3 ring cycles and 3 core cycles after the pin
+falls) and the ring has seen the acknowledge low again, so the first update
+after the reset never meets an old acknowledge.
 
 Clock gates take the synchronized reset ORed into their enable, so every
 gated register sees a clock edge during reset. Tags, valid bits and state
