@@ -11,17 +11,28 @@ import workload
 
 BANKS = 4
 
+# Keep the first H3 constants, so that the blocking baseline stays reproducible
+PLANNED_H3 = (
+    0x2c9, 0x1b7, 0x365, 0x0de, 0x3a3,
+    0x001, 0x002, 0x004, 0x008, 0x010,
+    0x0f1, 0x1e2, 0x3c5, 0x38a, 0x315,
+    0x020, 0x040, 0x080, 0x100, 0x200,
+    0x22b, 0x156, 0x2ac, 0x159, 0x2b3,
+)
+
 
 @dataclass
 class Settings:
     lanes: int = 2
+    lookup: str = "revised"
+    h3: tuple = vfe_model.H3
 
-    # Hold a lane for the specification's bound of three extra cycles on every bank read
+    # Hold a blocking lane for the bound of three extra cycles on every bank read
     read_extra: int = 3
 
-    # Allow one point in a lane's probe stage, as specified. A larger value lets the lane
-    # take later points while earlier ones wait for their reads.
-    lookups_per_lane: int = 1
+    # Compare a row two cycles after its read, so a miss is back three cycles later
+    read_compare: int = 2
+    output_buffer: int = 4
 
     lane_fifo: int = 8
     table_entries: int = 16
@@ -41,6 +52,24 @@ class Settings:
 
 
 @dataclass
+class Lookup:
+    key: int
+    home: int
+    probe: int = 0
+    ready: int = 0
+    reading: bool = False
+    cause: str = None
+
+
+def h3_slot(constants, key):
+    slot = 0
+    for bit in range(25):
+        if (key >> bit) & 1:
+            slot ^= constants[bit]
+    return slot
+
+
+@dataclass
 class Result:
     lanes: int
     points: int
@@ -57,7 +86,7 @@ class Result:
 
 
 class Estimate:
-    """Cycle-approximate model of the planned pipeline on one beat sequence."""
+    """Cycle-approximate model of the pipeline on one beat sequence."""
 
     def __init__(self, settings, config, sectors):
         self.settings = settings
@@ -77,7 +106,7 @@ class Estimate:
                     continue
                 key = quantized.key
                 if key not in slots:
-                    slots[key] = vfe_model.h3_slot(key)
+                    slots[key] = h3_slot(settings.h3, key)
                 self.points.append((sector, key, slots[key]))
                 inside += 1
             self.sector_inside.append(inside)
@@ -93,7 +122,11 @@ class Estimate:
 
         # Hash lanes
         self.lane_fifo = [deque() for _ in range(lanes)]
-        self.lane_lookups = [[] for _ in range(lanes)]
+        self.lane_lookup = [None] * lanes
+        self.compare_hold = [None] * lanes
+        self.read_pipeline = [deque() for _ in range(lanes)]
+        self.returns = [deque() for _ in range(lanes)]
+        self.output = [deque() for _ in range(lanes)]
         self.hash_sector = -1
         self.hash_resolved = [0] * self.sectors
         self.hash_started_cycle = -1
@@ -222,73 +255,92 @@ class Estimate:
         self.written = {tag for tag in self.written if tag[0] != sector % 2}
         self.set_free_cycle[sector % 2] = None
 
-    def step_hash(self, cycle, resolved):
-        settings = self.settings
+    def lanes_idle(self):
+        return not any(self.lane_lookup) and not any(self.compare_hold) \
+            and not any(self.read_pipeline) and not any(self.returns) and not any(self.output)
 
-        # Close the sector once every lane has finished it, then start the next one
+    def step_sector(self, cycle, resolved):
+        """Close or start a sector, and return True while the lanes may work on it."""
         sector = self.hash_sector
         if sector >= 0 and sector not in self.end_sent:
-            if self.hash_resolved[sector] == self.sector_inside[sector] \
-                    and not any(self.lane_lookups):
+            if self.hash_resolved[sector] == self.sector_inside[sector] and self.lanes_idle():
                 self.end_sent.add(sector)
                 self.voxels_per_sector[sector] = self.voxels
                 resolved.append(("end", sector))
-                return
+                return False
         elif sector + 1 < self.sectors:
             free = self.set_free_cycle[(sector + 1) % 2]
             if free is not None and free <= cycle:
                 self.start_sector(cycle, sector + 1)
             else:
-                self.lose("sector waits for its set", settings.lanes)
+                self.lose("sector waits for its set", self.settings.lanes)
+            return False
+        return cycle > self.hash_started_cycle
+
+    def insert(self, cycle, key, slot, now):
+        voxel_id = self.voxels
+        self.voxels += 1
+        self.slot_key[slot] = key
+        self.slot_id[slot] = voxel_id
+        now["inserts"].append((key, slot, voxel_id))
+        now["insert_banks"].add(slot % BANKS)
+        self.bank_write.setdefault(cycle + 1, set()).add(slot % BANKS)
+        return voxel_id
+
+    # Blocking lookup, as first planned
+
+    def step_hash_blocking(self, cycle, resolved, sort_open):
+        settings = self.settings
+        if not sort_open:
+            self.lose("sort windows full", settings.lanes)
             return
-        if cycle <= self.hash_started_cycle:
+        if not self.step_sector(cycle, resolved):
             return
+        sector = self.hash_sector
 
         self.table_adds_now = 0
         now = {"inserts": [], "insert_banks": set(), "read_banks": set(), "lower": {}}
         for lane in range(settings.lanes):
-            lookups = self.lane_lookups[lane]
             fifo = self.lane_fifo[lane]
             waiting = bool(fifo) and fifo[0][0] == sector
-            oldest = lookups[0] if lookups else None
-            if waiting and len(lookups) < settings.lookups_per_lane:
+            held = self.lane_lookup[lane]
+            if held is None and waiting:
                 _, key, home = fifo.popleft()
-                lookups.append([key, home, 0, cycle, False, None])
-                oldest = None
-            elif not waiting and not lookups:
+                self.lane_lookup[lane] = Lookup(key, home, ready=cycle)
+            elif held is None:
                 self.lose("lane input empty")
-            for lookup in list(lookups):
-                kind, voxel_id = self.advance(cycle, lookup, now)
-                if kind == "busy":
-                    continue
-                lookups.remove(lookup)
+                continue
+            lookup = self.lane_lookup[lane]
+            kind, voxel_id = self.advance(cycle, lookup, now)
+            if kind != "busy":
+                self.lane_lookup[lane] = None
                 self.hash_resolved[sector] += 1
                 if kind == "hit":
                     resolved.append(("point", sector, voxel_id))
-            if oldest is not None and waiting:
-                self.lose(oldest[5])
+            if held is not None and waiting:
+                self.lose(held.cause)
 
     def advance(self, cycle, lookup, now):
         """Run one cycle of a lookup and return (hit, id), (dropped, None) or (busy, None)."""
         settings = self.settings
-        key, home, probe, ready, reading, _ = lookup
+        key = lookup.key
         lower = now["lower"]
-        if ready > cycle:
+        if lookup.ready > cycle:
             lower.setdefault(key, None)
             return ("busy", None)
-        slot = (home + probe) % vfe_model.SLOTS
+        slot = (lookup.home + lookup.probe) % vfe_model.SLOTS
         bank = slot % BANKS
 
         # Compare the row that the read returned
-        if reading:
-            lookup[4] = False
+        if lookup.reading:
+            lookup.reading = False
             if self.slot_key[slot] == key:
                 voxel_id = self.slot_id[slot]
                 if self.table_adds_now < settings.table_adds:
                     self.table_add(key, slot, voxel_id)
                 lower[key] = voxel_id
                 return ("hit", voxel_id)
-            return self.next_probe(cycle, lookup, lower, lookup[5])
+            return self.next_probe(cycle, lookup, lower, lookup.cause)
 
         # Compare the key with the table and with lower lanes
         entry = self.table_keys.get(key)
@@ -297,7 +349,7 @@ class Estimate:
             return ("hit", entry[0])
         if key in lower:
             if lower[key] is None:
-                lookup[5] = "waits for a lower lane"
+                lookup.cause = "waits for a lower lane"
                 return ("busy", None)
             return ("hit", lower[key])
         lower[key] = None
@@ -310,39 +362,161 @@ class Estimate:
                 self.drops["full"] += 1
                 return ("dropped", None)
             if len(now["inserts"]) == settings.inserts or bank in now["insert_banks"]:
-                lookup[5] = "insert limit"
+                lookup.cause = "insert limit"
                 return ("busy", None)
-            voxel_id = self.voxels
-            self.voxels += 1
-            self.slot_key[slot] = key
-            self.slot_id[slot] = voxel_id
-            now["inserts"].append((key, slot, voxel_id))
-            now["insert_banks"].add(bank)
+            voxel_id = self.insert(cycle, key, slot, now)
             self.table_add(key, slot, voxel_id)
-            self.bank_write.setdefault(cycle + 1, set()).add(bank)
             lower[key] = voxel_id
             return ("hit", voxel_id)
 
         # Read the bank
         if bank in now["read_banks"] or bank in self.bank_write.get(cycle, ()):
-            lookup[5] = "bank conflict"
+            lookup.cause = "bank conflict"
             return ("busy", None)
         now["read_banks"].add(bank)
         self.bank_reads += 1
-        lookup[3] = cycle + settings.read_extra
-        lookup[4] = True
-        lookup[5] = "bank read, first probe" if probe == 0 else "bank read, later probe"
+        lookup.ready = cycle + settings.read_extra
+        lookup.reading = True
+        lookup.cause = "bank read, first probe" if lookup.probe == 0 else "bank read, later probe"
         return ("busy", None)
 
     def next_probe(self, cycle, lookup, lower, cause):
-        lower[lookup[0]] = None
-        if lookup[2] + 1 == vfe_model.MAX_PROBES:
+        lower[lookup.key] = None
+        if lookup.probe + 1 == vfe_model.MAX_PROBES:
             self.drops["probe"] += 1
             return ("dropped", None)
-        lookup[2] += 1
-        lookup[3] = cycle + 1
-        lookup[5] = cause
+        lookup.probe += 1
+        lookup.ready = cycle + 1
+        lookup.cause = cause
         return ("busy", None)
+
+    # Revised lookup: compare stage, read pipeline and output buffer per lane
+
+    def step_hash_revised(self, cycle, resolved, sort_open):
+        settings = self.settings
+        sector = self.hash_sector
+
+        # Give one point from each output buffer
+        occupied = [len(self.output[lane]) + len(self.read_pipeline[lane])
+                    for lane in range(settings.lanes)]
+        if sort_open:
+            for lane in range(settings.lanes):
+                if self.output[lane]:
+                    resolved.append(("point", sector, self.output[lane].popleft()))
+                    self.hash_resolved[sector] += 1
+
+        if not self.step_sector(cycle, resolved):
+            return
+        sector = self.hash_sector
+
+        # Run the compare stages, lower lanes first
+        self.table_adds_now = 0
+        now = {"inserts": [], "insert_banks": set(), "read_banks": set()}
+        for lane in range(settings.lanes):
+            fifo = self.lane_fifo[lane]
+            returned = self.returns[lane]
+            waiting = bool(fifo) and fifo[0][0] == sector
+            if self.compare_hold[lane] is not None:
+                lookup = self.compare_hold[lane]
+            elif returned and returned[0].ready <= cycle:
+                lookup = returned[0]
+            elif waiting:
+                lookup = None
+            else:
+                self.lose("lane input empty")
+                continue
+
+            # Take a point only if the buffer has room for it and for every read in flight
+            if occupied[lane] + 1 > settings.output_buffer:
+                self.lose("output buffer full")
+                continue
+            if lookup is None:
+                _, key, home = fifo.popleft()
+                lookup = Lookup(key, home)
+            else:
+                if waiting:
+                    self.lose(lookup.cause)
+                if self.compare_hold[lane] is lookup:
+                    self.compare_hold[lane] = None
+                else:
+                    returned.popleft()
+            self.compare(cycle, lane, lookup, now)
+
+        # Compare the rows read two cycles ago
+        hits = []
+        for lane in range(settings.lanes):
+            pipeline = self.read_pipeline[lane]
+            if not pipeline or pipeline[0].ready > cycle:
+                continue
+            lookup = pipeline.popleft()
+            slot = (lookup.home + lookup.probe) % vfe_model.SLOTS
+            if self.slot_key[slot] == lookup.key:
+                self.output[lane].append(self.slot_id[slot])
+                hits.append((lookup.key, slot, self.slot_id[slot]))
+            elif self.step_probe(lookup, "bank read missed"):
+                lookup.ready = cycle + 1
+                self.returns[lane].append(lookup)
+
+        # Add inserts to the table, then read hits while fewer than two were added
+        for key, slot, voxel_id in now["inserts"]:
+            self.table_add(key, slot, voxel_id)
+        for key, slot, voxel_id in hits:
+            if self.table_adds_now < settings.table_adds:
+                self.table_add(key, slot, voxel_id)
+
+    def compare(self, cycle, lane, lookup, now):
+        settings = self.settings
+        key = lookup.key
+        slot = (lookup.home + lookup.probe) % vfe_model.SLOTS
+        bank = slot % BANKS
+
+        # Match the key with the table and with inserts of lower lanes
+        entry = self.table_keys.get(key)
+        if entry is None:
+            entry = next(((voxel_id, 1) for item_key, _, voxel_id in now["inserts"]
+                          if item_key == key), None)
+        if entry is not None:
+            self.output[lane].append(entry[0])
+            return
+
+        # Step past a slot that the table or a lower lane holds for another key
+        if slot in self.table_slots or any(item[1] == slot for item in now["inserts"]):
+            if self.step_probe(lookup, "slot of a recent key"):
+                self.compare_hold[lane] = lookup
+            return
+
+        # Insert into an empty slot
+        if self.slot_key[slot] is None:
+            if self.voxels == vfe_model.MAX_VOXELS:
+                self.drops["full"] += 1
+                self.hash_resolved[self.hash_sector] += 1
+                return
+            if len(now["inserts"]) == settings.inserts or bank in now["insert_banks"]:
+                lookup.cause = "insert limit"
+                self.compare_hold[lane] = lookup
+                return
+            self.output[lane].append(self.insert(cycle, key, slot, now))
+            return
+
+        # Read the bank unless a write or a lower lane holds it
+        if bank in now["read_banks"] or bank in self.bank_write.get(cycle, ()):
+            lookup.cause = "bank conflict"
+            self.compare_hold[lane] = lookup
+            return
+        now["read_banks"].add(bank)
+        self.bank_reads += 1
+        lookup.ready = cycle + settings.read_compare
+        self.read_pipeline[lane].append(lookup)
+
+    def step_probe(self, lookup, cause):
+        """Move a lookup to its next slot, or drop it at the probe limit."""
+        if lookup.probe + 1 == vfe_model.MAX_PROBES:
+            self.drops["probe"] += 1
+            self.hash_resolved[self.hash_sector] += 1
+            return False
+        lookup.probe += 1
+        lookup.cause = cause
+        return True
 
     # Sort and segment
 
@@ -502,10 +676,11 @@ class Estimate:
             resolved = []
             self.step_sectors(cycle)
             self.step_file(cycle)
-            if len(self.windows) <= self.settings.window_queue:
-                self.step_hash(cycle, resolved)
+            sort_open = len(self.windows) <= self.settings.window_queue
+            if self.settings.lookup == "blocking":
+                self.step_hash_blocking(cycle, resolved, sort_open)
             else:
-                self.lose("sort windows full", self.settings.lanes)
+                self.step_hash_revised(cycle, resolved, sort_open)
             self.step_sort(cycle, resolved)
             self.step_quantizer(cycle)
             self.step_input(cycle)
@@ -527,80 +702,98 @@ def estimate(settings, config, sectors):
 
 # Cases of the run record
 
+LOOKUPS = {
+    "as planned": dict(lookup="blocking", h3=PLANNED_H3),
+    "blocking, new H3": dict(lookup="blocking", h3=vfe_model.H3),
+    "as revised": dict(lookup="revised", h3=vfe_model.H3),
+}
+RATES = (1, 2, 3, 4, 6, 8)
+SPREADS = {"200-500": (200, 500), "200": (200, 200), "500": (500, 500), "511": (511, 511)}
+
+
+@dataclass
+class Case:
+    lookup: str
+    lanes: int
+    rate: int
+    spread: str
+    seed: int
+    sectors: int
+
+
 def run_case(case):
     """Generate one workload and estimate it."""
-    name, settings, points_per_voxel, voxels, seed, sectors = case
-    scene = workload.generate(seed, sectors, points_per_voxel, voxels)
+    scene = workload.generate(case.seed, case.sectors, case.rate, SPREADS[case.spread])
     figures = workload.statistics(scene)
-    result = estimate(settings, scene.config, scene.sectors)
-    return name, points_per_voxel, figures, result
+    settings = Settings(lanes=case.lanes, **LOOKUPS[case.lookup])
+    return case, figures, estimate(settings, scene.config, scene.sectors)
 
 
 def cases(seed, sectors):
-    rates = (1, 2, 3, 4, 6, 8)
-    spread = (200, 500)
     table = []
-    for lanes in (2, 1, 3):
-        for rate in rates:
-            table.append(("L = %d" % lanes, Settings(lanes=lanes), rate, spread, seed, sectors))
-    for voxels in (200, 500, 511):
-        table.append(("L = 2, %d voxels" % voxels, Settings(lanes=2), 4, (voxels, voxels),
-                      seed, sectors))
-    for rate in rates:
-        table.append(("L = 2, reads of 2 extra cycles", Settings(lanes=2, read_extra=2), rate,
-                      spread, seed, sectors))
-    for rate in rates:
-        table.append(("L = 2, 16 lookups per lane", Settings(lanes=2, lookups_per_lane=16), rate,
-                      spread, seed, sectors))
-    for lookups, rate, voxels in ((1, 8, 511), (16, 4, 200), (16, 4, 500), (16, 4, 511),
-                                  (16, 8, 511), (8, 4, 511), (8, 8, 511)):
-        name = "L = 2, %d voxels" % voxels
-        if lookups > 1:
-            name = "L = 2, %d lookups, %d voxels" % (lookups, voxels)
-        table.append((name,
-                      Settings(lanes=2, lookups_per_lane=lookups), rate, (voxels, voxels),
-                      seed, sectors))
+    for lookup in ("as planned", "as revised"):
+        for lanes in (1, 2, 3):
+            for rate in RATES:
+                table.append(Case(lookup, lanes, rate, "200-500", seed, sectors))
+        for spread in ("200", "500", "511"):
+            for rate in RATES:
+                table.append(Case(lookup, 2, rate, spread, seed, sectors))
+    for spread in ("200-500", "511"):
+        table.append(Case("blocking, new H3", 2, 4, spread, seed, sectors))
     return table
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(
-        description="Estimate the rate of the planned pipeline on the sustained workload.")
+        description="Estimate the rate of the hash lookups on the sustained workload.")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--sectors", type=int, default=4)
     parser.add_argument("--jobs", type=int, default=4, choices=range(1, 5))
     arguments = parser.parse_args(argv)
 
     table = cases(arguments.seed, arguments.sectors)
-    print("estimate: %d runs on %d processes" % (len(table), arguments.jobs))
+    print("estimate: seed %d, %d runs on %d processes" % (arguments.seed, len(table), arguments.jobs))
     rows = []
     with Pool(arguments.jobs) as pool:
-        for row in pool.imap(run_case, table):
-            name, _, figures, result = row
-            print("estimate: %-32s ppvs %.2f  %.3f points/cycle" %
-                  (name, figures.points_per_voxel_per_sweep, result.points_per_cycle))
-            rows.append(row)
+        for case, figures, result in pool.imap(run_case, table):
+            print("estimate: %-16s L = %d  %-7s voxels  ppvs %.2f  %.3f points/cycle" % (
+                case.lookup, case.lanes, case.spread, figures.points_per_voxel_per_sweep,
+                result.points_per_cycle))
+            rows.append((case, figures, result))
 
-    # Print the summary table
+    # Print every run
     print()
-    print("%-32s %5s %7s %7s %8s %7s %7s  %s" % (
-        "case", "ppvs", "voxels", "points", "dropped", "pts/cyc", "acc/pt",
-        "largest lane losses (lane-cycles per point)"))
-    for name, _, figures, result in rows:
+    print("%-16s %2s %-7s %5s %7s %7s %8s %7s %7s %7s  %s" % (
+        "lookup", "L", "range", "ppvs", "voxels", "points", "dropped", "pts/cyc", "acc/pt",
+        "reads", "largest lane losses (lane-cycles per point)"))
+    for case, figures, result in rows:
         loss = sorted(result.lost.items(), key=lambda item: -item[1])
         largest = ", ".join("%s %.2f" % (cause, count / result.points) for cause, count in loss[:2])
-        dropped = (figures.probe + figures.full) / figures.points
-        print("%-32s %5.2f %7.0f %7.0f %7.1f%% %7.3f %7.3f  %s" % (
-            name, figures.points_per_voxel_per_sweep,
+        dropped = (result.drops["probe"] + result.drops["full"]) / result.points
+        print("%-16s %2d %-7s %5.2f %7.0f %7.0f %7.1f%% %7.3f %7.3f %7.3f  %s" % (
+            case.lookup, case.lanes, case.spread, figures.points_per_voxel_per_sweep,
             sum(figures.voxels) / figures.sectors, figures.points / figures.sectors,
-            100 * dropped, result.points_per_cycle, result.accesses_per_point, largest))
+            100 * dropped, result.points_per_cycle, result.accesses_per_point,
+            result.bank_reads / result.points, largest))
 
-    # Print the losses at four points per voxel per sweep
-    for name, rate, figures, result in rows:
-        if rate != 4 or name not in ("L = 2", "L = 2, 16 lookups per lane"):
+    # Print points per cycle against points per voxel per sweep
+    print()
+    print("points per cycle at %s points per voxel per sweep" % ", ".join(str(rate) for rate in RATES))
+    columns = {}
+    for case, _, result in rows:
+        columns.setdefault((case.lookup, case.lanes, case.spread), {})[case.rate] = result
+    for (lookup, lanes, spread), results in columns.items():
+        figures = "  ".join("%5.3f" % results[rate].points_per_cycle if rate in results else "    -"
+                            for rate in RATES)
+        print("  %-16s L = %d  %-7s  %s" % (lookup, lanes, spread, figures))
+
+    # Print the losses at the stated workload
+    for case, figures, result in rows:
+        if case.lanes != 2 or case.rate != 4 or case.spread != "200-500":
             continue
         print()
-        print("%s at %.2f points per voxel per sweep:" % (name, figures.points_per_voxel_per_sweep))
+        print("%s, L = 2 at %.2f points per voxel per sweep:"
+              % (case.lookup, figures.points_per_voxel_per_sweep))
         print("  lane-cycles lost per point:")
         for cause, count in sorted(result.lost.items(), key=lambda item: -item[1]):
             print("    %-28s %.3f" % (cause, count / result.points))
