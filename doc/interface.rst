@@ -8,10 +8,14 @@ configuration fields) is given in *Brooklime-VFE specification*.
 Ports
 -----
 
-Every output is driven from a flip-flop. Every input except the clocks,
-resets and ``bb_rsp_ready`` goes to a flip-flop, or to the first register of
-a synchronizer, with no logic on the way. ``bb_rsp_ready`` also steers the
-response register, so that a response can be taken in every cycle.
+Every output is driven from a flip-flop, except ``scan_out``, which is tied
+low until the scan chains are stitched. Every input except the clocks,
+resets, the ring's inputs and ``bb_rsp_ready`` goes to a flip-flop, or to the
+first register of a synchronizer, with no logic on the way. ``bb_rsp_ready``
+also steers the response register, so that a response can be taken in every
+cycle. ``ring_sin``, ``ring_shift`` and ``ring_update`` pass through the
+ring's control logic to its registers and clock gates, which their 4 ns
+budget allows.
 
 ==================================== === ===== ============ ===================================
 Port                                 Dir Bits  Clock        Meaning
@@ -39,7 +43,7 @@ Port                                 Dir Bits  Clock        Meaning
 ``stat_drop_probe``                  out 16    ``clk``      points dropped at the probe limit
 ``stat_drop_full``                   out 16    ``clk``      points dropped with 511 voxels
 ``stat_sectors``                     out 16    ``clk``      sectors released by the backbone
-``stat_busy``                        out 1     ``clk``      a point or a sector is in the block
+``stat_busy``                        out 1     ``clk``      a sector holds a buffer set
 ``ring_sin``                         in  1     ``ring_clk`` serial data in
 ``ring_shift``                       in  1     ``ring_clk`` shift one bit
 ``ring_update``                      in  1     ``ring_clk`` request an update
@@ -50,8 +54,11 @@ Port                                 Dir Bits  Clock        Meaning
 ``scan_out``                         out 16    see below    scan chain outputs
 ==================================== === ===== ============ ===================================
 
-The counters saturate at 65535 and clear only on a core reset. Chains 0 to
-14 hold ``clk`` registers and chain 15 the ``ring_clk`` registers.
+The counters saturate at 65535 and clear only on a core reset. ``stat_busy``
+is high while a sector holds a buffer set, from the cycle in which its first
+point enters the hash unit until the backbone releases it. Points that are
+still in the input buffer or the quantizer do not show in it. Chains 0 to 14
+hold ``clk`` registers and chain 15 the ``ring_clk`` registers.
 
 Point stream
 ------------
@@ -97,52 +104,64 @@ Configuration ring
 ------------------
 
 The ring is a 1968-bit shift register on ``ring_clk``, with the field map of
-the specification. At a rising edge where ``ring_shift`` is high and the ring
-is neither busy nor in reset, ``ring_sin`` enters bit 1967, every bit moves
-down by one, and the old bit 0 appears on ``ring_sout``. So a configuration
-word C is shifted in from C[0] to C[1967], and the old contents come out in
-the same order.
+the specification. Its inputs are sampled at rising edges of ``ring_clk``.
 
-At a rising edge where ``ring_update`` is high and the ring is neither busy
-nor in reset, the update is accepted. ``ring_busy`` is high from the next
-edge until the core has copied the configuration and the handshake has
-closed. While it is high, ``ring_shift`` and ``ring_update`` are ignored. If
-``ring_shift`` and ``ring_update`` are high at the same edge, the bit is
-shifted and the update covers the new contents.
+At an edge where ``ring_shift`` is high and the ring is neither busy nor in
+reset, ``ring_sin`` enters bit 1967, every bit moves down by one, and the old
+bit 0 appears on ``ring_sout`` after that edge. ``ring_sout`` holds its value
+at edges where no bit is shifted. So you shift a configuration word C in from
+C[0] to C[1967], and the old contents come out in the same order.
+
+At an edge where ``ring_update`` is high and the ring is neither busy nor in
+reset, the update is accepted and ``ring_busy`` is high after that edge.
+While it is high, ``ring_shift`` and ``ring_update`` are ignored and the
+ring's contents do not change. If ``ring_shift`` and ``ring_update`` are high
+at the same edge, the bit is shifted and the update covers the new contents.
 
 An accepted update is applied at the first sector boundary after the core
 sees it: the first point of the next sector entering the block and every
 later point use the new grid, and that sector's features and every later
 sector's use the new encoder fields. An update accepted while the block is
-idle is applied to the next sector that arrives. ``ring_busy`` stays high
-until then. Shift the next configuration in only while ``ring_busy`` is low.
+idle is applied to the next sector that arrives, and ``ring_busy`` stays high
+until then. After the core has taken the update, ``ring_busy`` falls within
+six ring cycles, when the handshake has closed. An update that follows
+closely is taken by the core only after the encoder has started the sector of
+the previous one, and ``ring_busy`` stays high meanwhile. Shift the next
+configuration in only while ``ring_busy`` is low.
 
 Resets
 ------
 
-================ =========================== ==========================================
-Reset            Minimum length              Effect
-================ =========================== ==========================================
-``rst_n``        8 ``clk`` cycles and         every sector in flight is dropped, the
-                 3 ``ring_clk`` cycles        counters clear, and the core's copy of the
-                                              configuration returns to reset values
-``ring_rst_n``   4 ``ring_clk`` cycles and    the ring clears; the core's copy is
-                 8 ``clk`` cycles             unchanged
-================ =========================== ==========================================
+Hold each reset for at least the minimum length of *Brooklime-VFE
+specification*, Clocks and resets. Counting the rising edges of the reset's
+own clock from the first one after the pin changes, the ports behave as
+follows.
 
-Each reset is internally asserted at the third rising edge of its clock after
-the pin falls, and released at the third rising edge after the pin rises.
-Between the pin's fall and the internal assertion the ports go on working,
-and what they take then is discarded. While the core's internal reset is
-asserted, ``s_axis_tready``, ``bb_req_ready``, ``bb_sector_valid`` and
-``bb_rsp_valid`` are low. While the ring's internal reset is asserted,
-``ring_shift`` and ``ring_update`` are ignored and ``ring_busy`` is low.
+================== ============================================ ============================================
+Edge               ``rst_n`` (``clk`` edges)                    ``ring_rst_n`` (``ring_clk`` edges)
+================== ============================================ ============================================
+1 and 2 after the  the ports go on working                      the ring goes on working
+fall
+3 after the fall   the internal reset rises                     ``ring_busy`` falls, and ``ring_shift``
+                                                                and ``ring_update`` are ignored from here
+4 after the fall   every output takes its reset value:          the fields and ``ring_sout`` are 0
+                   ``s_axis_tready``, ``bb_req_ready``,
+                   ``bb_sector_valid`` and ``bb_rsp_valid``
+                   are low and the counters are 0. Transfers
+                   taken at edges 1 to 4 are discarded
+3 after the rise   the last edge at which the core is reset     the last edge at which ``ring_shift`` and
+                                                                ``ring_update`` are ignored
+4 after the rise   the core runs, and the ready outputs can     ``ring_shift`` and ``ring_update`` are
+                   rise after this edge                         taken
+================== ============================================ ============================================
 
 A core reset alone leaves the ring's contents as they are, and an update
-still pending in the ring is applied after the reset ends. A ring reset alone
-never changes the core's copy. An update that a ring reset interrupts before
-the core has copied it is not applied. One that the core had copied is
-applied as usual.
+still pending in the ring is applied after the reset ends. If the ring had
+already seen the core's acknowledge, the update is complete and the core's
+copy stays at its reset values, so pulse ``ring_update`` again after a core
+reset to restore the configuration. A ring reset alone never changes the
+core's copy. An update that a ring reset interrupts before the core has
+copied it is not applied. One that the core had copied is applied as usual.
 
 Where requests meet
 -------------------
@@ -173,8 +192,10 @@ Scan
 
 In the ``shift`` mode ``scan_en`` is 1, both clocks run at 200 MHz, and every
 register shifts from ``scan_in[c]`` to ``scan_out[c]`` along chain c. The
-chains are stitched by location after placement. Each chain holds registers
-of one clock only. ``SDFH`` scan registers have only an inverted output, so a
-chain may invert the shifted data. The number of registers on each chain and
-its polarity are reported by the layout flow. In the ``func`` mode
-``scan_en`` must be 0.
+chains are stitched by location after placement. Until then the RTL ties
+``scan_out`` low and leaves ``scan_in`` open. ``scan_en`` also drives the test
+enable of every clock gate, which holds the gate open. Each chain holds
+registers of one clock only. ``SDFH`` scan registers have only an inverted
+output, so a chain may invert the shifted data. The number of registers on
+each chain and its polarity are reported by the layout flow. In the ``func``
+mode ``scan_en`` must be 0.

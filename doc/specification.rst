@@ -418,18 +418,19 @@ The core serves a request when the first group of a sector enters the
 quantizer, provided that it sees the request high, its acknowledge is low and
 no encoder load is pending. In that cycle it copies the quantizer fields into
 the quantizer's copy, notes the sector's number and raises the acknowledge.
-The encoder fields enter the holding registers at the next edge, while the
-ring still holds them. When the encoder starts that sector, the encoder's
-copy is loaded from the holding registers. The core serves no further request
-until that load has happened, so a second update waits in the ring with
-``ring_busy`` high. Each sector thus uses one configuration throughout.
+The encoder fields enter the holding registers once per request, as soon as
+the core sees the request and no earlier update still waits for its encoder
+load, so they are in place by the serve. When the encoder starts that
+sector, the encoder's copy is loaded from the holding registers. The core
+serves no further request until that load has happened, so a second update
+waits in the ring with ``ring_busy`` high. Each sector thus uses one
+configuration throughout.
 
 The core keeps the sector's number modulo 8, by counting the groups that
 start a sector and the encoder starts. This relies on every sector that
 enters the quantizer being started on the encoder exactly once and in order,
-a sector without voxels included, and on a sector reaching the encoder no
-sooner than two cycles after its first group. No more than three sectors lie
-between the two points, well within the count.
+a sector without voxels included. No more than three sectors lie between the
+two points, well within the count.
 
 A reset of one domain during an update has these outcomes.
 
@@ -450,12 +451,12 @@ A reset of one domain during an update has these outcomes.
 Clocks and resets
 -----------------
 
-========== =========== ============ ============ ================================
-Clock      Port        func period  shift period Registers
-========== =========== ============ ============ ================================
-``clk``    ``clk``     714 ps       5 ns         everything but the ring
-``ring_clk`` ``ring_clk`` 10 ns     5 ns         the configuration ring
-========== =========== ============ ============ ================================
+============ ============ ============ ============ ================================
+Clock        Port         func period  shift period Registers
+============ ============ ============ ============ ================================
+``clk``      ``clk``      714 ps       5 ns         everything but the ring
+``ring_clk`` ``ring_clk`` 10 ns        5 ns         the configuration ring
+============ ============ ============ ============ ================================
 
 The two clocks are asynchronous in both modes. In the ``func`` mode
 ``scan_en`` is 0. In the ``shift`` mode ``scan_en`` is 1, every clock gate is

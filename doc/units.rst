@@ -39,6 +39,51 @@ and a ``clock_gate`` whose enable is ``ce``. ``rdata`` is the macro's output,
 valid in the cycle after the access, and holds until the next access. The
 wrapper adds no register.
 
+Top level
+---------
+
+``vfe`` holds the units below, connected as the tables of this document
+give. It has no logic of its own apart from the two reset synchronizers.
+
+============================= ================== ============ =========== ==========
+Instance                      Module             Clock        ``scan_en`` Reset copy
+============================= ================== ============ =========== ==========
+``core_reset``                ``reset_sync``     ``clk``      no          --
+``ring_reset``                ``reset_sync``     ``ring_clk`` no          --
+``u_point_in``                ``point_in``       ``clk``      yes         0
+``quantizer[i].u_quant_lane`` ``quant_lane``     ``clk``      yes         10 + i
+``u_hash_insert``             ``hash_insert``    ``clk``      yes         1
+``u_sort_window``             ``sort_window``    ``clk``      yes         2
+``u_segment_reduce``          ``segment_reduce`` ``clk``      yes         3
+``u_acc_file``                ``acc_file``       ``clk``      yes         4
+``u_sector_ctrl``             ``sector_ctrl``    ``clk``      no          5
+``u_encoder``                 ``encoder``        ``clk``      yes         6
+``u_bb_port``                 ``bb_port``        ``clk``      yes         7
+``u_cfg_ring``                ``cfg_ring``       ``ring_clk`` yes         ring
+``u_cfg_core``                ``cfg_core``       ``clk``      yes         8
+``u_status``                  ``status``         ``clk``      no          9
+============================= ================== ============ =========== ==========
+
+``reset_sync`` (parameter ``COPIES``) has ``clk``, ``rst_n``, ``rst_early``
+and ``rst[COPIES-1:0]``. The inverted pin passes a ``sync_2ff``, whose output
+is ``rst_early``, and one more register for each copy gives ``rst``. The core's
+instance has 10 + L copies, one for each core unit, and synthesis must keep
+them apart. The ring's instance has one copy, and ``cfg_ring`` also takes
+``rst_early``.
+
+The tables of the units leave these connections open.
+
+* The lanes run in lockstep. Lane i takes ``group_points[64i+63:64i]`` and
+  ``group_lane_valid[i]``, and every lane takes ``group_valid`` and
+  ``group_last``. ``hash_insert`` takes ``in_group`` and ``in_last`` from
+  lane 0, so the other lanes' ``out_group`` and ``out_last`` are unused.
+* Lane i's ``out_outside`` drives ``drop_outside[i]`` of ``status``.
+* ``cfg_core`` takes ``group_valid`` and ``group_first`` from ``point_in``
+  and ``encode_start`` from ``sector_ctrl``.
+* ``status`` takes ``sector_count`` and ``busy`` from ``sector_ctrl``.
+* ``scan_en`` drives every unit marked in the table. ``scan_out`` is tied low
+  and ``scan_in`` is left open until the layout flow stitches the chains.
+
 point_in
 --------
 
@@ -235,24 +280,69 @@ feature SRAMs and the four coordinate SRAMs.
 cfg_ring and cfg_core
 ---------------------
 
-============================ === ==================================================
-Signal                       Dir Meaning
-============================ === ==================================================
-``ring_sin``, ``ring_shift``, in  ports (``cfg_ring``)
+============================== === ================================================
+Signal                         Dir Meaning
+============================== === ================================================
+``ring_rst``                   in  ``cfg_ring``: the ring's internal reset
+``ring_rst_early``             in  ``cfg_ring``: the synchronizer's output, one
+                                   ring cycle ahead of ``ring_rst``
+``ring_sin``, ``ring_shift``,  in  ports (``cfg_ring``)
 ``ring_update``
-``ring_sout``, ``ring_busy`` out ports (``cfg_ring``)
-``ring_fields[1967:0]``      out ``cfg_ring`` to ``cfg_core``, stable while the
-                                 request is high
-``ring_request``             out ``cfg_ring`` to ``cfg_core`` (ring clock)
-``core_acknowledge``         out ``cfg_core`` to ``cfg_ring`` (core clock)
-``sector_first``             in  ``cfg_core``: ``group_valid & group_first``
-``encode_start``             in  ``cfg_core``
-``origin_*``, ``recip_*``    out ``cfg_core`` to the lanes
-``weight``, ``bias``,        out ``cfg_core`` to the encoder
+``ring_sout``, ``ring_busy``   out ports (``cfg_ring``)
+``ring_fields[1967:0]``        out ``cfg_ring`` to ``cfg_core``, stable while
+                                   ``ring_busy`` is high
+``ring_request``               out ``cfg_ring`` to ``cfg_core`` (ring clock)
+``core_acknowledge``           out ``cfg_core`` to ``cfg_ring`` (core clock)
+``group_valid``,               in  ``cfg_core``: from ``point_in``, sampled
+``group_first``                    directly
+``encode_start``               in  ``cfg_core``: from ``sector_ctrl``
+``origin_*``, ``recip_*``      out ``cfg_core`` to the lanes
+``weight``, ``bias``,          out ``cfg_core`` to the encoder
 ``scale``, ``shift``
-============================ === ==================================================
+============================== === ================================================
 
-Each unit synchronizes the other clock's handshake signal itself.
+Each unit synchronizes the other clock's handshake signal itself, with a
+``sync_2ff``.
+
+``cfg_ring`` takes ``ring_shift`` and ``ring_update`` only while
+``ring_busy``, ``ring_rst`` and ``ring_rst_early`` are all low. The request
+and ``ring_busy`` reset from ``ring_rst_early``, and the fields and
+``ring_sout`` from ``ring_rst``. The request falls when the synchronized
+acknowledge is high, and ``ring_busy`` falls when the request is low and the
+synchronized acknowledge is low.
+
+``cfg_core`` serves a request at an edge where ``group_valid`` and
+``group_first`` are high, the synchronized request is high, its acknowledge is
+low and no encoder load is pending. At that edge it loads the quantizer copy
+from ``ring_fields[95:0]``, raises ``core_acknowledge``, notes the sector's
+number and marks the encoder load pending. The holding registers take
+``ring_fields[1967:96]`` once per request, at the first edge where the
+synchronized request is high, the acknowledge is low and no encoder load is
+pending, which is never later than the serve. Their clock gate therefore
+follows from the request synchronizer alone. The acknowledge falls at the
+first edge at which the synchronized request is low. Two 3-bit counters,
+cleared by ``rst``, count the edges with ``group_valid`` and ``group_first`` high and
+those with ``encode_start`` high. At the ``encode_start`` whose count equals
+the noted number, the encoder copy is loaded from the holding registers.
+
+Because the quantizer copy changes at the edge that takes a sector's first
+group, the lanes read ``origin_*`` and ``recip_*`` only from their second
+stage on. ``cfg_core`` also needs every sector whose first group enters the
+quantizer to get exactly one ``encode_start``, in order, a sector without
+voxels included.
+
+=================== ===== ===================================== ==============================
+Register            Bits  Clock gate enable                     Gates
+=================== ===== ===================================== ==============================
+ring fields         1968  accepted shift, or ``ring_rst``       16, of 123 bits each
+quantizer copy      96    serve, or ``rst``                     1
+holding registers   1872  first load of a request, or ``rst``   16, one for each layer output
+encoder copy        1872  encoder load, or ``rst``              16, one for each layer output
+=================== ===== ===================================== ==============================
+
+The group of layer output j holds ``w[j][0]`` to ``w[j][9]``, ``bias[j]``,
+``scale[j]`` and ``shift[j]`` (117 bits). A gated register loads 0 at an edge
+where its reset is high.
 
 status
 ------
@@ -260,10 +350,16 @@ status
 ============================ === ==================================================
 Signal                       Dir Meaning
 ============================ === ==================================================
-``drop_outside[L-1:0]``      in  pulses from the lanes
-``drop_probe[L-1:0]``        in
-``drop_full[L-1:0]``         in
-``sector_count``             in
-``busy``                     in  any unit holds work
+``drop_outside[L-1:0]``      in  pulses from the lanes' ``out_outside``
+``drop_probe[L-1:0]``        in  from ``hash_insert``
+``drop_full[L-1:0]``         in  from ``hash_insert``
+``sector_count``             in  from ``sector_ctrl``
+``busy``                     in  from ``sector_ctrl``
 ``stat_*``                   out ports
 ============================ === ==================================================
+
+The pulses of one cycle are counted and registered where they arrive, and the
+count is added to its counter in the next cycle, so a counter shows an event
+two cycles after its pulse. The counters hold at 65535. ``stat_busy`` follows
+``busy`` two cycles late. ``rst`` clears every register. A cycle's count has
+two bits, which covers L up to 3.
