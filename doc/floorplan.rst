@@ -1,0 +1,372 @@
+Brooklime-VFE floorplan and clocking
+====================================
+
+The block is a long, low strip between the point aggregation DMA on its
+north side and the sparse-convolution backbone on its south side. Data flows
+west to east along it. Points enter above the west end, pass the quantizer
+lanes, the hash banks, the sort and the accumulator file, and leave as
+features below the east end. The sixteen SRAMs stand across the strip as
+walls, each flush with the north or the south core edge, and the logic of
+each unit fills the space between the walls that it uses. The function is
+given in *Brooklime-VFE specification* and the ports in *Brooklime-VFE
+interface*.
+
+The figures below come from the synthesized netlist of the current RTL at
+``LANES`` = 2 (122,943 cells, 33,118 of them flops). Every figure that rests
+on the SRAMs' typical-only Liberty views is an estimate.
+
+Outline
+-------
+
+The flow sizes the core from the synthesized netlist. The utilization,
+which is the cell area plus the macro area over the core area, is 62% at
+the start, and the core is about 4.5 times as wide as it is tall. The core
+must be at least 98 um tall, which is an 84 um SRAM plus a 14 um channel.
+
+=================================== ====================================
+Figure                              Value
+=================================== ====================================
+Synthesized cell area               19,347.8 um2
+Macro area (LEF)                    14,140.6 um2
+Core area for 62%                   54,013.5 um2
+Height for 4.5:1                    109.56 um, rounded up to 406 rows
+Core                                492.750 x 109.620 um (9,125 sites)
+Aspect ratio                        4.50
+Utilization                         62.0%
+Die                                 497.070 x 113.940 um
+=================================== ====================================
+
+The core is a whole number of rows (0.27 um) and sites (0.054 um). The die
+adds a margin of 2.16 um on every side, which holds the supply ring and the
+pins. That margin is a whole number of rows and of the 0.048 um M4 pitch,
+so the M4 pins of an SRAM flush with the south core edge fall on tracks. An
+SRAM flush with the north edge is placed on the same M4 grid, up to 0.047 um
+below the edge. The flow also adds rows until the gap beside an 84 um SRAM
+is at least 14 um, which the current outline exceeds with 25.58 um.
+
+With the plan's first estimate of 12,700 um2 of cells, the same rules give a
+core of 440.5 x 98.28 um. The outline follows each synthesis until RTL
+freeze. At freeze you write the measured core into ``frozen_core`` in
+``flow/settings.tcl``, and the flow and the check keep it from then on.
+
+Strip
+-----
+
+The strip is cut into six regions from west to east. The logic regions and
+the channels beside the macros share the length that the macros leave, in
+proportion to the cell area of the units that they hold. The flow measures
+that area per unit from the netlist. Synthesis keeps unit names on
+registers only, so a gate takes the unit of the nearest named cell that it
+is wired to. A channel counts towards the region named beside it below.
+Region A and region F are at least as wide as their 259 pins need at two
+tracks each (29.2 um).
+
+====== ================== ===================================================== ===========
+Region x (um)             Contents                                              Cell area
+====== ================== ===================================================== ===========
+A      2.160 to 31.374    ring and clock entry, input buffer, quantizer lanes   1,817 um2
+B      40.304 to 74.594   hash insert logic, valid bits, recent-key table       3,989 um2
+C      151.524 to 188.298 sort window and segment reduce                        4,184 um2
+D      188.298 to 225.612 accumulator file and its port logic, sector control   4,222 um2
+E      276.332 to 312.890 encoder and the core copy of the configuration        4,166 um2
+F      363.610 to 392.910 backbone port and status                              954 um2
+====== ================== ===================================================== ===========
+
+The regions only decide where the macros stand. No cell is fenced, so the
+placer spreads each unit over its region, the channels beside it and the
+strips above and below the macros.
+
+The macros stand as follows. A stack holds two 42 um SRAMs in one column,
+one flush south and one flush north, with a 25.6 um corridor of rows between
+them.
+
+====================== =============================== ====== ====== ==========
+Column x (um)          Macros                          Edge   Orient Pins face
+====================== =============================== ====== ====== ==========
+31.374 to 40.304       hash banks 0 (south), 1 (north) stack  MY     east (B)
+74.594 to 83.524       hash banks 2 (south), 3 (north) stack  R0     west (B)
+100.804 to 117.524     record, set 0 even IDs          north  MY     east
+134.804 to 151.524     record, set 0 odd IDs           south  MY     east (C)
+225.612 to 242.332     record, set 1 even IDs          north  R0     west (D)
+259.612 to 276.332     record, set 1 odd IDs           south  R0     west
+312.890 to 329.610     feature, set 0 even IDs         north  MY     east
+346.890 to 363.610     feature, set 0 odd IDs          south  MY     east (F)
+392.910 to 409.630     feature, set 1 even IDs         north  R0     west (F)
+426.910 to 443.630     feature, set 1 odd IDs          south  R0     west
+460.910 to 469.270     coordinates, set 0 even, odd    stack  R0     west
+486.550 to 494.910     coordinates, set 1 even, odd    stack  R0     west
+====================== =============================== ====== ====== ==========
+
+The x positions are those of the current outline. The flow finds every
+macro by its master and by the unit in its instance name, and takes the
+index in name order as two times the buffer set plus the ID parity.
+
+The two hash bank stacks face the hash logic in region B from both sides.
+The sort and segment units stand directly against the file, so the 2L update
+ports (about 430 signals) cross no wall. The record SRAMs are split into
+two pairs. Set 0 stands west of region C with its pins facing east,
+and set 1 east of region D with its pins facing west, so that neither pair
+stands between the sort and the file. Each pair is staggered north and
+south, so the fill and evict traffic of the far SRAM of a pair passes the
+near one through the 25.6 um strip beside it or over it on M6. The feature
+SRAMs face the backbone logic of region F from both sides, and the two
+coordinate stacks stand flush with the east core edge.
+
+A 17.28 um channel is left between the hash bank stack of region B and the
+first record SRAM, where the plan had them back to back. Without it, the
+corridor of the stack ended at the back of the record SRAM, and the signals
+from B to C crossed hash bank 2 on M6 on 49% of its tracks. With the channel
+the same bank carried 38%, 48% and 49% in three runs, which differed only
+in the widths of the regions and the places of the extra straps. The gain
+is therefore small and mostly within the scatter between runs.
+
+Macros
+------
+
+Every macro follows these rules, and the floorplan check holds the placed
+design to them.
+
+* It is placed R0 or MY, never rotated, because its pins and supply straps
+  are on horizontal M4 along its left edge. R0 faces its pins west and MY
+  faces them east.
+* It is flush with the north or the south core edge, since shorter rows
+  beside it would get no taps.
+* Its pin edge faces its logic across a channel of at least 10 um. The
+  channels are 17.28 um wide, which is 14 um of rows, a 1.08 um halo on
+  each side and a few sites to spare for snapping. They hold the read
+  registers at the macro pins and the hold buffers.
+* Rows stop 1.08 um short of every macro, and a row segment shorter than
+  14 um is removed, since it would get no tap.
+* A gap between 0.27 um and 14 um beside a macro is covered by a placement
+  blockage. The current floorplan has no such gap.
+
+The hash bank stack at 74.594 um and the first record SRAM are not placed
+back to back, for the reason given above. No other pair of macros stands
+back to back.
+
+Pins
+----
+
+Pins are placed by interface. Signal pins of the north and south edges are
+on M5, those of the west edge on M4, with two tracks between neighbouring
+pins.
+
+=================== ============================================ ===== ==================================
+Interface           Ports                                        Edge  Span
+=================== ============================================ ===== ==================================
+Point stream        ``s_axis_*`` (259)                           north over region A
+Backbone and status ``bb_*``, ``stat_*`` (259)                   south under region F
+Core clock          ``clk``                                      west  4 um window at the middle
+Scan chain c < 15   ``scan_in[c]``, ``scan_out[c]``              west  the c-th fifteenth, from the south
+Other west ports    ``rst_n``, ``ring_*``, ``scan_en``, chain 15 west  anywhere on the west edge
+=================== ============================================ ===== ==================================
+
+No pin is placed on the east edge.
+
+Wall crossings
+--------------
+
+A signal crosses a wall over the macro on M6 (the macro obstructs M1 to M4)
+or through a strip or corridor beside it. The via stacks that join a
+macro's M4 straps to the grid take part of the M6 tracks, so the signals
+over a wall must stay under half of its M6 tracks. That is 656 tracks over
+an 84 um SRAM and 328 over a 42 um one.
+
+``make flow-walls`` routes the placed design globally and counts, for each
+macro, the nets whose M6 guides pass over its middle. The table gives the
+main buses that cross each wall by the data flow, and the count at global
+route.
+
+=================== ===================================================== ======== ====
+Wall                Main buses                                            Nets     Half
+=================== ===================================================== ======== ====
+hash banks 0, 1     lane keys and payloads from A (134)                   45, 109  328
+hash banks 2, 3     point link to C (103), coordinate writes (83)         322, 86  328
+record, set 0 even  as above                                              243      656
+record, set 0 odd   as above, and the set 0 even SRAM port (about 200)    485      656
+record, set 1 even  set 1 odd SRAM port, encoder reads (107), coordinates 498      656
+record, set 1 odd   encoder reads (107), coordinates (83)                 476      656
+feature, set 0 even feature writes (139), coordinates (83)                128      656
+feature, set 0 odd  as above, and the set 0 even read data (128)          330      656
+feature, set 1 even set 1 odd and coordinate read data, writes to them    397      656
+feature, set 1 odd  coordinate reads and writes                           198      656
+coordinates, set 0  set 1 coordinate port (about 80)                      154, 113 328
+coordinates, set 1  none                                                  2, 0     328
+=================== ===================================================== ======== ====
+
+A stack has one figure for each of its SRAMs, south first. Every wall stays
+under half of its M6 tracks, and the global route has no overflow on any
+layer. Hash bank 2 is the tightest wall, at 49%, since signals from the
+lower half of region B cross it to reach the strip under the first record
+SRAM.
+
+Power grid
+----------
+
+The grid is built from these parts.
+
+================ ====== ======================================================================
+Part             Layer  Shape
+================ ====== ======================================================================
+Rails            M1, M2 0.018 um wide on every row boundary, joined along their length
+Core straps      M9     0.8 um wide, VDD and VSS alternating every 14.4 um (28.8 um per net)
+Macro straps     M9     one VDD and one VSS strap over every macro that the pattern misses
+Column straps    M9     one strap of each net in every column between macros that lacks one
+Ring             M8, M9 0.4 um wide, 0.5 um apart, 0.6 um outside the core
+================ ====== ======================================================================
+
+The M9 straps run the full height of the core, over the macros too, and are
+the block's supply pins. Via stacks join them to the rails (M2 to M9) and to
+the M4 supply straps of every macro (M4 to M9). The ring joins the ends of
+all M9 straps on M8. M3 to M7 carry signals only.
+
+The strap pitch follows from the static drop limit of 3% of 0.7 V (21 mV)
+and about 120 mW for the whole block, the first estimate of the plan. Taking
+all of it as cell current over the rows gives
+
+* 171 mA over 39,875 um2 of rows, or 4.30 uA/um2,
+* 2.32 uA per um of rail, since each rail feeds 0.54 um of rows,
+* 27.9 ohm per um of rail, M1 (1.268 ohm/sq) and M2 (0.832 ohm/sq) at
+  0.018 um in parallel.
+
+A rail fed by stacks P apart drops j r P^2 / 8 in the middle, 6.7 mV at
+P = 28.8 um. Each stack carries 67 uA through about 21.6 ohm of cuts (seven
+cuts on each level but one, and a single M5 to M6 cut), another 1.5 mV. The
+straps themselves are fed along their length as pins. The total of 8.2 mV
+(1.2%) leaves room for units that draw 2.5 times the mean. A pitch of 40 um
+would give 15 mV and leave too little, and the straps with their stacks
+already take 9% of the vertical tracks on M3, M5 and M7.
+
+These traps of ASAP7 above M6 are handled in the scripts.
+
+* The grid generator's default via arrays above M6 break the spacing rules.
+  Every connection has a cut pitch of 0.114 um.
+* The platform gives M8 and M9 no resistance, so a drop analysis in the
+  flow stops until they get one. Sign-off takes 0.401 ohm/sq for both.
+* M8 straps across the rows stop the M2 to M9 stacks of the rails under
+  them, and the grid generator leaves those rails unconnected. M8 is
+  therefore used only in the ring, in the die margin.
+
+Clocks
+------
+
+``clk`` enters at the middle of the west edge. Its tree is a buffered trunk
+to the middle of the strip with balanced branches for each region. The
+insertion delay at SS is at most 400 ps, and the registers on port paths
+arrive within 30 ps of the mean. The SRAM clock pins hang on the register
+tree behind their wrapper's clock gate, not on a tree of their own. Every
+clock gate takes ``scan_en`` as its test enable.
+
+``ring_clk`` enters on the west edge too and has a small tree of its own at
+100 MHz. The ring registers stand next to their consumers, so the ring runs
+along the strip.
+
+Scan
+----
+
+After the floorplan, every ``DFFHQN`` flop is replaced by the ``SDFH`` scan
+flop of the same drive and Vt. After the first global placement the flops
+are stitched by location.
+
+* The ``clk`` flops are sorted from south to north and cut into 15 bands of
+  equal count. Chain c runs east along the upper half of band c and back
+  west along the lower half, so both its ports stand on the west edge
+  beside its band.
+* The ``ring_clk`` flops form chain 15, in the same loop over the strip.
+* No chain ends on the first stage of a synchronizer. Where one would, the
+  flow moves the nearest other flop of the chain to its end.
+* ``SDFH`` has only an inverted output, so a chain of n flops inverts when
+  n is odd.
+* ``scan_en`` drives a tree of ``BUFx4f`` buffers built by location, at
+  most 24 loads each, with one buffer at the port.
+* The tie cells that held ``scan_out`` low are removed.
+
+The current chains:
+
+============ ============ ================= ================
+Chains       Clock        Flops             Polarity
+============ ============ ================= ================
+0 to 6       ``clk``      2,076 each        non-inverting
+7            ``clk``      2,077             inverting
+8 to 13      ``clk``      2,076 each        non-inverting
+14           ``clk``      2,077             inverting
+15           ``ring_clk`` 1,976             non-inverting
+============ ============ ================= ================
+
+The flow writes the order of every chain into
+``build/flow/reports/scan_chains.txt``.
+
+Placement
+---------
+
+Placement is timing driven at a target density of 0.60, with the
+functional constraints at SS, 5% OCV and 21 ps of setup uncertainty, and
+with ideal clocks. Ports get buffers, then slew and load are repaired, the
+cells are legalized, and setup is repaired at SS before a last
+legalization.
+
+======================================== ==================
+Result at placement                      Value
+======================================== ==================
+Worst setup slack, ``func``, SS          +11.9 ps
+Total negative slack                     0 ps
+Cells                                    130,983
+Utilization                              67%
+SLVT share                               14.3%
+======================================== ==================
+
+The target is a worst slack of -36 ps or better (5% of the period). The
+SLVT share is counted by unit in ``build/flow/reports/slvt_share.txt`` and
+must stay at or under 25% of the cells.
+
+Floorplan check
+---------------
+
+``make check-floorplan`` reads the placed DEF with OpenROAD and holds it and
+the settings of the flow to these rules.
+
+============ ================================================================================
+Rule         Passes when
+============ ================================================================================
+utilization  the synthesized netlist fills 62% of the core, within one point
+outline      the core is at least 98 um tall, 4.5:1 within 0.2 unless it is at that height,
+             whole rows and sites, and 2.16 um inside the die on every side
+macros       every macro is R0 or MY as the strip gives, flush north or south, inside the core,
+             free of overlaps and in strip order
+keepout      every pin edge faces 10 um or more, every gap under 14 um beside a macro is
+             blocked and empty, and no row is shorter than 14 um
+pin_side     every signal pin is on its interface's edge, the point stream over region A, the
+             backbone and status under region F, none on the east edge, none above M7
+layers       the routing layers end at M7, and supply straps lie on M1, M2, M8 and M9 only
+chains       no plain flop is left, 16 chains run from ``scan_in[c]`` to ``scan_out[c]`` through
+             every scan flop once, each on one clock, none ending on a synchronizer, the core
+             chains within 5% of each other, and ``scan_en`` reaches every flop through buffers
+============ ================================================================================
+
+``make check-floorplan-selftest`` spoils a copy of the placed DEF twice, once
+with the westmost macro turned to R90 and once with ``bb_rsp_valid`` moved to
+the east edge. It passes only if the check fails each copy for the rule that
+was broken.
+
+Running the flow
+----------------
+
+The stages run in the router, one script a stage, each starting from the
+database of the stage before. A stage runs again only when the content of
+one of its inputs changes. The router is named in ``tools/``.
+
+================================= =================================================
+Target                            Result
+================================= =================================================
+``make flow-floorplan``           outline, macros, pins and power grid
+``make flow-place``               scan, placement and ``build/flow/placed.def``
+``make flow-walls``               M6 use over every wall, from a trial global route
+``make flow-picture``             ``runs/layout_placed.png``
+``make check-floorplan``          the floorplan check on the placed design
+``make check-floorplan-selftest`` the check on spoiled copies
+================================= =================================================
+
+The databases are ``build/flow/1_floorplan.odb`` to
+``build/flow/6_detail_place.odb``. The reports in ``build/flow/reports`` give
+the floorplan figures, the worst 20 paths of each group, the slack, the SLVT
+share by unit, the nets across each macro column and the scan chains.

@@ -1,0 +1,85 @@
+# Stage loading
+source [file join [file dirname [info script]] settings.tcl]
+
+set flow_dir $::env(FLOW_DIR)
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+proc read_slow_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc open_stage {name} {
+  puts "Opening $name"
+  read_slow_libraries
+  read_db $::flow_dir/$name.odb
+  read_sdc $::env(FLOW_SDC)
+  source $::rc_script
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_stage {name} {
+  puts "Saving $name"
+  write_db $::flow_dir/$name.odb
+}
+
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# Give every cell the unit of its instance name, or else of the nearest named cell by
+# connection, since synthesis keeps hierarchical names on registers alone
+proc assign_units {block} {
+  array unset ::unit_of
+  set queue {}
+  foreach inst [$block getInsts] {
+    set parts [split [$inst getName] .]
+    if {[llength $parts] > 1} {
+      set ::unit_of($inst) [lindex $parts 0]
+      lappend queue $inst
+    }
+  }
+  array unset seen
+  while {[llength $queue] > 0} {
+    set next {}
+    foreach inst $queue {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [info exists seen($net)]} {
+          continue
+        }
+        set seen($net) 1
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $::unit_fanout_limit} {
+          continue
+        }
+        foreach other_iterm [$net getITerms] {
+          set other [$other_iterm getInst]
+          if {![info exists ::unit_of($other)]} {
+            set ::unit_of($other) $::unit_of($inst)
+            lappend next $other
+          }
+        }
+      }
+    }
+    set queue $next
+  }
+}
+
+proc unit_of {inst} {
+  if {[info exists ::unit_of($inst)]} {
+    return $::unit_of($inst)
+  }
+  return (top)
+}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
