@@ -28,6 +28,20 @@ model = ["tb/models/fakeram7_256x34.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# Port budgets of the shift mode, the project's own: 2 ns of the 5 ns period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Scan ports in func, where only the chain ends are timed
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 # Scan added by the layout flow
 [[inserted]]
 hold = { scan_en = 0 }

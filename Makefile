@@ -1,0 +1,64 @@
+# Brooklime-VFE build
+
+TOP := vfe
+LANES ?= 2
+RTL := $(sort $(wildcard rtl/*.v))
+SIM_MODELS := $(sort $(wildcard tb/models/*.v))
+
+# Slow corner views, cells of each flavor and then the SRAMs
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAMS := fakeram7_256x34 fakeram_256x128 fakeram7_256x32
+SLOW_LIBS := $(foreach vt,LVT SLVT RVT, \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+  $(foreach sram,$(SRAMS),$(KIT_LIB)/$(sram).lib)
+
+.DEFAULT_GOAL := synth
+.PHONY: synth lint bench equiv clean FORCE
+
+# Rewrite a stamp only when the hash of its inputs or settings changes, so that file dates never redo a stage
+define content_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(@F) changed"; fi
+endef
+
+include tools/tools.mk
+-include flow/flow.mk
+
+FORCE:
+
+# Synthesis
+SYNTH_DIR := build/synth
+SYNTH_SDC := constraints/vfe_func.sdc
+SYNTH_NETLIST := $(SYNTH_DIR)/vfe_synth.v
+
+$(SYNTH_DIR)/synth.stamp: $(RTL) constraints/vfe_common.sdc $(SYNTH_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(call content_stamp,LANES=$(LANES) $(SLOW_LIBS) $(TOOL_VERSIONS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.stamp
+	$(synth_recipe)
+
+synth: $(SYNTH_NETLIST)
+
+# Equivalence of a netlist with the RTL, the synthesized one unless NETLIST names another
+NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR := build/equiv
+
+equiv: $(SYNTH_NETLIST) $(NETLIST)
+	$(equiv_recipe)
+
+# Lint
+lint:
+	verilator --lint-only -GLANES=$(LANES) --top-module $(TOP) $(RTL) $(SIM_MODELS)
+
+# Testbench runs
+bench:
+	bash tb/run_bench.sh
+
+# Build outputs, the layout's and sign-off's included
+clean::
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_DIR) build/signoff
