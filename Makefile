@@ -62,3 +62,23 @@ bench:
 # Build outputs, the layout's and sign-off's included
 clean::
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_DIR) build/signoff
+
+# Unit testbenches
+UNITS := point_in quant_lane hash_insert sort_segment acc_file sector_ctrl encoder bb_port cfg status
+
+unit:
+	@for unit in $(UNITS); do echo "Unit $$unit"; bash tb/unit/run_$$unit.sh || exit 1; done
+
+# Sign-off checks on the sources and on the placed design
+SIGNOFF_CONFIG := signoff/vfe.toml
+
+function-checks:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+
+early: $(FLOW_PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out build/signoff/early
+
+# Continuous integration
+ci: lint unit function-checks synth flow-place check-floorplan check-floorplan-selftest early equiv
+
+.PHONY: unit function-checks early ci
