@@ -315,8 +315,9 @@ In the read pipeline the row is registered at the macro's output and
 compared with the key. A hit gives the ID, the point leaves the lane, and
 the key is added to the table if fewer than two entries are added in that
 cycle. A miss moves the point to the next slot and back to the compare
-stage. Several points of one key may read the table at once, since they all
-find the same row. Each probe after the first counts towards the limit of
+stage. A point whose key is already being read in its lane waits for that
+read instead of reading again, and a read of a row that the lane has just
+fetched reuses it. Each probe after the first counts towards the limit of
 eight.
 
 Points leave a lane out of order, from the compare stage or from the read

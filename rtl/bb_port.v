@@ -2,6 +2,7 @@
 module bb_port (
   input  wire         clk,
   input  wire         rst,
+  input  wire         rst_early,
   input  wire         scan_en,
   output reg          bb_sector_valid,
   output reg  [9:0]   bb_sector_voxels,
@@ -76,7 +77,7 @@ module bb_port (
       current_set <= 1'b0;
       released <= 1'b0;
     end else begin
-      bb_sector_valid <= sector_valid_next;
+      bb_sector_valid <= ~rst_early & sector_valid_next;
       released <= release_now;
       if (~bb_sector_valid & sector_valid_next) begin
         bb_sector_voxels <= offer_voxels;
@@ -98,7 +99,7 @@ module bb_port (
       bb_req_ready <= 1'b0;
     end else begin
       outstanding <= outstanding_next;
-      bb_req_ready <= sector_valid_next & (outstanding_next + {3'd0, bb_req_ready} < CAPACITY);
+      bb_req_ready <= ~rst_early & sector_valid_next & (outstanding_next + {3'd0, bb_req_ready} < CAPACITY);
     end
   end
 
@@ -315,7 +316,9 @@ module bb_port (
       if (output_load) begin
         read_pointer <= read_pointer + 4'd1;
       end
-      if (output_free) begin
+      if (rst_early) begin
+        bb_rsp_valid <= 1'b0;
+      end else if (output_free) begin
         bb_rsp_valid <= fifo_filled;
       end
     end

@@ -36,6 +36,7 @@ module bb_port_tb;
   bb_port dut (
     .clk              (clk),
     .rst              (rst),
+    .rst_early        (rst),
     .scan_en          (1'b0),
     .bb_sector_valid  (bb_sector_valid),
     .bb_sector_voxels (bb_sector_voxels),

@@ -1,0 +1,3 @@
+rtl/point_in.v
+rtl/clock_gate.v
+tb/models/ICGx1_ASAP7_75t_R.v
