@@ -22,7 +22,10 @@ The top module has one parameter, ``LANES`` (L), from 1 to 3. It sets the
 number of quantizer and hash lanes (L), the sort window (8L points), the
 accumulator file's update ports (2L) and the encoder's multiply-accumulators
 (20L). The throughput requirement is stated at L = 2, which is the delivered
-value.
+value. One lane takes at most one point a cycle, so L = 1 cannot reach the
+required rate. At L = 2 the block has about 126,000 synthesized cells
+(19,900 um2 of cell area) beside its 16 SRAMs, which replaces the earlier
+planned size of 88,000 cells.
 
 Function
 --------

@@ -113,3 +113,35 @@ passed on this netlist.
 
 Not checked: placed timing, hold, the crossings check (which needs the final
 netlist), and the clock gates' enable timing behind the tree.
+
+Setting LANES
+-------------
+
+The synthesis of the committed RTL (commit 481af4e, with the non-blocking
+hash unit and the spread H3 slots) gives the figures below.
+
+========================== ==============
+Figure                     LANES = 2
+========================== ==============
+Cells (SRAMs aside)        125,933
+Flops                      33,918
+Clock gates                255
+SLVT cells                 17,298 (13.7%)
+Cell area (um2)            19,877
+Estimated slack (ps)       -25
+========================== ==============
+
+``LANES`` = 1 comes nearest the planned 88,000 cells (77,308 in the trial
+above), but one lane takes at most one point a cycle, and its estimate on the
+sustained workload is 0.74 points a cycle against the required 1.4.
+``LANES`` = 3 is further from the plan in size. ``LANES`` stays at 2, and the
+planned size in the specification is corrected to about 126,000 synthesized
+cells, since no logic is added or removed to reach a count.
+
+The largest units at ``LANES`` = 2 are the accumulator file (about 30,600
+placed cells), the hash unit (26,700), the sort window (20,500), the encoder
+(14,400) and the configuration copies (12,100), by the placed run on the
+netlist of the previous day's RTL. Sign-off on this machine is expected to
+need four cores at this size, which the machine's notes give as fitting at
+113,000 cells and failing at 150,000. That is checked at the first whole
+sign-off run.
