@@ -141,31 +141,31 @@ package vfe_tb_pkg;
 
   function automatic logic [9:0] h3_column(int key_bit);
     case (key_bit)
-      0: return 10'h2c9;
-      1: return 10'h1b7;
-      2: return 10'h365;
-      3: return 10'h0de;
-      4: return 10'h3a3;
-      5: return 10'h001;
-      6: return 10'h002;
-      7: return 10'h004;
-      8: return 10'h008;
-      9: return 10'h010;
-      10: return 10'h0f1;
-      11: return 10'h1e2;
-      12: return 10'h3c5;
-      13: return 10'h38a;
-      14: return 10'h315;
-      15: return 10'h020;
-      16: return 10'h040;
-      17: return 10'h080;
-      18: return 10'h100;
-      19: return 10'h200;
-      20: return 10'h22b;
-      21: return 10'h156;
-      22: return 10'h2ac;
-      23: return 10'h159;
-      default: return 10'h2b3;
+      0: return 10'h32d;
+      1: return 10'h24c;
+      2: return 10'h34a;
+      3: return 10'h053;
+      4: return 10'h1f1;
+      5: return 10'h30d;
+      6: return 10'h10c;
+      7: return 10'h026;
+      8: return 10'h001;
+      9: return 10'h096;
+      10: return 10'h2a7;
+      11: return 10'h259;
+      12: return 10'h1e2;
+      13: return 10'h3dd;
+      14: return 10'h30a;
+      15: return 10'h2f1;
+      16: return 10'h17f;
+      17: return 10'h148;
+      18: return 10'h315;
+      19: return 10'h017;
+      20: return 10'h118;
+      21: return 10'h1f5;
+      22: return 10'h336;
+      23: return 10'h0cb;
+      default: return 10'h2ec;
     endcase
   endfunction
 
@@ -187,16 +187,20 @@ package vfe_tb_pkg;
   endfunction
 
   // Pick the low five bits of i_x and i_y so that the key lands on a slot.
-  // Those ten key bits map onto the ten slot bits one to one.
+  // Those ten key bits map onto the ten slot bits one to one, so a search finds exactly one choice.
   function automatic logic [24:0] key_with_slot(int ix_high, int iy_high, int iz, int slot);
     logic [24:0] key;
-    int rest;
-    int low;
+    logic [24:0] trial;
     key = make_key(ix_high << 5, iy_high << 5, iz);
-    rest = home_slot(key);
-    low = rest ^ slot;
-    key[19:15] = low[9:5];
-    key[9:5] = low[4:0];
+    for (int low = 0; low < 1024; low++) begin
+      trial = key;
+      trial[19:15] = low[9:5];
+      trial[9:5] = low[4:0];
+      if (home_slot(trial) == slot) begin
+        return trial;
+      end
+    end
+    $error("no key of the patch lands on slot %0d", slot);
     return key;
   endfunction
 
