@@ -73,12 +73,36 @@ unit:
 SIGNOFF_CONFIG := signoff/vfe.toml
 
 function-checks:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/function
 
 early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out build/signoff/early
 
-# Continuous integration
-ci: lint unit function-checks synth flow-place check-floorplan check-floorplan-selftest early equiv
+# Gate on the flow's final figures: slack, router DRC, unrouted nets, placement and supplies
+FLOW_SUMMARY := $(FLOW_DIR)/reports/summary.txt
 
-.PHONY: unit function-checks early ci
+$(FLOW_SUMMARY): $(FLOW_DIR)/10_finish.odb scripts/flow_summary.tcl
+	@rm -f $@.new
+	@for scene in "func slow" "func fast" "shift slow" "shift fast"; do set -- $$scene; \
+	  echo "Summary of $$1 at the $$2 corner"; \
+	  SUMMARY_MODE=$$1 SUMMARY_CORNER=$$2 SUMMARY_OUT=$@.new SUMMARY_DB=$(FLOW_DIR)/10_finish.odb \
+	    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) scripts/flow_summary.tcl \
+	    > $(FLOW_DIR)/logs/summary_$$1_$$2.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/summary_$$1_$$2.log; exit 1; }; \
+	done
+	@grep -E "^router_violations " $(FLOW_DIR)/reports/detail_route.txt >> $@.new
+	@mv $@.new $@
+
+check-flow: $(FLOW_SUMMARY)
+	python3 scripts/check_flow.py --summary $(FLOW_SUMMARY) --pending signoff/pending
+
+check-flow-selftest:
+	python3 scripts/check_flow.py --self-test
+
+# Continuous integration
+ci: lint unit function-checks synth flow-final flow-gds check-floorplan check-floorplan-selftest early check-flow check-flow-selftest equiv-final
+
+# Equivalence of the last netlist of the flow with the RTL
+equiv-final: $(FLOW_DIR)/final.v
+	$(MAKE) equiv NETLIST=$(FLOW_DIR)/final.v
+
+.PHONY: unit function-checks early ci check-flow check-flow-selftest equiv-final
