@@ -380,6 +380,7 @@ module acc_file #(
   wire request_waiting = request_head != request_tail;
   wire request_pop = request_waiting & (~fill_issue_valid | fill_issue_done);
   wire [3:0] request_index = request_entry[4*request_head[3:0] +: 4];
+  integer    request_slot;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -393,8 +394,14 @@ module acc_file #(
         request_head <= request_head + 5'd1;
       end
     end
-    if (allocate) begin
-      request_entry[4*request_tail[3:0] +: 4] <= entry_index(victim);
+
+    // Decode the tail into a write enable per slot. Yosys turns an indexed
+    // part-select write into a shift by a negative amount, which Verilator
+    // evaluates wrongly in the mutants check.
+    for (request_slot = 0; request_slot < ENTRIES; request_slot = request_slot + 1) begin
+      if (allocate && request_tail[3:0] == request_slot[3:0]) begin
+        request_entry[4*request_slot +: 4] <= entry_index(victim);
+      end
     end
   end
 

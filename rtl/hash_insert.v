@@ -299,8 +299,11 @@ module hash_insert #(
     end
   end
 
-  // Note the row of every macro read
+  // Note the row of every macro read. Each bank compares its own index
+  // rather than taking an indexed part-select write, which Yosys turns into
+  // a shift by a negative amount that Verilator evaluates wrongly.
   integer fetch_lane;
+  integer row_bank;
 
   always @(posedge clk) begin
     if (rst | sector_clear) begin
@@ -308,9 +311,11 @@ module hash_insert #(
       recent_row <= 32'd0;
     end else begin
       for (fetch_lane = 0; fetch_lane < LANES; fetch_lane = fetch_lane + 1) begin
-        if (act_fetch[fetch_lane]) begin
-          recent_row_valid[probe_slot[10*fetch_lane +: 2]] <= 1'b1;
-          recent_row[8*probe_slot[10*fetch_lane +: 2] +: 8] <= probe_slot[10*fetch_lane+2 +: 8];
+        for (row_bank = 0; row_bank < 4; row_bank = row_bank + 1) begin
+          if (act_fetch[fetch_lane] && probe_slot[10*fetch_lane +: 2] == row_bank[1:0]) begin
+            recent_row_valid[row_bank] <= 1'b1;
+            recent_row[8*row_bank +: 8] <= probe_slot[10*fetch_lane+2 +: 8];
+          end
         end
       end
     end
