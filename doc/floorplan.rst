@@ -212,13 +212,16 @@ Rails            M1, M2 0.018 um wide on every row boundary, joined along their 
 Core straps      M9     0.8 um wide, VDD and VSS alternating every 14.4 um (28.8 um per net)
 Macro straps     M9     one VDD and one VSS strap over every macro that the pattern misses
 Column straps    M9     one strap of each net in every column between macros that lacks one
+End straps       M9     one strap of each net within 7.2 um of either end of every column
+Row straps       M8     0.08 um wide, VDD and VSS alternating every 5.4 um (10.8 um per net)
 Ring             M8, M9 0.4 um wide, 0.5 um apart, 0.6 um outside the core
 ================ ====== ======================================================================
 
 The M9 straps run the full height of the core, over the macros too, and are
 the block's supply pins. Via stacks join them to the rails (M2 to M9) and to
-the M4 supply straps of every macro (M4 to M9). The ring joins the ends of
-all M9 straps on M8. M3 to M7 carry signals only.
+the M4 supply straps of every macro (M4 to M9). The M8 straps run across the
+rows and join every M9 strap of their net that they cross, and the ring joins
+the ends of all straps. M3 to M7 carry signals only.
 
 The strap pitch follows from the static drop limit of 3% of 0.7 V (21 mV)
 and about 120 mW for the whole block, the first estimate of the plan. Taking
@@ -237,29 +240,111 @@ straps themselves are fed along their length as pins. The total of 8.2 mV
 would give 15 mV and leave too little, and the straps with their stacks
 already take 9% of the vertical tracks on M3, M5 and M7.
 
+A rail that ends at a macro is fed from one side only and drops j r L^2 / 2
+over the span L to its last strap, four times as much as a rail fed from
+both sides over the same span. The end straps hold that span to 7.2 um,
+which drops 1.7 mV at 120 mW. Without them the first routed design had
+rails whose nearest strap of their net stood 26 um from their end, and
+sign-off read 56 mV there (8.0%), while the mean drop was 1.3 mV. With the
+end straps the M9 straps and their stacks take about 15% of the vertical
+tracks on M3, M5 and M7.
+
+The M8 straps add little to these figures, because every M9 strap is fed
+along its whole length. They tie the M9 straps together across the strip,
+so that a strap whose stacks carry more than their share passes current to
+its neighbours.
+
+Sign-off's power, drop and grid checks on the routed design gave these
+figures. The power is that of the workload at the typical corner, with the
+specification's estimates for the SRAMs, so the drop is an estimate too.
+
+==================================== ============= ==========
+Sign-off check on the routed design  Result        Limit
+==================================== ============= ==========
+Power in the workload                53.4 mW
+Static drop, VDD                     9.96 mV, 1.4% 3%
+Static drop, VSS                     17.3 mV, 2.5% 3%
+Grid, every supply connected         passed
+==================================== ============= ==========
+
+The mean drop is 0.4 mV on VDD and 0.5 mV on VSS. The worst VSS drop lies
+midway between two VSS straps 28.8 um apart, beside a clock leaf buffer
+among the accumulator file's written-back flags, where the current density
+is several times the mean that the pitch was derived from. The 3% limit
+therefore holds with little margin. If the power of the workload grows
+towards the first estimate, the strap pitch must come down.
+
 These traps of ASAP7 above M6 are handled in the scripts.
 
 * The grid generator's default via arrays above M6 break the spacing rules.
   Every connection has a cut pitch of 0.114 um.
 * The platform gives M8 and M9 no resistance, so a drop analysis in the
   flow stops until they get one. Sign-off takes 0.401 ohm/sq for both.
-* M8 straps across the rows stop the M2 to M9 stacks of the rails under
-  them, and the grid generator leaves those rails unconnected. M8 is
-  therefore used only in the ring, in the die margin.
+* An M8 strap over a rail stops the M2 to M9 stacks of that rail and of its
+  neighbours, and the grid generator then leaves those rails unconnected.
+  Each M8 strap therefore lies midway between two rails, 0.095 um from the
+  edge of either rail's stack, which the 0.04 um spacing of M8 allows. The
+  grid generator takes the offset of an M8 strap to its centre line. A
+  first run that took it to the edge placed every strap 0.04 um low and
+  left 1,017 violations of the M8 spacing and the V8 cut spacing.
 
-Clocks
-------
+Clock tree
+----------
 
-``clk`` enters at the middle of the west edge. Its tree is a buffered trunk
-to the middle of the strip with balanced branches for each region. The
-insertion delay at SS is at most 400 ps, and the registers on port paths
-arrive within 30 ps of the mean. The SRAM clock pins hang on the register
-tree behind their wrapper's clock gate, not on a tree of their own. Every
-clock gate takes ``scan_en`` as its test enable.
+``clk`` enters at the middle of the west edge. The tree builder drives it
+from a ``BUFx24`` at the pin along a trunk of ``BUFx12f`` buffers, about
+130 um and 290 um from the west edge, to the middle of the strip, where it
+splits into branches for each group of regions. Below them, 9 to 11 levels
+in all, leaf buffers drive clusters of up to 64 clock pins. The builder
+balances every branch, those behind clock gates included, to a skew of
+30 ps, and aims at 70 ps of slew at the registers at SS, which keeps
+sign-off's limit of 60 ps at the typical corner. Clock wires are priced as
+M5 while the tree is built.
 
-``ring_clk`` enters on the west edge too and has a small tree of its own at
-100 MHz. The ring registers stand next to their consumers, so the ring runs
-along the strip.
+The tree uses SLVT buffers. With LVT buffers the same tree reached 464 to
+496 ps of insertion at SS on the placed design, and with SLVT buffers 347
+to 369 ps. The clock buffers are about 2% of the cells and count towards
+the SLVT share.
+
+The SRAM clock pins hang on the register tree behind their wrapper's clock
+gate. The tree builder treats each gate as a branch of the register tree,
+with the macro's clock pin as its only leaf, so the SRAMs arrive with the
+registers and need no tree of their own. Every clock gate takes
+``scan_en`` as its test enable, and in ``shift`` every register is clocked
+through its gate.
+
+``ring_clk`` enters on the west edge too and has a small tree of its own
+(1,976 registers and about 400 buffers). The ring registers stand next to
+their consumers, so the ring runs along the strip.
+
+Once the tree is built, the flow reads the constraints of both modes again,
+so that the port budgets count from the mean arrival of the tree, and
+repairs setup at SS and hold at FF in both modes. Hold is repaired to a
+margin of 5 ps above the 8 ps of hold uncertainty. The SRAM inputs, which
+need about 50 ps of hold, and the scan paths between neighbouring flops take
+most of the hold buffers.
+
+The figures below come from ``make flow-reports`` on the routed and
+extracted design, with one corner loaded at a time. Latency is the mean of
+the early and the late arrival at a register's clock pin.
+
+============================== ========== ========== ==========
+``clk``                        SS         TT         FF
+============================== ========== ========== ==========
+Mean latency                   341.7 ps   273.5 ps   239.0 ps
+Largest latency                366.2 ps   298.9 ps   267.7 ps
+Skew                           35.4 ps    36.9 ps    43.8 ps
+Port registers from the mean   -10.4 ps   -6.8 ps    -6.3 ps
+SRAM clock pins from the mean  -12.1 ps   -9.1 ps    -7.7 ps
+                               to +7.9 ps to +4.7 ps to +3.3 ps
+Worst register clock-pin slew  51.4 ps    44.6 ps    41.6 ps
+============================== ========== ========== ==========
+
+The limits are 400 ps of insertion at SS, 30 ps between a register on a
+port path and the mean at every corner, and 60 ps of clock-pin slew at the
+typical corner. ``ring_clk`` has 26.1 ps of skew at SS and its port
+registers lie within 15.1 ps of its mean. The figures are the same in both
+modes.
 
 Scan
 ----
@@ -319,6 +404,30 @@ The target is a worst slack of -36 ps or better (5% of the period). The
 SLVT share is counted by unit in ``build/flow/reports/slvt_share.txt`` and
 must stay at or under 25% of the cells.
 
+Routing
+-------
+
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, and keeps
+a quarter of the tracks of every layer in hand for the detailed route. Setup
+and hold are repaired once more on the global routes, in both modes and at
+both corners, and the changes are routed again. The detailed route starts
+only when the global route leaves no gcell edge short of tracks and the
+worst setup slack is -5 ps or better. Signals stay at or below M7.
+
+The kit's technology LEF has no antenna rules, so the antenna check finds
+nothing and no diode is placed. After routing, every gap in the rows is
+filled with ``FILLER`` cells of the neighbouring Vt. Decap cells are left
+out, because their M1 can crowd wires that are already routed. The taps
+stay where the floorplan put them.
+
+The last stage writes ``build/flow/final.def`` and ``build/flow/final.v``
+(without fillers and taps), extracts the wires and times the design in
+every mode and corner. ``scripts/merge_gds.py`` then streams the DEF with
+KLayout through the platform's layer map, keeps every cell as an instance
+and fills the standard cells from the kit's GDS of each Vt. The SRAMs have
+no layout in the kit, so they stay empty cells, which sign-off takes as
+black boxes.
+
 Floorplan check
 ---------------
 
@@ -364,9 +473,17 @@ Target                            Result
 ``make flow-picture``             ``runs/layout_placed.png``
 ``make check-floorplan``          the floorplan check on the placed design
 ``make check-floorplan-selftest`` the check on spoiled copies
+``make flow-cts``                 clock trees and hold repair
+``make flow-route``               global and detailed routing
+``make flow-final``               fill, ``build/flow/final.def`` and ``final.v``
+``make flow-gds``                 ``build/flow/final.gds``
+``make flow-reports``             clock trees at each corner, SLVT share, utilization
+``make flow-picture-routed``      ``runs/layout_routed.png``
 ================================= =================================================
 
 The databases are ``build/flow/1_floorplan.odb`` to
-``build/flow/6_detail_place.odb``. The reports in ``build/flow/reports`` give
+``build/flow/10_finish.odb``. The reports in ``build/flow/reports`` give
 the floorplan figures, the worst 20 paths of each group, the slack, the SLVT
-share by unit, the nets across each macro column and the scan chains.
+share by unit, the nets across each macro column, the scan chains, the
+clock tree, the congestion and the router's remaining violations.
+``make flow-reports`` fails when a clock or cell-mix limit is missed.

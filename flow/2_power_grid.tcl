@@ -14,7 +14,11 @@ proc add_strap {net x0 x1 where} {
       return
     }
   }
-  foreach fraction {0.25 0.75 0.5 0.1 0.9} {
+  set fractions {0.25 0.75 0.5 0.1 0.9}
+  for {set step 0} {$step <= 20} {incr step} {
+    lappend fractions [expr {$step / 20.0}]
+  }
+  foreach fraction $fractions {
     set x [expr {round($x0 + $::width / 2 + $fraction * ($x1 - $x0 - $::width))}]
     set free 1
     foreach strap $::straps {
@@ -72,9 +76,16 @@ foreach column [lsort -integer -index 0 $columns] {
 if {$core_x1 > $free_x} {
   lappend gaps [list $free_x $core_x1]
 }
+# Give every column a strap of each net near both of its ends as well
+# A rail that ends at a macro is fed from one side only, and its drop grows with the square of that span. The
+# first routed design dropped 56 mV on a rail whose nearest VDD strap stood 26 um from its end.
+set end_reach [dbu [expr {$m9_pitch / 4}]]
 foreach gap $gaps {
+  lassign $gap x0 x1
   foreach net {VDD VSS} {
-    add_strap $net {*}$gap "between macros"
+    add_strap $net $x0 $x1 "between macros"
+    add_strap $net $x0 [expr {min($x1, $x0 + $end_reach)}] "at the west end of a column"
+    add_strap $net [expr {max($x0, $x1 - $end_reach)}] $x1 "at the east end of a column"
   }
 }
 
@@ -89,6 +100,12 @@ foreach strap $straps {
   add_pdn_stripe -grid core -layer M9 -width $m9_width -nets $net -number_of_straps 1 \
     -pitch $m9_pitch -offset [microns [expr {$x - $core_x0 - $width / 2}]] -extend_to_core_ring
 }
+
+# Lay M8 straps midway between two rails, where the stacks of both rails pass beside them
+# The grid generator takes the offset of an M8 strap to its centre line.
+set m8_offset [expr {$row_height / 2}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset \
+  -spacing [expr {$m8_pitch / 2 - $m8_width}] -starts_with POWER -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch

@@ -231,7 +231,7 @@ while {[llength $loads] > 1 || $level == 0} {
     for {set start 0} {$start < [llength $column_loads]} {incr start $scan_enable_fanout} {
       set group [lrange $column_loads $start [expr {$start + $scan_enable_fanout - 1}]]
       set name "scan_enable_${level}_[llength $parents]"
-      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
       set net [odb::dbNet_create $block $name]
       [$buffer findITerm Y] connect $net
       set sum_x 0

@@ -1,12 +1,13 @@
-# Layout stages through placement
+# Layout stages
 
 FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= build/synth/vfe_synth.v
 FLOW_SDC ?= constraints/vfe_func.sdc
+FLOW_SHIFT_SDC ?= constraints/vfe_shift.sdc
 FLOW_THREADS ?= 8
 OPENROAD ?= openroad
 
-export FLOW_DIR FLOW_NETLIST FLOW_SDC
+export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 FLOW_SDC_SOURCES := $(FLOW_SDC) $(wildcard constraints/vfe_common.sdc)
@@ -14,6 +15,7 @@ FLOW_PLACED_DEF := $(FLOW_DIR)/placed.def
 FLOW_PICTURE := runs/layout_placed.png
 
 .PHONY: flow-floorplan flow-place flow-picture flow-walls check-floorplan check-floorplan-selftest FORCE
+.PHONY: flow-cts flow-route flow-final flow-gds flow-reports flow-picture-routed
 
 # Rewrite a stamp only when the content of its inputs or the router's version has changed
 define flow_stamp
@@ -35,9 +37,9 @@ $(FLOW_DIR)/1_floorplan.stamp: $(FLOW_COMMON) flow/1_floorplan.tcl $(FLOW_NETLIS
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.stamp
 	$(call flow_run,1_floorplan)
 
-# Later stages, each from the one before
+# Later stages, each from the one before, those from the clock tree on in both modes
 define flow_stage
-$(FLOW_DIR)/$(1).stamp: $(FLOW_COMMON) flow/$(1).tcl $(FLOW_SDC_SOURCES) $(FLOW_DIR)/$(2).odb FORCE
+$(FLOW_DIR)/$(1).stamp: $(FLOW_COMMON) flow/$(1).tcl $(FLOW_SDC_SOURCES) $(3) $(FLOW_DIR)/$(2).odb FORCE
 	$$(flow_stamp)
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).stamp
@@ -49,12 +51,75 @@ $(eval $(call flow_stage,3_scan_swap,2_power_grid))
 $(eval $(call flow_stage,4_global_place,3_scan_swap))
 $(eval $(call flow_stage,5_scan_stitch,4_global_place))
 $(eval $(call flow_stage,6_detail_place,5_scan_stitch))
+$(eval $(call flow_stage,7_clock_tree,6_detail_place,$(FLOW_SHIFT_SDC)))
+$(eval $(call flow_stage,8_global_route,7_clock_tree,$(FLOW_SHIFT_SDC)))
+$(eval $(call flow_stage,9_detail_route,8_global_route,$(FLOW_SHIFT_SDC)))
+$(eval $(call flow_stage,10_finish,9_detail_route,$(FLOW_SHIFT_SDC)))
 
 $(FLOW_PLACED_DEF): $(FLOW_DIR)/6_detail_place.odb ;
 
 flow-floorplan: $(FLOW_DIR)/2_power_grid.odb
 
 flow-place: $(FLOW_PLACED_DEF)
+
+flow-cts: $(FLOW_DIR)/7_clock_tree.odb
+
+flow-route: $(FLOW_DIR)/9_detail_route.odb
+
+# Final DEF and netlist, written by the last stage
+FLOW_FINAL_DEF := $(FLOW_DIR)/final.def
+FLOW_FINAL_NETLIST := $(FLOW_DIR)/final.v
+FLOW_GDS := $(FLOW_DIR)/final.gds
+
+$(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST): $(FLOW_DIR)/10_finish.odb ;
+
+flow-final: $(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST)
+
+# GDS: the routed DEF with the kit's cell layouts, the SRAMs as black boxes
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach sram,$(SRAMS),$(KIT_DIR)/lef/$(sram).lef)
+GDS_CELLS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/gds.stamp: $(FLOW_FINAL_DEF) scripts/merge_gds.py FORCE
+	$(call content_stamp,$(GDS_LEFS) $(GDS_CELLS))
+
+$(FLOW_GDS): $(FLOW_DIR)/gds.stamp
+	@echo "Merging the GDS"
+	$(PYTHON) scripts/merge_gds.py --def $(FLOW_FINAL_DEF) --top $(TOP) --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
+	  --black-box 'fakeram.*' --out $@ > $(FLOW_DIR)/logs/merge_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/merge_gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/merge_gds.log
+
+flow-gds: $(FLOW_GDS)
+
+# Clock trees at each corner, cell mix and utilization, all on the extracted final layout
+flow-reports: $(FLOW_DIR)/10_finish.odb
+	@status=0; for corner in slow fast typical; do \
+	  echo "Clock report at the $$corner corner"; \
+	  REPORT_DB=$(FLOW_DIR)/10_finish.odb REPORT_CORNER=$$corner REPORT_PARASITICS=extraction \
+	    REPORT_OUT=$(FLOW_DIR)/reports/clock_$$corner.txt \
+	    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) scripts/clock_report.tcl \
+	    > $(FLOW_DIR)/logs/clock_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|Error)" $(FLOW_DIR)/logs/clock_$$corner.log; \
+	done; \
+	echo "Design report"; \
+	REPORT_DB=$(FLOW_DIR)/10_finish.odb REPORT_OUT=$(FLOW_DIR)/reports/design.txt \
+	  $(PNR) -exit -no_splash scripts/design_report.tcl > $(FLOW_DIR)/logs/design_report.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL|Error|utilization)" $(FLOW_DIR)/logs/design_report.log; \
+	exit $$status
+
+# Routed layout picture, from the final DEF
+FLOW_ROUTED_PICTURE := runs/layout_routed.png
+
+flow-picture-routed: $(FLOW_FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_FINAL_DEF) PICTURE_LAYERS="M6 M7 M8 M9" \
+	  PICTURE_FULL=$(FLOW_DIR)/routed_full.png \
+	  $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) flow/picture.tcl
+	convert $(FLOW_DIR)/routed_full.png -resize 1200x -colors 16 $(FLOW_ROUTED_PICTURE)
+	@echo "Wrote $(FLOW_ROUTED_PICTURE)"
 
 # M6 use over the macro walls, from a trial global route of the placed design
 flow-walls: $(FLOW_DIR)/6_detail_place.odb

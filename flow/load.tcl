@@ -20,6 +20,36 @@ proc open_stage {name} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# Open a stage in both modes at the slow and the fast corner, each pair a scene of its own
+proc open_stage_scenes {name} {
+  puts "Opening $name in every scene"
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+  foreach lib $::fast_libs {
+    if {$lib ni $::slow_libs} {
+      read_liberty $lib
+    }
+  }
+  read_db $::flow_dir/$name.odb
+  read_sdc -mode func $::env(FLOW_SDC)
+  read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+  foreach {scene mode corner} $::timing_scenes {
+    define_scene $scene -mode $mode -liberty [set ::${corner}_libs]
+  }
+  set_mode func
+  source $::rc_script
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Read the constraints of both modes again, once the tree is built, so that port budgets follow it
+proc reread_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc -mode func $::env(FLOW_SDC)
+  read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+  set_mode func
+}
+
 proc save_stage {name} {
   puts "Saving $name"
   write_db $::flow_dir/$name.odb

@@ -7,6 +7,7 @@ set cell_lefs [lmap vt {L R SL} {string cat $platform_dir/lef/asap7sc7p5t_28_${v
 set macro_masters {fakeram7_256x34 fakeram_256x128 fakeram7_256x32}
 set macro_lefs [lmap name $macro_masters {string cat $platform_dir/lef/$name.lef}]
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
@@ -21,6 +22,28 @@ foreach vt {LVT RVT SLVT} {
 }
 foreach name $macro_masters {
   lappend slow_libs $lib_dir/$name.lib
+}
+
+# Fast and typical corner libraries
+# The SRAMs have a typical view alone, which serves every corner under the SDC's derate.
+foreach {corner tag} {fast FF typical TT} {
+  set ${corner}_libs {}
+  foreach vt {LVT RVT SLVT} {
+    foreach {group stamp} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+      lappend ${corner}_libs $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$stamp
+    }
+  }
+  foreach name $macro_masters {
+    lappend ${corner}_libs $lib_dir/$name.lib
+  }
+}
+
+# Timing scenes from the clock tree on: name, mode and corner
+set timing_scenes {
+  func_slow  func  slow
+  func_fast  func  fast
+  shift_slow shift slow
+  shift_fast shift fast
 }
 
 # Floorplan: outline
@@ -129,6 +152,8 @@ set ring_width 0.4
 set ring_spacing 0.5
 set ring_offset 0.6
 set stack_cut_pitch 0.114
+set m8_width 0.08
+set m8_pitch 10.8
 
 # Scan
 set plain_flop_pattern DFFHQN*
@@ -146,6 +171,35 @@ set scan_enable_buffer BUFx4f_ASAP7_75t_L
 # Placement
 set place_density 0.60
 set setup_margin 0.0
+
+# Clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_skew 30
+set clock_max_slew 70
+set hold_margin 5.0
+
+# Routing
+# Global routing keeps a quarter of each layer's tracks in hand for the detailed route.
+set route_adjustment 0.25
+set route_bottom_layer M2
+set detail_route_setup_floor -5.0
+
+# Finish
+# Fillers carry a Vt implant, so each gap takes the flavor of its neighbours.
+set filler_masters {}
+foreach vt {L R SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Reports: insertion at the slow corner, port registers about the mean,
+# sign-off's clock-pin slew at the typical corner, and the Vt mix
+set clock_cell_pattern {^(BUF|INV|CKINV|ICG)}
+set clock_insertion_limit 400
+set port_register_window 30
+set clock_pin_slew_limit 60
+set slvt_share_limit 25
 
 # Picture
 set picture_render_width 2400

@@ -1,0 +1,230 @@
+# Clock tree report
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set corner $::env(REPORT_CORNER)
+set libs [set ${corner}_libs]
+set failures 0
+
+proc check {passed text} {
+  if {$passed} {
+    puts "PASS $text"
+  } else {
+    puts "FAIL $text"
+    incr ::failures
+  }
+  puts $::report "[expr {$passed ? {PASS} : {FAIL}}] $text"
+}
+
+# Take a clock pin's latency midway between its early and late rising arrival
+proc latency {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq ""} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc is_macro {inst} {
+  return [expr {[get_property $inst ref_name] in $::macro_masters}]
+}
+
+# Find the worst slew of a list of pins and count those over the limit
+proc worst_slew {pins} {
+  set worst 0.0
+  set worst_name ""
+  set over 0
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      continue
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_name [get_full_name $pin]
+    }
+    if {$slew > $::clock_pin_slew_limit} {
+      incr over
+    }
+  }
+  return [list $worst $worst_name $over]
+}
+
+# Load the layout in both modes at one corner
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $::env(REPORT_DB)
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FLOW_SDC)
+read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+define_scene func -mode func -liberty $libs
+define_scene shift -mode shift -liberty $libs
+source $rc_script
+if {$::env(REPORT_PARASITICS) eq "extraction"} {
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+} else {
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
+
+set report [open $::env(REPORT_OUT) w]
+puts $report "Clock tree at the $corner corner, [file tail $::env(REPORT_DB)]"
+
+# Collect every pin of each clock tree, from the port through buffers and gates
+set tree_pins [dict create]
+foreach clock_port [list $core_clock_port $ring_clock_port] {
+  set sinks {}
+  set inner {}
+  set nets [get_nets -of_objects [get_ports $clock_port]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        set inst [$pin instance]
+        if {[regexp $clock_cell_pattern [get_property $inst ref_name]]} {
+          lappend inner $pin
+          lappend next {*}[get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+        } else {
+          lappend sinks $pin
+        }
+      }
+    }
+    set nets $next
+  }
+  dict set tree_pins $clock_port [list $sinks $inner]
+}
+
+# Find the registers on port paths
+set port_registers [dict create]
+set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_name $port}] "^($core_clock_port|$ring_clock_port)\$"]
+foreach pin [get_fanout -from [get_ports $data_inputs] -endpoints_only -flat] {
+  dict set port_registers [get_full_name [$pin instance]] 1
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+  if {[$pin instance] ne "NULL"} {
+    dict set port_registers [get_full_name [$pin instance]] 1
+  }
+}
+
+foreach mode {func shift} {
+  set_mode $mode
+
+  # Report the worst setup and hold slack of the mode at this corner alone
+  foreach {side check} {max setup min hold} {
+    with_output_to_variable slack {report_checks -scenes $mode -path_delay $side -format slack_only -digits 1}
+    set text "[string totitle $check] slack in $mode at the $corner corner\n[string trim $slack]"
+    puts $report $text
+    puts $text
+  }
+
+  foreach clock [list $core_clock_port $ring_clock_port] {
+    puts "Measuring $clock in $mode at the $corner corner"
+
+    # Measure the latency of every register and macro clock pin
+    set registers {}
+    set macros {}
+    set untimed 0
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      set value [latency $pin]
+      if {$value eq ""} {
+        incr untimed
+        continue
+      }
+      if {[is_macro [$pin instance]]} {
+        lappend macros [list [get_full_name $pin] $value]
+      } else {
+        lappend registers [list [get_full_name [$pin instance]] $value]
+      }
+    }
+    set values [lmap entry $registers {lindex $entry 1}]
+    set count [llength $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
+    set earliest [tcl::mathfunc::min {*}$values]
+    set latest [tcl::mathfunc::max {*}$values]
+    puts $report [format "%-6s %-9s %6d registers, latency mean %6.1f, min %6.1f, max %6.1f, skew %5.1f ps, %d untimed" \
+      $mode $clock $count $mean $earliest $latest [expr {$latest - $earliest}] $untimed]
+    if {$corner eq "slow" && $clock eq $core_clock_port} {
+      check [expr {$latest <= $clock_insertion_limit}] \
+        [format "insertion of %s in %s at %s: %.1f ps, limit %.0f" $clock $mode $corner $latest $clock_insertion_limit]
+    }
+
+    # Hold the registers on port paths to the mean
+    set worst 0.0
+    set worst_name ""
+    set port_count 0
+    foreach entry $registers {
+      lassign $entry name value
+      if {![dict exists $port_registers $name]} {
+        continue
+      }
+      incr port_count
+      if {abs($value - $mean) > abs($worst)} {
+        set worst [expr {$value - $mean}]
+        set worst_name $name
+      }
+    }
+    if {$port_count > 0} {
+      check [expr {abs($worst) <= $port_register_window}] \
+        [format "port registers of %s in %s at %s: %d within %+.1f ps of the mean (%s), limit %.0f" \
+          $clock $mode $corner $port_count $worst $worst_name $port_register_window]
+    }
+
+    # List the macro clock pins against the mean
+    foreach entry $macros {
+      lassign $entry name value
+      puts $report [format "  %-52s %6.1f ps, %+6.1f from the mean" $name $value [expr {$value - $mean}]]
+    }
+  }
+}
+
+# Check the slew at every register and macro clock pin, and report it inside the trees
+set_mode func
+foreach {clock_port lists} $tree_pins {
+  lassign $lists sinks inner
+  lassign [worst_slew $sinks] worst worst_name over
+  set text [format "clock-pin slew of %s at %s: worst %.1f ps at %s over %d clock pins, %d above %.0f ps" \
+    $clock_port $corner $worst $worst_name [llength $sinks] $over $clock_pin_slew_limit]
+  if {$corner eq "typical"} {
+    check [expr {$over == 0}] $text
+  } else {
+    puts $report $text
+  }
+  lassign [worst_slew $inner] worst worst_name over
+  puts $report [format "slew inside the tree of %s at %s: worst %.1f ps at %s over %d buffer and gate inputs" \
+    $clock_port $corner $worst $worst_name [llength $inner]]
+}
+
+# Check hold at every SRAM input pin
+if {$corner eq "fast"} {
+  set worst ""
+  set failing 0
+  set pin_count 0
+  foreach inst [get_cells -filter "ref_name =~ fakeram*"] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if {$slack eq "" || $slack > 1e20} {
+        continue
+      }
+      incr pin_count
+      puts $report [format "  hold %-52s %7.1f ps" [get_full_name $pin] $slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        incr failing
+      }
+    }
+  }
+  check [expr {$failing == 0}] [format "hold at %d SRAM input pins at fast in func: worst %.1f ps, %d failing" \
+    $pin_count $worst $failing]
+}
+
+close $report
+puts "Wrote $::env(REPORT_OUT)"
+if {$failures > 0} {
+  exit 1
+}
