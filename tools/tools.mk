@@ -42,3 +42,6 @@ define equiv_recipe
   status=$$?; grep -E "Verdict" run.log | sed 's/.*Verdict/Verdict/'; \
   if [ $$status -eq 0 ]; then echo "PASS: $(NETLIST) equals the RTL"; else echo "FAIL: the check ended with $$status"; exit 1; fi
 endef
+
+# Four-state simulation, for the reset check
+FOUR_STATE_SIM ?= $(SIM) sim
