@@ -106,3 +106,38 @@ equiv-final: $(FLOW_DIR)/final.v
 	$(MAKE) equiv NETLIST=$(FLOW_DIR)/final.v
 
 .PHONY: unit function-checks early ci check-flow check-flow-selftest equiv-final
+
+# Scan shift through every chain of the routed netlist
+SCAN_DIR := build/scan
+SCAN_CHAINS := $(FLOW_DIR)/reports/scan_chains.txt
+
+scan-shift: $(FLOW_FINAL_NETLIST)
+	bash scripts/scan_shift.sh $(FLOW_FINAL_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)
+
+# Bypass one register of chain 7, so the shift check must fail
+scan-shift-selftest: $(FLOW_FINAL_NETLIST)
+	@mkdir -p $(SCAN_DIR)/selftest
+	python3 scripts/scan_cut.py $(FLOW_FINAL_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/selftest/cut.v --chain 7 --position 1000
+	@if bash scripts/scan_shift.sh $(SCAN_DIR)/selftest/cut.v $(SCAN_CHAINS) $(SCAN_DIR)/selftest; then \
+	  echo "scan-shift-selftest: FAIL (the bypassed chain passed)"; exit 1; \
+	else \
+	  echo "scan-shift-selftest: PASS (the bypassed chain was caught)"; \
+	fi
+
+# Four-state reset simulation of the RTL and the synthesized netlist
+RESET_X_DIR := build/reset_x
+
+reset-x: $(SYNTH_NETLIST)
+	SIM_RUN="$(FOUR_STATE_SIM)" bash scripts/reset_x.sh rtl rtl $(RESET_X_DIR)/rtl
+	SIM_RUN="$(FOUR_STATE_SIM)" bash scripts/reset_x.sh netlist $(SYNTH_NETLIST) $(RESET_X_DIR)/netlist
+
+# Remove the reset term of one clock gate, so the reset check must fail
+reset-x-selftest:
+	bash scripts/reset_x_patch.sh $(RESET_X_DIR)/selftest/rtl
+	@if SIM_RUN="$(FOUR_STATE_SIM)" bash scripts/reset_x.sh rtl $(RESET_X_DIR)/selftest/rtl $(RESET_X_DIR)/selftest; then \
+	  echo "reset-x-selftest: FAIL (the patched RTL passed)"; exit 1; \
+	else \
+	  echo "reset-x-selftest: PASS (the patched RTL was caught)"; \
+	fi
+
+.PHONY: scan-shift scan-shift-selftest reset-x reset-x-selftest
