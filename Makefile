@@ -99,7 +99,7 @@ check-flow-selftest:
 	python3 scripts/check_flow.py --self-test
 
 # Continuous integration
-ci: lint unit function-checks synth flow-final flow-gds check-floorplan check-floorplan-selftest early check-flow check-flow-selftest equiv-final
+ci: lint unit function-checks synth flow-final flow-gds check-floorplan check-floorplan-selftest early check-flow check-flow-selftest equiv-final scan-shift scan-shift-selftest reset-x reset-x-selftest
 
 # Equivalence of the last netlist of the flow with the RTL
 equiv-final: $(FLOW_DIR)/final.v
