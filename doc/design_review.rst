@@ -96,7 +96,8 @@ testbenches under ``tb/unit`` and the flow's reports.
        and a synchronous reset leaves them unknown.
      - The synchronized reset is ORed into every clock-gate enable, and tags,
        valid bits and state machines are on ungated clocks.
-     - The four-state reset simulation (not yet run, see the README).
+     - The four-state reset simulation (``make reset-x``), which also
+       requires the gated configuration registers to be known after reset.
    * - DR-10
      - minor
      - A reset counted from the pin lets beats taken in the two cycles before
@@ -128,15 +129,17 @@ testbenches under ``tb/unit`` and the flow's reports.
      - An SRAM clock 50 ps early still misses hold at FF on every SRAM input
        and costs 50 ps of setup.
      - SRAMs on the register tree, one hold buffer per SRAM input budgeted.
-     - FF hold at every SRAM pin after the clock tree (not yet run).
+     - FF hold at every SRAM input after the clock tree, in the clock
+       report of the first routed layout (+2.7 ps worst).
    * - DR-14
      - minor
      - The SRAM views charge 1.345 pJ on every clock edge, so a grid sized for
        the specification's SRAM estimates alone is far too light.
      - Each SRAM's clock is gated by its chip enable, and the strap pitch
        follows the whole power, with an M9 strap over every macro.
-     - Sign-off's power, ir and grid checks on the first routed database (not
-       yet run).
+     - Sign-off's power, ir and grid checks on the first routed database,
+       which led to straps at both ends of every column (drop 1.4% on VDD
+       and 2.5% on VSS).
    * - DR-15
      - minor
      - The encoder serves a sector only when all of it is encoded, so a
