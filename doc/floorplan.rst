@@ -261,18 +261,20 @@ specification's estimates for the SRAMs, so the drop is an estimate too.
 ==================================== ============= ==========
 Sign-off check on the routed design  Result        Limit
 ==================================== ============= ==========
-Power in the workload                53.4 mW
-Static drop, VDD                     9.96 mV, 1.4% 3%
-Static drop, VSS                     17.3 mV, 2.5% 3%
+Power in the workload                52.3 mW
+Static drop, VDD                     15.0 mV, 2.1% 3%
+Static drop, VSS                     10.9 mV, 1.6% 3%
 Grid, every supply connected         passed
 ==================================== ============= ==========
 
-The mean drop is 0.4 mV on VDD and 0.5 mV on VSS. The worst VSS drop lies
-midway between two VSS straps 28.8 um apart, beside a clock leaf buffer
-among the accumulator file's written-back flags, where the current density
-is several times the mean that the pitch was derived from. The 3% limit
-therefore holds with little margin. If the power of the workload grows
-towards the first estimate, the strap pitch must come down.
+The mean drop is 0.35 mV on VDD and 0.41 mV on VSS. The worst drop lies at
+clock leaf buffers midway between two straps of their net, 28.8 um apart,
+where the current density is several times the mean that the pitch was
+derived from. Only 14 VDD pins and 36 VSS pins drop more than 10 mV. Between
+runs the worst drop moved between 10 and 17 mV on either net with the
+placement of the clock tree, so the 3% limit holds with a margin of a few
+millivolts. If the power of the workload grows towards the first estimate,
+the strap pitch must come down.
 
 These traps of ASAP7 above M6 are handled in the scripts.
 
@@ -303,7 +305,7 @@ M5 while the tree is built.
 
 The tree uses SLVT buffers. With LVT buffers the same tree reached 464 to
 496 ps of insertion at SS on the placed design, and with SLVT buffers 347
-to 369 ps. The clock buffers are about 2% of the cells and count towards
+to 369 ps. The clock buffers are 1 to 2% of the cells and count towards
 the SLVT share.
 
 The SRAM clock pins hang on the register tree behind their wrapper's clock
@@ -331,19 +333,19 @@ the early and the late arrival at a register's clock pin.
 ============================== ========== ========== ==========
 ``clk``                        SS         TT         FF
 ============================== ========== ========== ==========
-Mean latency                   341.7 ps   273.5 ps   239.0 ps
-Largest latency                366.2 ps   298.9 ps   267.7 ps
-Skew                           35.4 ps    36.9 ps    43.8 ps
-Port registers from the mean   -10.4 ps   -6.8 ps    -6.3 ps
-SRAM clock pins from the mean  -12.1 ps   -9.1 ps    -7.7 ps
-                               to +7.9 ps to +4.7 ps to +3.3 ps
-Worst register clock-pin slew  51.4 ps    44.6 ps    41.6 ps
+Mean latency                   350.4 ps   282.8 ps   248.6 ps
+Largest latency                369.9 ps   302.0 ps   267.9 ps
+Skew                           38.2 ps    35.3 ps    34.0 ps
+Port registers from the mean   -9.6 ps    -7.0 ps    -5.2 ps
+SRAM clock pins from the mean  +3.1 ps    -1.7 ps    -5.8 ps
+                               to +14.5   to +8.7    to +5.2
+Worst register clock-pin slew  56.3 ps    44.2 ps    42.7 ps
 ============================== ========== ========== ==========
 
 The limits are 400 ps of insertion at SS, 30 ps between a register on a
 port path and the mean at every corner, and 60 ps of clock-pin slew at the
-typical corner. ``ring_clk`` has 26.1 ps of skew at SS and its port
-registers lie within 15.1 ps of its mean. The figures are the same in both
+typical corner. ``ring_clk`` has 30.6 ps of skew at SS and its port
+registers lie within 23.1 ps of its mean. The figures are the same in both
 modes.
 
 Scan
@@ -410,7 +412,10 @@ Routing
 Global routing uses M2 to M7 for signals and M4 to M7 for clocks, and keeps
 a quarter of the tracks of every layer in hand for the detailed route. Setup
 and hold are repaired once more on the global routes, in both modes and at
-both corners, and the changes are routed again. The detailed route starts
+both corners, and the changes are routed again. Both modes hold ``scan_en``
+constant, and the router's timer then leaves the slew of its tree out, while
+sign-off checks it. The case analysis is therefore lifted while slew and
+load are repaired. The detailed route starts
 only when the global route leaves no gcell edge short of tracks and the
 worst setup slack is -5 ps or better. Signals stay at or below M7.
 

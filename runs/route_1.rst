@@ -2,26 +2,32 @@ First routed layout
 ===================
 
 These are the first runs of the whole layout flow, from the synthesized
-netlist to the GDS. The second and third ran on the RTL of commit 481af4e,
-and the first on a working tree shortly before it. You repeat the last one
-with::
+netlist to the GDS. The last ran on the RTL of commit ce30a34, the second and
+third on that of 481af4e, and the first on a working tree shortly before it.
+You repeat the last one with::
 
   make flow-final flow-gds    # stages 1 to 10 and the GDS
   make flow-reports           # clock trees at each corner, cell mix
   signoff run signoff/vfe.toml --only power,ir,grid --out build/signoff/pwr
   signoff run signoff/vfe.toml --only slack,electrical,clocks --out build/signoff/timing
 
-Synthesis gave 125,933 cells, 16 SRAMs among them, and 33,918 flops. After
-placement the design held 134,017 cells, and after the clock tree, hold
-repair and routing 148,275 logic cells beside the fillers and taps. A run
-from the netlist to the GDS takes about six minutes on 8 threads and at most
-7.4 GB. Every figure that rests on the SRAMs' typical-only views is an
-estimate.
+In the last run synthesis gave 124,673 cells, 16 SRAMs among them, and 33,918
+flops. After placement the design held 133,419 cells, and after the clock
+tree, hold repair and routing 146,847 logic cells beside the fillers and
+taps. A run from the netlist to the GDS takes about five minutes on 8
+threads and at most 7.4 GB. Every figure that rests on the SRAMs'
+typical-only views is an estimate.
 
-Three runs decided something. The first had M8 straps in the wrong place and
-left 1,017 router violations. The second routed clean and closed timing, but
-sign-off read 8.0% of static drop. The third added straps at the ends of the
-columns.
+Four runs decided something.
+
+========= ================================================ ===========================
+Run       Change                                           Outcome
+========= ================================================ ===========================
+route-1a  first run                                        1,017 router violations
+route-1b  M8 straps centred between rails                  static drop 8.0%
+route-1c  M9 straps at both ends of every column           11 scan-enable pins over slew
+route-1d  scan-enable slew repaired, RTL of ce30a34        see below
+========= ================================================ ===========================
 
 Results of the last run
 -----------------------
@@ -32,39 +38,37 @@ flow's own estimate or extraction.
 ================ ========= ========= ========= ========== ========= ========
 Stage            Setup     TNS       Hold      Router DRC Cells     Time
 ================ ========= ========= ========= ========== ========= ========
-Placement        +16.9 ps  0         ideal     --         134,017   46 s
-Clock tree       -34.0 ps  -316 ps   +5.1 ps   --         --        131 s
-Global route     -1.4 ps   -1.4 ps   +6.1 ps   --         --        97 s
-Detailed route   --        --        --        0          --        41 s
-Extracted final  +2.9 ps   0         +2.5 ps   0          148,275   22 s
+Placement        +13.5 ps  0         ideal     --         133,419   46 s
+Clock tree       +12.1 ps  0         +5.0 ps   --         --        108 s
+Global route     +8.2 ps   0         +5.6 ps   --         --        90 s
+Detailed route   --        --        --        0          --        38 s
+Extracted final  +3.9 ps   0         +2.9 ps   0          146,847   21 s
 ================ ========= ========= ========= ========== ========= ========
 
-The repair after the clock tree stops short of zero, because it judges the
-remaining steps too costly in area there. The repair on the global routes
-closes most of it, and the detailed route gains the rest. No gcell edge of
-the global route is short of tracks. 750 edges use part of the quarter of
-their tracks that is kept in hand, by 819 tracks in all. The kit has no
-antenna rules, so the antenna check finds 0. The GDS merge took 30 s.
+No gcell edge of the global route is short of tracks. 738 edges use part of
+the quarter of their tracks that is kept in hand, by 767 tracks in all. The
+kit has no antenna rules, so the antenna check finds 0. The GDS merge takes
+about 30 s.
 
-The clock trees add 3,180 buffers (2,730 for ``clk`` and 450 for
-``ring_clk``), and hold repair 11,025 buffers, 7,275 after the tree and
-3,750 on the global routes. The SLVT share is 15.8% of the cells against
-the limit of 25%, and the utilization 69.2%.
+The clock trees add 1,819 buffers (1,404 for ``clk`` and 415 for
+``ring_clk``), and hold repair 11,182 buffers, 7,034 after the tree and
+4,148 on the global routes. The SLVT share is 13.6% of the cells against
+the limit of 25%, and the utilization 68.6%.
 
 =============================== ========== ========== ========== ==========
 ``clk`` after routing           SS         TT         FF         Limit
 =============================== ========== ========== ========== ==========
-Largest insertion               366.2 ps   298.9 ps   267.7 ps   400 at SS
-Skew                            35.4 ps    36.9 ps    43.8 ps
-Port registers from the mean    -10.4 ps   -6.8 ps    -6.3 ps    30
-Worst register clock-pin slew   51.4 ps    44.6 ps    41.6 ps    60 at TT
-SRAM input hold                 --         --         +7.1 ps    0
+Largest insertion               369.9 ps   302.0 ps   267.9 ps   400 at SS
+Skew                            38.2 ps    35.3 ps    34.0 ps
+Port registers from the mean    -9.6 ps    -7.0 ps    -5.2 ps    30
+Worst register clock-pin slew   56.3 ps    44.2 ps    42.7 ps    60 at TT
+SRAM input hold                 --         --         +7.4 ps    0
 =============================== ========== ========== ========== ==========
 
-The tree builder's own figures on estimated wires were 370 to 392 ps of
-insertion and 22 ps of skew. The skew rose after routing, and the tree came
-out larger than in the earlier runs (1,545 buffers for ``clk`` in the
-second), so the tree varies from run to run with the placement.
+The tree builder's own figures on estimated wires were 382 to 410 ps of
+insertion and 28 ps of skew. The skew grows by about 10 ps in routing. The
+tree varies from run to run with the placement: ``clk`` took 1,545, 2,730
+and 1,404 buffers in the second, third and last runs.
 
 Clock buffers
 -------------
@@ -88,8 +92,8 @@ was kept.
 
 The SRAM clock pins came out on the register tree without any change to
 the netlist, since the tree builder takes each wrapper's clock gate as a
-branch of it. At every corner the SRAM clock pins lie between 12 ps before
-and 8 ps after the mean of the registers.
+branch of it. At every corner of the last run the SRAM clock pins lie
+between 6 ps before and 15 ps after the mean of the registers.
 
 M8 straps
 ---------
@@ -146,29 +150,78 @@ the third run passed the drop check::
   pass drop/VDD: 1.4227 % (at most 3), 9.96 mV at clkbuf_leaf_6_clk (191.862, 65.61)
   pass drop/VSS: 2.473 % (at most 3), 17.3 mV at clkbuf_leaf_129_clk (298.944, 95.04)
 
-The worst VSS pin now lies midway between two VSS straps 28.8 um apart,
-among the accumulator file's written-back flags and a clock leaf buffer.
-693 VSS pins drop more than 10 mV, all between x = 210 um and 310 um. The
-margin is small, and a workload that draws more than about 65 mW would
-need a finer strap pitch there.
+The worst VSS pin of that run lies midway between two VSS straps 28.8 um
+apart, among the accumulator file's written-back flags and a clock leaf
+buffer, and 693 VSS pins dropped more than 10 mV. In the last run the worst
+pins on both nets sit at clock leaf buffers again (15.0 mV on VDD, 10.9 mV
+on VSS), and only 50 pins drop more than 10 mV. The worst drop follows the
+placement of the clock tree, and the margin is small: a workload that draws
+much more than 60 mW would need a finer strap pitch.
 
 ========================== ========= ========= =========== ==========
 Grid                       VDD drop  VSS drop  M9 straps   Power
 ========================== ========= ========= =========== ==========
 Pattern and column straps  8.0%      7.3%      52          53.6 mW
 With end straps            1.4%      2.5%      85          53.4 mW
+Last run                   2.1%      1.6%      85          52.3 mW
 ========================== ========= ========= =========== ==========
+
+Scan enable slew
+----------------
+
+Sign-off's electrical check on the third run found 11 pins over the slew
+limit in both modes at SS::
+
+  fail slew/func/SS: 11 pins over; worst rebuffer13236/A 0.4169 ns (at most 0.32)
+
+The repair at placement had rebuilt part of the ``scan_en`` tree into
+inverters, and one ``INVx1`` drove 10 inverters over about 30 um, 28 fF in
+all. Both modes hold ``scan_en`` constant by case analysis, and the router's
+timer then leaves the slew of that tree out, so its own check read 42 ps on
+the same pin. The stage on the global routes now lifts the case analysis
+while it repairs slew and load, and reads the constraints again before the
+timing repair. In the last run that repair resized 7 cells and added 3
+buffers.
 
 Sign-off timing
 ---------------
 
-SIGNOFF_TIMING
+Sign-off's slack, electrical and clocks checks ran on the second, third and
+last runs. The last run gives these worst slacks, in ps.
+
+====== ====== ====== ====== ====== ====== ======
+Mode   Setup  Setup  Setup  Hold   Hold   Hold
+       SS     TT     FF     SS     TT     FF
+====== ====== ====== ====== ====== ====== ======
+func   +9.5   +110.0 +155.6 +18.8  +10.9  +1.5
+shift  +2245  +2448  +2556  +18.8  +10.9  +1.5
+====== ====== ====== ====== ====== ====== ======
+
+The worst setup path runs from ``bb_req_valid`` to
+``u_bb_port.request_sampled`` and the worst hold path along a scan chain in
+the encoder (``u_encoder.word_group[0].bytes[17]`` to
+``u_encoder.scale_pieces[59]``). The flow's own extraction read +3.9 ps of
+setup and +2.9 ps of hold, close to sign-off's.
+
+============== =========== =========== ===========
+Check          route-1b    route-1c    route-1d
+============== =========== =========== ===========
+slack          pass        pass        pass
+electrical     pass        11 pins     pass
+clocks         pass        pass        pass
+============== =========== =========== ===========
+
+The clocks check reads a port skew of 9.7 ps against its limit of 35.7 ps
+(5% of the period) and a worst clock-pin slew of 44.9 ps at TT against
+60 ps, both in route-1b.
 
 Not run or not checked
 ----------------------
 
 * DRC and LVS of the GDS (``--only drc,lvs``) were not run.
 * The equivalence check of ``build/flow/final.v`` against the RTL was not
-  run.
-* The margins are small: +2.9 ps of setup and +2.5 ps of hold in the flow's
-  own extraction.
+  run here.
+* The margins are small: +9.5 ps of setup and +1.5 ps of hold at sign-off,
+  and the static drop holds its 3% limit by a few millivolts.
+* The clock tree and the worst drop change from run to run with the
+  placement, so a new netlist can move these figures by several ps and mV.

@@ -3,5 +3,7 @@ synth-1,2026-12-23,74ecbab,synthesis,-24,,,,,19311,121087,"LANES=2; slack by the
 synth-1-lanes1,2026-12-23,74ecbab,synthesis,3,,,,,12807,77308,"LANES=1 trial for sizing; slack by the synthesis estimate; SRAMs add 13845 um2"
 synth-2,2026-12-23,481af4e,synthesis,-25,,,,,19877,125933,"LANES=2 kept (LANES=1 cannot reach 1.4 points a cycle); slack by the synthesis estimate"
 route-1a,2026-12-23,6db1206,detailed route,+3.0,0,+3.0,0,1017,,,"M8 straps 0.04 um off centre; V8 cut and M8 spacing in the grid; flow's own extraction"
-route-1b,2026-12-23,481af4e,GDS,+2.3,0,+0.8,0,0,23413,145819,"flow's own extraction; sign-off: slack and electrical pass (setup +9.4 ps SS, hold +1.1 ps FF), power 53.6 mW, drop 8.0% VDD and 7.3% VSS fail"
-route-1c,2026-12-24,481af4e,GDS,+2.9,0,+2.5,0,0,23829,148275,"end straps on every column; flow's own extraction; SIGNOFF_C"
+route-1b,2026-12-23,481af4e,GDS,+2.3,0,+0.8,0,0,23413,145819,"flow's own extraction; sign-off: slack, electrical and clocks pass (setup +9.4 ps SS, hold +1.1 ps FF), power 53.6 mW, drop 8.0% VDD and 7.3% VSS fail"
+route-1c,2026-12-24,481af4e,GDS,+2.9,0,+2.5,0,0,23829,148275,"end straps on every column; flow's own extraction; sign-off: slack and clocks pass (setup +8.1 ps SS, hold +2.8 ps FF), electrical fails on 11 scan-enable pins over slew, drop 1.4% VDD and 2.5% VSS pass, power 53.4 mW"
+route-1d,2026-12-24,ce30a34,GDS,+3.9,0,+2.9,0,0,23406,146847,"scan-enable slew repaired at global route; flow's own extraction; sign-off: drop 2.1% VDD and 1.6% VSS pass, power 52.3 mW, slack, electrical and clocks pass (setup +9.5 ps SS, hold +1.5 ps FF)"
+ci-1,2026-12-24,080ef08,GDS,+3.9,0,+2.9,0,0,,124673,"make ci on a clean clone, 32 min, passed; flow's own extraction; cells are synthesized cells"
