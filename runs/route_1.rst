@@ -211,9 +211,11 @@ electrical     pass        11 pins     pass
 clocks         pass        pass        pass
 ============== =========== =========== ===========
 
-The clocks check reads a port skew of 9.7 ps against its limit of 35.7 ps
-(5% of the period) and a worst clock-pin slew of 44.9 ps at TT against
-60 ps, both in route-1b.
+In the last run the clocks check reads a port skew of 8.0 ps for ``clk`` at
+SS against its limit of 35.7 ps (5% of the period), 17.5 ps at worst over
+both clocks, and a worst clock-pin slew of 45.1 ps at TT against 60 ps. The
+check takes about an hour on this design, most of it in tracing the
+exceptions between the two clocks.
 
 Not run or not checked
 ----------------------

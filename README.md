@@ -28,9 +28,9 @@ electrical checks on commit ce30a34's layout) and the mutants run.
 | Sustained workload, 1.4 points a cycle at L = 2 | 1.742 (`test=workload`) | sign-off bench check in CI |
 | About 88,000 cells (planned) | 124,673 synthesized, about 147,000 routed; planned size corrected in the specification | CI at 080ef08; route-1d |
 | Outline about 4.5:1, 62% starting utilization | core 495.3 x 110.4 um (4.49:1), 62.0% at the floorplan | CI at 080ef08 |
-| SLVT at most 25% of cells | 15.0% | route_1 |
-| Clock insertion at most 400 ps at SS, port registers within 30 ps of the mean | 316.4 ps, skew 27.4 ps, port registers -10.3 ps | route_1 |
-| Clock-pin slew at most 60 ps at TT | 44.9 ps (sign-off's clocks check) | route-1b |
+| SLVT at most 25% of cells | 13.6% | route-1d |
+| Clock insertion at most 400 ps at SS, port registers within 30 ps of the mean | 369.9 ps, skew 38.2 ps, port registers within 9.6 ps (316 to 370 ps over the runs) | route-1d |
+| Clock-pin slew at most 60 ps at TT | 45.1 ps (sign-off's clocks check) | route-1d |
 | Static IR drop at most 3% per rail | VDD 2.1%, VSS 1.6% at 52.3 mW (sign-off's power and ir checks) | route-1d |
 | Signals on M1 to M7, supplies on M8 and M9 | router DRC 0, global-route overflow 0, no unrouted net | CI at 080ef08 |
 | Testbench, mutants | 12 of 12 runs pass; mutants 29 of 30 and 18 of 20 caught | sign-off in CI |
