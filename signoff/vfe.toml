@@ -49,6 +49,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
 
+# Clock-domain crossings between the ring and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_ring.ring_request", "u_cfg_core.core_acknowledge"]
+reason = "four-phase request and acknowledge between ring_clk and clk, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_ring.ring_segment[*].bits"]
+to = ["u_cfg_core.layer_output[*].holding", "u_cfg_core.quantizer_copy"]
+reason = "ring fields are held while the request is raised; the core loads them only after its synchronized request"
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset.pin_sync.first_stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["ring_reset.pin_sync.first_stage"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the ring reset synchronizer"
+
 [power]
 mode = "func"
 workload = "test=workload"
