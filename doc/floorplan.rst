@@ -12,28 +12,31 @@ given in *Brooklime-VFE specification* and the ports in *Brooklime-VFE
 interface*.
 
 The figures below come from the synthesized netlist of the current RTL at
-``LANES`` = 2 (122,943 cells, 33,118 of them flops). Every figure that rests
+``LANES`` = 2 (124,689 cells, 33,918 of them flops). Every figure that rests
 on the SRAMs' typical-only Liberty views is an estimate.
 
 Outline
 -------
 
-The flow sizes the core from the synthesized netlist. The utilization,
-which is the cell area plus the macro area over the core area, is 62% at
-the start, and the core is about 4.5 times as wide as it is tall. The core
-must be at least 98 um tall, which is an 84 um SRAM plus a 14 um channel.
+The core is sized from the synthesized netlist at RTL freeze. The
+utilization, which is the cell area plus the macro area over the core area,
+is 62% at the start, and the core is about 4.5 times as wide as it is tall.
+The core must be at least 98 um tall, which is an 84 um SRAM plus a 14 um
+channel. The outline below is frozen with the RTL (see Specification,
+RTL freeze) and stands in ``frozen_core`` in ``flow/settings.tcl``, so the
+flow and the floorplan check keep it whatever a later synthesis gives.
 
 =================================== ====================================
 Figure                              Value
 =================================== ====================================
-Synthesized cell area               19,347.8 um2
+Synthesized cell area               19,766.6 um2
 Macro area (LEF)                    14,140.6 um2
-Core area for 62%                   54,013.5 um2
-Height for 4.5:1                    109.56 um, rounded up to 406 rows
-Core                                492.750 x 109.620 um (9,125 sites)
-Aspect ratio                        4.50
+Core area for 62%                   54,694.7 um2
+Height for 4.5:1                    110.25 um, rounded up to 409 rows
+Core                                495.288 x 110.430 um (9,172 sites)
+Aspect ratio                        4.49
 Utilization                         62.0%
-Die                                 497.070 x 113.940 um
+Die                                 499.608 x 114.750 um
 =================================== ====================================
 
 The core is a whole number of rows (0.27 um) and sites (0.054 um). The die
@@ -41,13 +44,8 @@ adds a margin of 2.16 um on every side, which holds the supply ring and the
 pins. That margin is a whole number of rows and of the 0.048 um M4 pitch,
 so the M4 pins of an SRAM flush with the south core edge fall on tracks. An
 SRAM flush with the north edge is placed on the same M4 grid, up to 0.047 um
-below the edge. The flow also adds rows until the gap beside an 84 um SRAM
-is at least 14 um, which the current outline exceeds with 25.58 um.
-
-With the plan's first estimate of 12,700 um2 of cells, the same rules give a
-core of 440.5 x 98.28 um. The outline follows each synthesis until RTL
-freeze. At freeze you write the measured core into ``frozen_core`` in
-``flow/settings.tcl``, and the flow and the check keep it from then on.
+below the edge. The gap beside an 84 um SRAM must be at least 14 um, which
+the frozen outline exceeds with 26.39 um.
 
 Strip
 -----

@@ -27,6 +27,26 @@ required rate. At L = 2 the block has about 126,000 synthesized cells
 (19,900 um2 of cell area) beside its 16 SRAMs, which replaces the earlier
 planned size of 88,000 cells.
 
+RTL freeze
+----------
+
+The RTL is frozen as it stands in commit ce30a34 at ``LANES`` = 2. Its
+synthesis at the SS corner gives 124,689 cells (33,918 flops) and
+19,766.6 um2 of cell area, and with the 14,140.6 um2 of the SRAMs that fixes
+the outline:
+
+=================== =========================
+Figure              Value
+=================== =========================
+Core                495.288 x 110.430 um
+Die                 499.608 x 114.750 um
+Aspect ratio        4.49
+Start utilization   62.0%
+=================== =========================
+
+A later change to the RTL needs a reason from a report, a review finding or
+a failing test, and keeps this outline.
+
 Function
 --------
 

@@ -47,9 +47,8 @@ set timing_scenes {
 }
 
 # Floorplan: outline
-# Until RTL freeze the core is sized from the synthesized area. At freeze its
-# width and height in microns go into frozen_core and stay.
-set frozen_core {}
+# Keep the core measured at RTL freeze: width and height in microns
+set frozen_core {495.288 110.430}
 set start_utilization 0.62
 set utilization_tolerance 0.01
 set outline_aspect 4.5
