@@ -73,7 +73,7 @@ unit:
 SIGNOFF_CONFIG := signoff/vfe.toml
 
 function-checks:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 early: $(FLOW_PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out build/signoff/early
@@ -99,13 +99,39 @@ check-flow-selftest:
 	python3 scripts/check_flow.py --self-test
 
 # Continuous integration
-ci: lint unit function-checks synth flow-final flow-gds check-floorplan check-floorplan-selftest early check-flow check-flow-selftest equiv-final scan-shift scan-shift-selftest reset-x reset-x-selftest
+# Run sign-off's function checks on four cores beside the layout flow, which
+# takes eight, so that CI stays near half an hour.
+CI_LAYOUT := synth flow-final flow-gds check-floorplan check-floorplan-selftest early check-flow check-flow-selftest \
+  equiv-final scan-shift scan-shift-selftest reset-x reset-x-selftest
+
+ci: lint unit
+	@mkdir -p build/signoff
+	@$(MAKE) --no-print-directory function-checks > build/signoff/function-checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory ci-layout; layout=$$?; \
+	wait $$checks; function=$$?; \
+	echo "Function checks (sign-off's lock, design, bench, coverage and mutants)"; \
+	cat build/signoff/function-checks.log; \
+	echo "ci: layout and own checks exit $$layout, function checks exit $$function"; \
+	test $$layout -eq 0 && test $$function -eq 0
+
+ci-layout: $(CI_LAYOUT)
+
+# Whole sign-off from the sources: the layout to the GDS, the project's own
+# checks, then every check of the sign-off command (RECORD=1 records the run)
+SIGNOFF_JOBS ?= 4
+
+signoff: flow-gds
+	@status=0; for check in check-floorplan check-flow flow-reports equiv-final scan-shift reset-x; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/vfe $(if $(RECORD),--record) || status=1; \
+	exit $$status
 
 # Equivalence of the last netlist of the flow with the RTL
 equiv-final: $(FLOW_DIR)/final.v
 	$(MAKE) equiv NETLIST=$(FLOW_DIR)/final.v
 
-.PHONY: unit function-checks early ci check-flow check-flow-selftest equiv-final
+.PHONY: unit function-checks early ci ci-layout signoff check-flow check-flow-selftest equiv-final
 
 # Scan shift through every chain of the routed netlist
 SCAN_DIR := build/scan
