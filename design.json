@@ -46,6 +46,7 @@
       "+test=overflow",
       "+test=outside",
       "+test=thrash",
+      "+test=dense",
       "+test=boundary",
       "+test=backbone",
       "+test=config",

@@ -3,11 +3,12 @@
 #
 # Usage: tb/run_bench.sh [TEST ...]
 # With no argument every run is made. A TEST names a run by its test
+# name. BENCH_OUT sets the output folder (build/bench by default).
 
 set -u
 
 cd "$(dirname "$0")/.."
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 mkdir -p "$out"
 
 runs=(
@@ -17,6 +18,7 @@ runs=(
   "test=overflow"
   "test=outside"
   "test=thrash"
+  "test=dense"
   "test=boundary"
   "test=backbone"
   "test=config"

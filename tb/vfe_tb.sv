@@ -1474,6 +1474,8 @@ module vfe_tb;
     int index;
     logic [63:0] points[$];
     logic [24:0] probe_keys[$];
+    logic [24:0] exhausted_keys[$];
+    logic [24:0] flush_keys[$];
     sector_plan plan;
     int home;
     c = grid_config(0, 0, 0, 8, 8, 8);
@@ -1563,6 +1565,36 @@ module vfe_tb;
       points.push_back(key_point(cfg, probe_keys[k + 1]));
     end
     queue_sector(points, pinned_plan("collide cleared", index), 0, 0);
+
+    // Exhaust the probes of a key. Eight keys of one home slot go in, then
+    // twenty inserts elsewhere push them out of the recent-key table. A ninth
+    // key of that home then reads every slot from the banks, and its eighth
+    // read misses, so it comes back for a ninth probe and is dropped.
+    plan = pinned_plan("collide exhausted", index);
+    plan.ordered = 1;
+    home = 700;
+    exhausted_keys.delete();
+    for (int k = 0; k < 9; k++) begin
+      exhausted_keys.push_back(key_with_slot(k, 9, 11, home));
+    end
+    for (int k = 0; k < 8; k++) begin
+      queue_beat(key_point(cfg, exhausted_keys[k]), key_point(cfg, exhausted_keys[k]), key_point(cfg, exhausted_keys[0]),
+                 key_point(cfg, exhausted_keys[k]), 0, ORDER_GAP, plan, 0);
+    end
+    for (int n = 0; n < 20; n++) begin
+      flush_keys.push_back(key_with_slot(n, 12, 13, 100 + 4 * n));
+    end
+    for (int b = 0; b < 5; b++) begin
+      queue_beat(key_point(cfg, flush_keys[4 * b]), key_point(cfg, flush_keys[4 * b + 1]),
+                 key_point(cfg, flush_keys[4 * b + 2]), key_point(cfg, flush_keys[4 * b + 3]), 0,
+                 (b == 0) ? ORDER_GAP : 0, plan, 0);
+    end
+    queue_beat(key_point(cfg, exhausted_keys[8]), key_point(cfg, flush_keys[0]), key_point(cfg, flush_keys[1]),
+               key_point(cfg, flush_keys[2]), 0, ORDER_GAP, plan, 0);
+
+    // Send the ninth key again, with the eight rows now in the table
+    queue_beat(key_point(cfg, exhausted_keys[8]), key_point(cfg, exhausted_keys[3]), key_point(cfg, exhausted_keys[8]),
+               key_point(cfg, flush_keys[5]), 1, ORDER_GAP, plan, 0);
   endtask
 
   // Run: ground
@@ -1739,6 +1771,39 @@ module vfe_tb;
     points.delete();
     points.push_back(make_point(cfg, 500, 600, 20, 128, 128, 128, 99, 9));
     queue_sector(points, pinned_plan("outside single", index), 0, 0);
+    wait_idle("outside sectors");
+
+    // Run the outside counter into its saturation with a long sector of
+    // points below the origin on one axis
+    points.delete();
+    for (int n = 0; n < 65600; n++) begin
+      int value[3];
+      int axis;
+      axis = rng.below(3);
+      for (int a = 0; a < 3; a++) begin
+        value[a] = rng.range(-32768, 32767);
+      end
+      value[axis] = origin[axis] - 1 - rng.below(origin[axis] + 32768);
+      points.push_back(raw_point(value[0], value[1], value[2], rng.below(256), rng.below(256)));
+    end
+    queue_sector(points, pinned_plan("outside flood", index), 0, 0);
+    wait_idle("outside flood");
+    if (stat_drop_outside != 16'hffff) begin
+      fail($sformatf("stat_drop_outside reads %0d after %0d points outside, expected 65535", stat_drop_outside,
+                     expected_outside));
+    end
+
+    // Check that the counter holds at 65535
+    points.delete();
+    for (int n = 0; n < 6; n++) begin
+      points.push_back(raw_point(origin[0] - 1, origin[1] + 8, origin[2] + 8, 0, 0));
+      points.push_back(make_point(cfg, 14, 14, 14, rng.below(256), rng.below(256), rng.below(256), 90, 1));
+    end
+    queue_sector(points, pinned_plan("outside after saturation", index), 0, 0);
+    wait_idle("outside after saturation");
+    if (stat_drop_outside != 16'hffff) begin
+      fail($sformatf("stat_drop_outside reads %0d after more points outside, expected 65535", stat_drop_outside));
+    end
   endtask
 
   // Run: thrash
@@ -1800,6 +1865,128 @@ module vfe_tb;
       points.push_back(key_point(cfg, hot));
     end
     queue_sector(points, pinned_plan("thrash again", index), 0, 0);
+  endtask
+
+  // Run: dense
+
+  function automatic void shuffle(ref int values[$]);
+    for (int n = values.size() - 1; n > 0; n--) begin
+      int other;
+      int value;
+      other = rng.below(n + 1);
+      value = values[n];
+      values[n] = values[other];
+      values[other] = value;
+    end
+  endfunction
+
+  // Place a point near its voxel's own centre, so that the means of the
+  // voxels spread over the whole range
+  function automatic logic [63:0] dense_point(config_t cfg, logic [24:0] key, int centre[4]);
+    int value[4];
+    for (int n = 0; n < 4; n++) begin
+      value[n] = centre[n] + rng.range(-20, 20);
+      value[n] = (value[n] < 0) ? 0 : ((value[n] > 255) ? 255 : value[n]);
+    end
+    return make_point(cfg, int'(key[24:15]), int'(key[14:5]), int'(key[4:0]), value[0], value[1], value[2], value[3],
+                      rng.below(10));
+  endfunction
+
+  // Give the voxels of an aligned patch every count from 1 to 255 and a few
+  // counts past the saturation. The points go in chunks of 1 to 12 points
+  // of one voxel in random order, or one by one in random order.
+  function automatic void dense_sector(config_t cfg, int ix_high, int iy_high, int iz, bit single,
+                                       ref logic [63:0] points[$]);
+    logic [63:0] unused[$];
+    logic [24:0] keys[$];
+    int counts[$];
+    int centre[$];
+    int chunk_voxel[$];
+    int chunk_size[$];
+    int order[$];
+    patch_points(cfg, ix_high, iy_high, iz, 0, 0, unused, keys);
+    for (int count = 1; count <= 255; count++) begin
+      counts.push_back(count);
+    end
+    counts.push_back(256);
+    counts.push_back(257);
+    counts.push_back(300);
+    counts.push_back(511);
+    counts.push_back(1000);
+    shuffle(counts);
+
+    // Pick each voxel's centre. The three fullest voxels keep to a corner,
+    // high where their sums saturate and low where they do not.
+    foreach (counts[v]) begin
+      for (int n = 0; n < 4; n++) begin
+        if (counts[v] >= 300) begin
+          centre.push_back((counts[v] == 511) ? 10 : 250);
+        end else begin
+          centre.push_back(rng.below(256));
+        end
+      end
+    end
+
+    // Cut the voxels into chunks
+    foreach (counts[v]) begin
+      int left;
+      left = counts[v];
+      while (left > 0) begin
+        int size;
+        size = single ? 1 : rng.range(1, 12);
+        size = (size > left) ? left : size;
+        chunk_voxel.push_back(v);
+        chunk_size.push_back(size);
+        left -= size;
+      end
+    end
+    for (int n = 0; n < chunk_voxel.size(); n++) begin
+      order.push_back(n);
+    end
+    shuffle(order);
+
+    // Emit the chunks in their shuffled order
+    foreach (order[n]) begin
+      int v;
+      int place[4];
+      v = chunk_voxel[order[n]];
+      for (int axis = 0; axis < 4; axis++) begin
+        place[axis] = centre[4 * v + axis];
+      end
+      for (int p = 0; p < chunk_size[order[n]]; p++) begin
+        points.push_back(dense_point(cfg, keys[v], place));
+      end
+    end
+  endfunction
+
+  task automatic run_dense();
+    vfe_config c;
+    config_t cfg;
+    int index;
+    longint start_beats;
+    longint start_points;
+    longint start_cycle;
+    c = grid_config(-32768, -32768, -4096, 256, 256, 256);
+    c.pass_layer();
+    cfg = c.pack();
+    apply_config(cfg, index);
+    start_beats = accepted_beats;
+    start_points = accepted_points;
+    start_cycle = cycle;
+
+    // Send the points in chunks, then one by one
+    for (int s = 0; s < 2; s++) begin
+      logic [63:0] points[$];
+      string label;
+      label = (s == 0) ? "dense chunks" : "dense single";
+      points.delete();
+      dense_sector(cfg, 3 * s + 1, 2, 4 + s, s == 1, points);
+      note($sformatf("%s: %0d points over 260 voxels", label, points.size()));
+      queue_sector(points, pinned_plan(label, index), 0, 0);
+    end
+    wait_idle("dense");
+    note($sformatf("dense: %0d points in %0d beats over %0d cycles", accepted_points - start_points,
+                   accepted_beats - start_beats, cycle - start_cycle));
   endtask
 
   // Run: boundary
@@ -2621,6 +2808,7 @@ module vfe_tb;
       "overflow": run_overflow();
       "outside": run_outside();
       "thrash": run_thrash();
+      "dense": run_dense();
       "boundary": run_boundary();
       "backbone": run_backbone();
       "config": run_config();

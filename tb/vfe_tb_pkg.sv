@@ -135,6 +135,22 @@ package vfe_tb_pkg;
       bias[6] = -32768;
       scale[7] = 0;
     endfunction
+
+    // Copy eight layer inputs to the outputs, each as u - 128 and 128 - u.
+    // After the ReLU the pair still gives u exactly from 1 to 255, so an
+    // error of one in a mean shows in the features.
+    function void pass_layer();
+      int inputs[8] = '{0, 1, 2, 3, 7, 4, 5, 6};
+      for (int j = 0; j < 16; j++) begin
+        for (int i = 0; i < 10; i++) begin
+          weight[j][i] = 0;
+        end
+        weight[j][inputs[j / 2]] = (j % 2 == 0) ? 1 : -1;
+        bias[j] = 0;
+        scale[j] = 1;
+        shift[j] = 0;
+      end
+    endfunction
   endclass
 
   // H3 hash
