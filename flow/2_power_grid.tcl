@@ -107,13 +107,15 @@ set m8_offset [expr {$row_height / 2}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset \
   -spacing [expr {$m8_pitch / 2 - $m8_width}] -starts_with POWER -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch
+# Cap the stacks at five cut columns. Six made 0.716 um wide pads on M7,
+# whose width limit across the layer is 0.64 um (rule M7.W.2).
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # Join the M4 supply straps of every macro to the M9 straps above
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
   -grid_over_boundary -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 
 pdngen
 check_power_grid -net VDD
