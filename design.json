@@ -42,6 +42,7 @@
     "plusargs": [
       "+test=workload",
       "+test=collide",
+      "+test=race",
       "+test=ground",
       "+test=overflow",
       "+test=outside",

@@ -13,6 +13,7 @@ mkdir -p "$out"
 runs=(
   "test=workload"
   "test=collide"
+  "test=race"
   "test=ground"
   "test=overflow"
   "test=outside"

@@ -1565,6 +1565,255 @@ module vfe_tb;
     queue_sector(points, pinned_plan("collide cleared", index), 0, 0);
   endtask
 
+  // Run: race
+
+  // Add one group of two points, the first for lane 0 and the second for
+  // lane 1. A padding point leaves its lane empty for that group.
+  function automatic void push_group(ref logic [63:0] points[$], input logic [63:0] lane_zero,
+                                     input logic [63:0] lane_one);
+    points.push_back(lane_zero);
+    points.push_back(lane_one);
+  endfunction
+
+  // Pick a filler for a lane between the racing points: nothing, or a key
+  // that the sector already holds
+  function automatic logic [63:0] race_filler(config_t cfg, ref logic [24:0] known[$]);
+    if (known.size() == 0 || rng.chance(50)) begin
+      return padding_point();
+    end
+    return key_point(cfg, known[rng.below(known.size())]);
+  endfunction
+
+  // Place one key on both lanes, on the first lane at group 0 and on the
+  // other lane at group offset
+  function automatic void race_pair(config_t cfg, ref logic [63:0] points[$], ref logic [24:0] known[$],
+                                    input logic [24:0] key, input int first_lane, input int offset);
+    for (int group = 0; group <= offset; group++) begin
+      logic [63:0] lane_point[2];
+      lane_point[0] = race_filler(cfg, known);
+      lane_point[1] = race_filler(cfg, known);
+      if (group == 0) begin
+        lane_point[first_lane] = key_point(cfg, key);
+      end
+      if (group == offset) begin
+        lane_point[1 - first_lane] = key_point(cfg, key);
+      end
+      push_group(points, lane_point[0], lane_point[1]);
+    end
+  endfunction
+
+  // New keys that meet on both lanes, at a free home slot and at a home
+  // slot that an older key holds
+  task automatic race_new_keys(config_t cfg, int index);
+    logic [63:0] points[$];
+    logic [24:0] known[$];
+    logic [24:0] churn[$];
+    int home[32];
+
+    // Give every case its own home slot, with a churn slot between
+    for (int n = 0; n < 32; n++) begin
+      home[n] = 32 * n + (n % 4);
+    end
+
+    // Insert the blockers of cases 16 to 31, then enough other keys that
+    // none of the blockers is still in the recent-key table
+    for (int n = 16; n < 32; n += 2) begin
+      push_group(points, key_point(cfg, key_with_slot(1, n, 2, home[n])),
+                 key_point(cfg, key_with_slot(1, n + 1, 2, home[n + 1])));
+      known.push_back(key_with_slot(1, n, 2, home[n]));
+      known.push_back(key_with_slot(1, n + 1, 2, home[n + 1]));
+    end
+    for (int n = 0; n < 24; n++) begin
+      churn.push_back(key_with_slot(3, n, 4, 32 * n + 16 + (n % 4)));
+    end
+    for (int n = 0; n < 24; n += 2) begin
+      push_group(points, key_point(cfg, churn[n]), key_point(cfg, churn[n + 1]));
+    end
+    foreach (churn[n]) begin
+      known.push_back(churn[n]);
+    end
+
+    // Sweep the offset of the second lane from 0 to 7 groups, each lane first
+    for (int n = 0; n < 32; n++) begin
+      int offset;
+      int first_lane;
+      offset = n % 8;
+      first_lane = (n / 8) % 2;
+      race_pair(cfg, points, known, key_with_slot(2, n, 3, home[n]), first_lane, offset);
+      if (rng.chance(50)) begin
+        push_group(points, padding_point(), padding_point());
+      end
+    end
+    note($sformatf("race: new keys, %0d points", points.size()));
+    queue_sector(points, pinned_plan("race new keys", index), 0, 0);
+  endtask
+
+  // Known keys that have left the recent-key table and are read again on
+  // both lanes, and twice or three times on one lane. Keys 32 to 63 sit
+  // behind a blocker, so their first read misses.
+  task automatic race_known_keys(config_t cfg, int index);
+    logic [63:0] points[$];
+    logic [24:0] known[$];
+    logic [24:0] racing[64];
+    int home[64];
+    for (int n = 0; n < 64; n++) begin
+      home[n] = 16 * n + 8 + (n % 4);
+      racing[n] = key_with_slot(5 + n / 32, n % 32, 6, home[n]);
+    end
+
+    // Insert the blockers, the racing keys and 24 more keys
+    for (int n = 32; n < 64; n += 2) begin
+      push_group(points, key_point(cfg, key_with_slot(4, n % 32, 5, home[n])),
+                 key_point(cfg, key_with_slot(4, (n + 1) % 32, 5, home[n + 1])));
+      known.push_back(key_with_slot(4, n % 32, 5, home[n]));
+      known.push_back(key_with_slot(4, (n + 1) % 32, 5, home[n + 1]));
+    end
+    for (int n = 0; n < 64; n += 2) begin
+      push_group(points, key_point(cfg, racing[n]), key_point(cfg, racing[n + 1]));
+    end
+    for (int n = 0; n < 24; n += 2) begin
+      push_group(points, key_point(cfg, key_with_slot(7, n, 7, 16 * n + (n % 4))),
+                 key_point(cfg, key_with_slot(7, n + 1, 7, 16 * (n + 1) + ((n + 1) % 4))));
+      known.push_back(key_with_slot(7, n, 7, 16 * n + (n % 4)));
+      known.push_back(key_with_slot(7, n + 1, 7, 16 * (n + 1) + ((n + 1) % 4)));
+    end
+
+    // Meet each racing key once: across the lanes in both orders, on lane 1
+    // twice, and on lane 0 then twice on lane 1
+    for (int pattern = 0; pattern < 8; pattern++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        logic [24:0] key;
+        key = racing[32 * (pattern / 4) + 8 * (pattern % 4) + offset];
+        case (pattern % 4)
+          0: race_pair(cfg, points, known, key, 0, offset);
+          1: race_pair(cfg, points, known, key, 1, offset);
+          2: begin
+            push_group(points, race_filler(cfg, known), key_point(cfg, key));
+            for (int group = 1; group <= offset; group++) begin
+              push_group(points, race_filler(cfg, known), (group == offset) ? key_point(cfg, key)
+                                                                            : race_filler(cfg, known));
+            end
+          end
+          default: begin
+            push_group(points, key_point(cfg, key), race_filler(cfg, known));
+            push_group(points, race_filler(cfg, known), key_point(cfg, key));
+            for (int group = 0; group <= offset; group++) begin
+              push_group(points, race_filler(cfg, known), (group == offset) ? key_point(cfg, key)
+                                                                            : race_filler(cfg, known));
+            end
+          end
+        endcase
+      end
+    end
+    note($sformatf("race: known keys, %0d points", points.size()));
+    queue_sector(points, pinned_plan("race known keys", index), 0, 0);
+  endtask
+
+  // Twelve new keys fill entries 0 to 11 of the recent-key table and a
+  // thirteenth fills entry 12. That key returns after the given number of
+  // groups, and a new key with the same home slot follows it.
+  task automatic race_recent_entry(config_t cfg, int index, int distance);
+    logic [63:0] points[$];
+    logic [24:0] entry_key;
+    logic [24:0] second_key;
+
+    // Keep the two inserts of a group in different banks
+    for (int n = 0; n < 6; n++) begin
+      push_group(points, key_point(cfg, key_with_slot(7, n, distance, 64 * n + 4)),
+                 key_point(cfg, key_with_slot(8, n, distance, 64 * n + 37)));
+    end
+    entry_key = key_with_slot(9, distance, 8, 600 + 4 * distance + 2);
+    second_key = key_with_slot(10, distance, 9, 600 + 4 * distance + 2);
+    push_group(points, key_point(cfg, entry_key), padding_point());
+    for (int group = 1; group < distance; group++) begin
+      push_group(points, padding_point(), padding_point());
+    end
+    push_group(points, key_point(cfg, entry_key), key_point(cfg, entry_key));
+    push_group(points, key_point(cfg, second_key), key_point(cfg, entry_key));
+    push_group(points, key_point(cfg, entry_key), key_point(cfg, second_key));
+    queue_sector(points, pinned_plan($sformatf("race entry 12, distance %0d", distance), index), 0, 0);
+  endtask
+
+  // A dense stream over a small set of keys, two to a home slot, that
+  // moves slowly so that keys return a few groups apart
+  task automatic race_mixed(config_t cfg, int index);
+    logic [63:0] points[$];
+    logic [24:0] pool[$];
+    for (int n = 0; n < 64; n++) begin
+      pool.push_back(key_with_slot(11 + n % 2, n / 2, 10, 20 * (n / 2) + 1));
+    end
+    for (int n = 0; n < 1200; n++) begin
+      int base;
+      base = (n / 24) % 48;
+      points.push_back(key_point(cfg, pool[base + rng.below(16)]));
+    end
+    note($sformatf("race: mixed stream, %0d points", points.size()));
+    queue_sector(points, pinned_plan("race mixed", index), 0, 0);
+  endtask
+
+  // Bursts of one key that has left the recent-key table, three to five
+  // points within six groups on either lane, overlapping the next burst.
+  // Half of the keys sit behind another key, so their first read misses and
+  // the points behind it park for longer.
+  task automatic race_bursts(config_t cfg, int index);
+    logic [63:0] points[$];
+    logic [24:0] pool[$];
+    logic [63:0] lane_cell[$];
+    bit cell_used[$];
+    for (int n = 0; n < 64; n++) begin
+      pool.push_back(key_with_slot(13 + n % 2, n / 2, 11, 20 * (n / 2) + 10));
+    end
+    for (int n = 0; n < 64; n += 2) begin
+      push_group(points, key_point(cfg, pool[n]), key_point(cfg, pool[n + 1]));
+    end
+
+    // Lay the bursts out on a grid of cells, two cells a group
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int burst = 0; burst < 64; burst++) begin
+        logic [24:0] key;
+        int first_cell;
+        int count;
+        key = pool[(37 * burst + 11 * pass) % 64];
+        first_cell = 6 * (64 * pass + burst);
+        while (lane_cell.size() < first_cell + 12) begin
+          lane_cell.push_back(padding_point());
+          cell_used.push_back(0);
+        end
+        count = rng.range(3, 5);
+        while (count > 0) begin
+          int place;
+          place = first_cell + rng.below(12);
+          if (!cell_used[place]) begin
+            lane_cell[place] = key_point(cfg, key);
+            cell_used[place] = 1;
+            count--;
+          end
+        end
+      end
+    end
+    foreach (lane_cell[n]) begin
+      points.push_back(lane_cell[n]);
+    end
+    note($sformatf("race: bursts, %0d points", points.size()));
+    queue_sector(points, pinned_plan("race bursts", index), 0, 0);
+  endtask
+
+  task automatic run_race();
+    vfe_config c;
+    config_t cfg;
+    int index;
+    c = grid_config(0, 0, 0, 8, 8, 8);
+    cfg = c.pack();
+    apply_config(cfg, index);
+    race_new_keys(cfg, index);
+    race_known_keys(cfg, index);
+    for (int distance = 1; distance <= 8; distance++) begin
+      race_recent_entry(cfg, index, distance);
+    end
+    race_mixed(cfg, index);
+    race_bursts(cfg, index);
+  endtask
+
   // Run: ground
 
   task automatic run_ground();
@@ -2617,6 +2866,7 @@ module vfe_tb;
     case (test_name)
       "workload": run_workload();
       "collide": run_collide();
+      "race": run_race();
       "ground": run_ground();
       "overflow": run_overflow();
       "outside": run_outside();
