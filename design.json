@@ -42,12 +42,10 @@
     "plusargs": [
       "+test=workload",
       "+test=collide",
-      "+test=race",
       "+test=ground",
       "+test=overflow",
       "+test=outside",
       "+test=thrash",
-      "+test=dense",
       "+test=boundary",
       "+test=backbone",
       "+test=config",

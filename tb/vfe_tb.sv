@@ -1597,7 +1597,7 @@ module vfe_tb;
                key_point(cfg, flush_keys[5]), 1, ORDER_GAP, plan, 0);
   endtask
 
-  // Run: race
+  // Run: collide, second part: keys that meet in the hash unit
 
   // Add one group of two points, the first for lane 0 and the second for
   // lane 1. A padding point leaves its lane empty for that group.
@@ -2116,7 +2116,7 @@ module vfe_tb;
     queue_sector(points, pinned_plan("thrash again", index), 0, 0);
   endtask
 
-  // Run: dense
+  // Run: overflow, second part: voxel counts up to saturation
 
   function automatic void shuffle(ref int values[$]);
     for (int n = values.size() - 1; n > 0; n--) begin
@@ -3052,13 +3052,17 @@ module vfe_tb;
 
     case (test_name)
       "workload": run_workload();
-      "collide": run_collide();
-      "race": run_race();
+      "collide": begin
+        run_collide();
+        run_race();
+      end
       "ground": run_ground();
-      "overflow": run_overflow();
+      "overflow": begin
+        run_overflow();
+        run_dense();
+      end
       "outside": run_outside();
       "thrash": run_thrash();
-      "dense": run_dense();
       "boundary": run_boundary();
       "backbone": run_backbone();
       "config": run_config();
