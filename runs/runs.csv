@@ -8,3 +8,4 @@ route-1c,2026-12-24,481af4e,GDS,+2.9,0,+2.5,0,0,23829,148275,"end straps on ever
 route-1d,2026-12-24,ce30a34,GDS,+3.9,0,+2.9,0,0,23406,146847,"scan-enable slew repaired at global route; flow's own extraction; sign-off: drop 2.1% VDD and 1.6% VSS pass, power 52.3 mW, slack, electrical and clocks pass (setup +9.5 ps SS, hold +1.5 ps FF)"
 ci-1,2026-12-24,080ef08,GDS,+3.9,0,+2.9,0,0,,124673,"make ci on a clean clone, 32 min, passed; flow's own extraction; cells are synthesized cells"
 route-2,2026-12-24,56235cc,GDS,+4.4,0,+1.4,0,0,23813,148914,"grid stacks capped at five cut columns for rule M7.W.2; RTL of ce30a34, frozen outline; flow's own extraction; cells by the design report"
+signoff-1,2026-12-24,6137a0e,sign-off,+14.5,0,+0.8,0,7647,23813,148914,"whole run, both modes, SS/TT/FF, 142 min on 4 cores; 27 checks pass; DRC fails on rule M5.W.3 (grid stack pads); power 54.2 mW, drop 1.37%; layout of route-2"
