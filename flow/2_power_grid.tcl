@@ -107,8 +107,10 @@ set m8_offset [expr {$row_height / 2}]
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset \
   -spacing [expr {$m8_pitch / 2 - $m8_width}] -starts_with POWER -extend_to_core_ring
 add_pdn_connect -grid core -layers {M1 M2}
-# Cap the stacks at five cut columns. Six made 0.716 um wide pads on M7,
-# whose width limit across the layer is 0.64 um (rule M7.W.2).
+# Cap the stacks at four cut columns. Six made 0.716 um pads on M7, over its
+# 0.64 um limit (rule M7.W.2), and five made 0.48 um pads on M5, an even
+# multiple of its minimum width (rule M5.W.3). Four give 0.37 um on M3, M5
+# and M7.
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 

@@ -151,7 +151,7 @@ set ring_width 0.4
 set ring_spacing 0.5
 set ring_offset 0.6
 set stack_cut_pitch 0.114
-set stack_columns 5
+set stack_columns 4
 set m8_width 0.08
 set m8_pitch 10.8
 
