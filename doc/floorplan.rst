@@ -217,7 +217,10 @@ Ring             M8, M9 0.4 um wide, 0.5 um apart, 0.6 um outside the core
 
 The M9 straps run the full height of the core, over the macros too, and are
 the block's supply pins. Via stacks join them to the rails (M2 to M9) and to
-the M4 supply straps of every macro (M4 to M9). The M8 straps run across the
+the M4 supply straps of every macro (M4 to M9). Each stack has at most four
+columns of cuts, so its pads are 0.37 um wide on M3, M5 and M7. Five or six
+columns break the kit's width rules on M5 and M7 (an even multiple of the
+minimum width, and a maximum of 0.64 um). The M8 straps run across the
 rows and join every M9 strap of their net that they cross, and the ring joins
 the ends of all straps. M3 to M7 carry signals only.
 
