@@ -45,6 +45,8 @@ SLVT share (design report)       17.1%            17.0%
 Logic cells (design report)      148,914          148,993
 ``clk`` insertion at SS, skew    377.9, 28.0 ps   376.6, 25.1 ps
 SRAM input hold at FF            +2.1 ps          +1.2 ps
+Power, static drop (sign-off)    54.2 mW, 1.37%   54.3 mW, 1.44%
+LVS (sign-off)                   pass             pass
 ================================ ================ ================
 
 Hold at FF is the thinnest margin. In both layouts the worst hold path
@@ -68,6 +70,6 @@ figure is an estimate. The flow's own report of the same pins at FF gives
    PASS  routing      6 of 6 items passed, 1622 s
 
 Not run on route-3: the whole sign-off run, so gate-level simulation,
-equivalence, crossings, clocks, power, drop and LVS were judged on route-2
+sign-off's equivalence checks, crossings and clocks were judged on route-2
 only. The flow's own equivalence check of the routed netlist and its scan
 and reset checks run in CI on this layout.

@@ -18,8 +18,9 @@ die 499.608 x 114.750 um. The first whole `signoff run`, signoff-1, judged
 every check in `func` and `shift` at SS, TT and FF on commit 6137a0e and
 the route-2 layout: 27 checks passed, and DRC failed on 7,647 grid via pads
 on M5 (rule M5.W.3). The grid was mended in route-3 (commit 8015c70), whose
-DRC, slack, electrical and routing checks pass by partial runs; the whole
-run has not yet been repeated on it. See
+DRC, slack, electrical, routing, LVS, power and drop checks pass by partial
+runs; the whole run has not yet been repeated on it. `make ci` passed on a
+clean clone of commit 1906a8f in 27.9 minutes. See
 [runs/signoff_1.rst](runs/signoff_1.rst) and [runs/route_3.rst](runs/route_3.rst).
 `runs/signoff.csv` is sign-off's record of signoff-1.
 
@@ -34,7 +35,7 @@ run has not yet been repeated on it. See
 | SLVT at most 25% of cells | 17.0% (25,376 of 148,993 cells) | route-3 (design report) |
 | Clock insertion at most 400 ps at SS, port registers within 30 ps of the mean | 367 ps, skew 26.7 ps, port skew 12.3 ps | signoff-1 (clocks check) |
 | Clock-pin slew at most 60 ps at TT | 37.4 ps | signoff-1 (clocks check) |
-| Static IR drop at most 3% per rail | 1.37% (9.6 mV) at 54.2 mW | signoff-1 (power and ir checks) |
+| Static IR drop at most 3% per rail | 1.37% (9.6 mV) at 54.2 mW; 1.44% (10.1 mV) at 54.3 mW on route-3 | signoff-1; route-3 partial |
 | Signals on M1 to M7, supplies on M8 and M9 | router DRC 0, overflow 0, routing check passes | signoff-1; route-3 |
 | DRC (no class beyond a stock block's) and LVS | LVS passes; DRC 7,647 markers of M5.W.3 on route-2, 0 on route-3 | signoff-1; route-3 partial |
 | Testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 29 of 30 and 18 of 20 mutants caught | signoff-1 and CI |
@@ -62,8 +63,8 @@ run has not yet been repeated on it. See
 
 - The whole sign-off run has not been repeated on the route-3 layout, so
   the block has no SIGNOFF PASS. That layout passes sign-off's DRC (two
-  draws of 120 windows), slack, electrical and routing checks by partial
-  runs. This stands in `signoff/pending`.
+  draws of 120 windows), slack, electrical, routing, LVS, power and drop
+  checks by partial runs. This stands in `signoff/pending`.
 - Margins are small: hold is +0.8 ps at FF and setup +14.5 ps at SS in
   signoff-1. Paths through the SRAMs, and their power, rest on typical-only
   views and are estimates.
