@@ -69,3 +69,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_points_per_cycle"
 min = 1.4
+
+# Outline frozen at RTL freeze: die 499.608 x 114.750 um, core 495.288 x 110.430 um (4.49:1, 62% start)
+[[goal]]
+figure = "die_area_um2"
+min = 57329
+max = 57331
