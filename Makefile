@@ -81,15 +81,15 @@ early: $(FLOW_PLACED_DEF)
 # Gate on the flow's final figures: slack, router DRC, unrouted nets, placement and supplies
 FLOW_SUMMARY := $(FLOW_DIR)/reports/summary.txt
 
-$(FLOW_SUMMARY): $(FLOW_DIR)/10_finish.odb scripts/flow_summary.tcl
+$(FLOW_SUMMARY): $(FLOW_DIR)/11_finish.odb scripts/flow_summary.tcl
 	@rm -f $@.new
 	@for scene in "func slow" "func fast" "shift slow" "shift fast"; do set -- $$scene; \
 	  echo "Summary of $$1 at the $$2 corner"; \
-	  SUMMARY_MODE=$$1 SUMMARY_CORNER=$$2 SUMMARY_OUT=$@.new SUMMARY_DB=$(FLOW_DIR)/10_finish.odb \
+	  SUMMARY_MODE=$$1 SUMMARY_CORNER=$$2 SUMMARY_OUT=$@.new SUMMARY_DB=$(FLOW_DIR)/11_finish.odb \
 	    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) scripts/flow_summary.tcl \
 	    > $(FLOW_DIR)/logs/summary_$$1_$$2.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/summary_$$1_$$2.log; exit 1; }; \
 	done
-	@grep -E "^router_violations " $(FLOW_DIR)/reports/detail_route.txt >> $@.new
+	@grep -E "^router_violations " $(FLOW_DIR)/reports/eco.txt >> $@.new
 	@mv $@.new $@
 
 check-flow: $(FLOW_SUMMARY)

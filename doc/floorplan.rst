@@ -481,6 +481,7 @@ Target                            Result
 ``make check-floorplan-selftest`` the check on spoiled copies
 ``make flow-cts``                 clock trees and hold repair
 ``make flow-route``               global and detailed routing
+``make flow-eco``                 post-route repair on the extracted wires
 ``make flow-final``               fill, ``build/flow/final.def`` and ``final.v``
 ``make flow-gds``                 ``build/flow/final.gds``
 ``make flow-reports``             clock trees at each corner, SLVT share, utilization
@@ -488,7 +489,7 @@ Target                            Result
 ================================= =================================================
 
 The databases are ``build/flow/1_floorplan.odb`` to
-``build/flow/10_finish.odb``. The reports in ``build/flow/reports`` give
+``build/flow/11_finish.odb``. The reports in ``build/flow/reports`` give
 the floorplan figures, the worst 20 paths of each group, the slack, the SLVT
 share by unit, the nets across each macro column, the scan chains, the
 clock tree, the congestion and the router's remaining violations.

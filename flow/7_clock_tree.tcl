@@ -17,12 +17,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair setup, then hold in every scene
+add_sram_hold_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
 # Report timing
+reread_constraints
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
   > $report_dir/clock_tree_paths.txt

@@ -22,6 +22,7 @@ foreach mode {func shift} {
 }
 repair_design
 reread_constraints
+add_sram_hold_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -29,6 +30,7 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 
 # Report timing
+reread_constraints
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
   > $report_dir/global_route_paths.txt

@@ -15,7 +15,7 @@ FLOW_PLACED_DEF := $(FLOW_DIR)/placed.def
 FLOW_PICTURE := runs/layout_placed.png
 
 .PHONY: flow-floorplan flow-place flow-picture flow-walls check-floorplan check-floorplan-selftest FORCE
-.PHONY: flow-cts flow-route flow-final flow-gds flow-reports flow-picture-routed
+.PHONY: flow-cts flow-route flow-eco flow-final flow-gds flow-reports flow-picture-routed
 
 # Rewrite a stamp only when the content of its inputs or the router's version has changed
 define flow_stamp
@@ -54,7 +54,8 @@ $(eval $(call flow_stage,6_detail_place,5_scan_stitch))
 $(eval $(call flow_stage,7_clock_tree,6_detail_place,$(FLOW_SHIFT_SDC)))
 $(eval $(call flow_stage,8_global_route,7_clock_tree,$(FLOW_SHIFT_SDC)))
 $(eval $(call flow_stage,9_detail_route,8_global_route,$(FLOW_SHIFT_SDC)))
-$(eval $(call flow_stage,10_finish,9_detail_route,$(FLOW_SHIFT_SDC)))
+$(eval $(call flow_stage,10_eco,9_detail_route,$(FLOW_SHIFT_SDC)))
+$(eval $(call flow_stage,11_finish,10_eco,$(FLOW_SHIFT_SDC)))
 
 $(FLOW_PLACED_DEF): $(FLOW_DIR)/6_detail_place.odb ;
 
@@ -66,12 +67,15 @@ flow-cts: $(FLOW_DIR)/7_clock_tree.odb
 
 flow-route: $(FLOW_DIR)/9_detail_route.odb
 
-# Final DEF and netlist, written by the last stage
+flow-eco: $(FLOW_DIR)/10_eco.odb
+
+# Final database, DEF and netlist, written by the last stage
+FLOW_FINAL_DB := $(FLOW_DIR)/11_finish.odb
 FLOW_FINAL_DEF := $(FLOW_DIR)/final.def
 FLOW_FINAL_NETLIST := $(FLOW_DIR)/final.v
 FLOW_GDS := $(FLOW_DIR)/final.gds
 
-$(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST): $(FLOW_DIR)/10_finish.odb ;
+$(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST): $(FLOW_DIR)/11_finish.odb ;
 
 flow-final: $(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST)
 
@@ -96,18 +100,18 @@ $(FLOW_GDS): $(FLOW_DIR)/gds.stamp
 flow-gds: $(FLOW_GDS)
 
 # Clock trees at each corner, cell mix and utilization, all on the extracted final layout
-flow-reports: $(FLOW_DIR)/10_finish.odb
+flow-reports: $(FLOW_DIR)/11_finish.odb
 	@status=0; for corner in slow fast typical; do \
 	  echo "Clock report at the $$corner corner"; \
-	  REPORT_DB=$(FLOW_DIR)/10_finish.odb REPORT_CORNER=$$corner REPORT_PARASITICS=extraction \
+	  REPORT_DB=$(FLOW_DIR)/11_finish.odb REPORT_CORNER=$$corner REPORT_PARASITICS=extraction \
 	    REPORT_OUT=$(FLOW_DIR)/reports/clock_$$corner.txt \
 	    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) scripts/clock_report.tcl \
 	    > $(FLOW_DIR)/logs/clock_$$corner.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|Error)" $(FLOW_DIR)/logs/clock_$$corner.log; \
 	done; \
 	echo "Design report"; \
-	REPORT_DB=$(FLOW_DIR)/10_finish.odb REPORT_OUT=$(FLOW_DIR)/reports/design.txt \
-	  $(PNR) -exit -no_splash scripts/design_report.tcl > $(FLOW_DIR)/logs/design_report.log 2>&1 || status=1; \
+	REPORT_DB=$(FLOW_DIR)/11_finish.odb REPORT_OUT=$(FLOW_DIR)/reports/design.txt \
+	  $(PNR) -exit -no_splash -threads $(FLOW_THREADS) scripts/design_report.tcl > $(FLOW_DIR)/logs/design_report.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL|Error|utilization)" $(FLOW_DIR)/logs/design_report.log; \
 	exit $$status
 
@@ -135,7 +139,7 @@ flow-picture: $(FLOW_PLACED_DEF)
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_PLACED_DEF)
 	CHECK_NETLIST=$(FLOW_NETLIST) CHECK_DEF=$(FLOW_PLACED_DEF) \
-	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+	  $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
 # The check must fail on a spoiled copy of the placed design, for the rule that was broken
 FLOW_SPOILED := rotated_macro:orientation east_pin:pin_side
@@ -148,7 +152,7 @@ check-floorplan-selftest: $(FLOW_PLACED_DEF)
 	    $(OPENROAD) -exit -no_splash scripts/spoil_floorplan.tcl > $(FLOW_DIR)/selftest/$$spoil.spoil.log 2>&1 \
 	    || { echo "FAIL: could not spoil the design ($$spoil)"; exit 1; }; \
 	  if CHECK_NETLIST=$(FLOW_NETLIST) CHECK_DEF=$(FLOW_DIR)/selftest/$$spoil.def \
-	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(FLOW_DIR)/selftest/$$spoil.log 2>&1; then \
+	    $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) scripts/check_floorplan.tcl > $(FLOW_DIR)/selftest/$$spoil.log 2>&1; then \
 	    echo "FAIL: the check passed the design with a $$spoil"; exit 1; \
 	  fi; \
 	  grep "^FAIL $$rule:" $(FLOW_DIR)/selftest/$$spoil.log \

@@ -50,6 +50,17 @@ proc reread_constraints {} {
   set_mode func
 }
 
+# Hold the SRAM inputs to their own margin while timing is repaired
+proc add_sram_hold_margin {} {
+  set pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "is_clock == 1"]
+  set uncertainty [expr {$::hold_uncertainty + $::sram_hold_margin - $::hold_margin}]
+  foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold $uncertainty $pins
+  }
+  set_mode func
+}
+
 proc save_stage {name} {
   puts "Saving $name"
   write_db $::flow_dir/$name.odb

@@ -178,13 +178,22 @@ set clock_buffers {BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 30
 set clock_max_slew 70
+
+# Repair margins, derived in the floorplan document
+# The SRAM inputs get their margin through the clock uncertainty of the SRAM clock pins, which
+# replaces the constraints' hold uncertainty there while timing is repaired.
+set hold_uncertainty 8.0
 set hold_margin 5.0
+set sram_hold_margin 15.0
 
 # Routing
 # Global routing keeps a quarter of each layer's tracks in hand for the detailed route.
 set route_adjustment 0.25
 set route_bottom_layer M2
 set detail_route_setup_floor -5.0
+
+# Post-route repair
+set eco_setup_margin 5.0
 
 # Finish
 # Fillers carry a Vt implant, so each gap takes the flavor of its neighbours.

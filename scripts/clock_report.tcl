@@ -170,10 +170,41 @@ foreach mode {func shift} {
           $clock $mode $corner $port_count $worst $worst_name $port_register_window]
     }
 
-    # List the macro clock pins against the mean
+    # List the macro clock pins against the mean and against their own neighbours
+    # A neighbour launches into one of the macro's inputs or captures from one of its outputs.
     foreach entry $macros {
       lassign $entry name value
       puts $report [format "  %-52s %6.1f ps, %+6.1f from the mean" $name $value [expr {$value - $mean}]]
+      if {$mode ne "func"} {
+        continue
+      }
+      set macro [[get_pins $name] instance]
+      set inputs [get_pins -of_objects $macro -filter "direction == input && is_clock == 0"]
+      set outputs [get_pins -of_objects $macro -filter "direction == output"]
+      foreach {side pins} [list launch [get_fanin -to $inputs -startpoints_only -flat] \
+                               capture [get_fanout -from $outputs -endpoints_only -flat]] {
+        set arrivals {}
+        foreach pin $pins {
+          set inst [$pin instance]
+          if {$inst eq "NULL" || [is_macro $inst]} {
+            continue
+          }
+          foreach clock_pin [get_pins -of_objects $inst -filter "is_clock == 1"] {
+            set arrival [latency $clock_pin]
+            if {$arrival ne ""} {
+              lappend arrivals $arrival
+            }
+          }
+        }
+        if {[llength $arrivals] == 0} {
+          puts $report [format "    %-7s registers: none timed" $side]
+          continue
+        }
+        set side_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        puts $report [format "    %-7s registers: %4d, mean %6.1f, min %6.1f, max %6.1f, macro %+6.1f from their mean" \
+          $side [llength $arrivals] $side_mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+          [expr {$value - $side_mean}]]
+      }
     }
   }
 }
@@ -213,11 +244,18 @@ if {$corner eq "fast"} {
       puts $report [format "  hold %-52s %7.1f ps" [get_full_name $pin] $slack]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
+        set worst_pin $pin
       }
       if {$slack < 0} {
         incr failing
       }
     }
+  }
+  # Show the worst SRAM hold path with its clock paths expanded
+  if {$worst ne ""} {
+    with_output_to_variable path {report_checks -scenes func -path_delay min -through $worst_pin \
+      -format full_clock_expanded -fields {slew cap} -digits 1}
+    puts $report $path
   }
   check [expr {$failing == 0}] [format "hold at %d SRAM input pins at fast in func: worst %.1f ps, %d failing" \
     $pin_count $worst $failing]

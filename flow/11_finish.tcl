@@ -1,6 +1,6 @@
 # Fill and final views
 source [file join [file dirname [info script]] load.tcl]
-open_stage_scenes 9_detail_route
+open_stage_scenes 10_eco
 reread_constraints
 
 # Fill every gap in the rows around the taps
@@ -10,7 +10,7 @@ connect_supplies
 check_placement -verbose
 
 # Write the database, the DEF and the netlist before extraction
-save_stage 10_finish
+save_stage 11_finish
 write_def $flow_dir/final.def
 write_verilog -remove_cells [concat $filler_masters [list $tap_master]] $flow_dir/final.v
 
