@@ -61,9 +61,9 @@ testbenches under ``tb/unit`` and the flow's reports.
      - Pending inserts stay in the recent-key table with their slot, every
        probe compares its slot with them, and the valid bit is set when the
        insert is decided.
-     - ``test=collide``, ``test=race`` (one new key on both lanes at every
-       offset of 0 to 7 groups, and keys that return after leaving the
-       recent-key table), ``hash_insert_tb``, and the bench's assertion that
+     - ``test=collide``, whose race sectors put one new key on both lanes at
+       every offset of 0 to 7 groups and bring keys back after they leave
+       the recent-key table, ``hash_insert_tb``, and the bench's assertion that
        no coordinate appears twice in a sector.
    * - DR-6
      - serious

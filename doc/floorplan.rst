@@ -322,32 +322,71 @@ their consumers, so the ring runs along the strip.
 
 Once the tree is built, the flow reads the constraints of both modes again,
 so that the port budgets count from the mean arrival of the tree, and
-repairs setup at SS and hold at FF in both modes. Hold is repaired to a
-margin of 5 ps above the 8 ps of hold uncertainty. The SRAM inputs, which
-need about 50 ps of hold, and the scan paths between neighbouring flops take
-most of the hold buffers.
+repairs setup at SS and hold at FF in both modes. The margins of the next
+section are repaired at the tree, again at global route, and a last time on
+the extracted wires after detailed routing. The SRAM inputs, which need
+50 ps of hold, and the scan paths between neighbouring flops take most of
+the hold buffers.
+
+Every stage runs the router with eight threads (``FLOW_THREADS``), so a
+stage repeats exactly from the same inputs. The clock tree stage was built
+twice from one placed database to show it (see the run records).
 
 The figures below come from ``make flow-reports`` on the routed and
-extracted design, with one corner loaded at a time. Latency is the mean of
-the early and the late arrival at a register's clock pin.
+extracted design of route-4, with one corner loaded at a time. Latency is
+the mean of the early and the late arrival at a register's clock pin.
 
 ============================== ========== ========== ==========
 ``clk``                        SS         TT         FF
 ============================== ========== ========== ==========
-Mean latency                   350.4 ps   282.8 ps   248.6 ps
-Largest latency                369.9 ps   302.0 ps   267.9 ps
-Skew                           38.2 ps    35.3 ps    34.0 ps
-Port registers from the mean   -9.6 ps    -7.0 ps    -5.2 ps
-SRAM clock pins from the mean  +3.1 ps    -1.7 ps    -5.8 ps
-                               to +14.5   to +8.7    to +5.2
-Worst register clock-pin slew  56.3 ps    44.2 ps    42.7 ps
+Mean latency                   362.1 ps   290.9 ps   254.6 ps
+Largest latency                377.2 ps   304.1 ps   266.6 ps
+Skew                           29.3 ps    25.3 ps    26.1 ps
+Port registers from the mean   -7.3 ps    -7.3 ps    -7.4 ps
+SRAM clock pins from the mean  -11.8 ps   -8.6 ps    -8.9 ps
+                               to +7.3    to +4.3    to +7.1
+Worst register clock-pin slew  43.5 ps    36.9 ps    34.5 ps
 ============================== ========== ========== ==========
 
 The limits are 400 ps of insertion at SS, 30 ps between a register on a
 port path and the mean at every corner, and 60 ps of clock-pin slew at the
-typical corner. ``ring_clk`` has 30.6 ps of skew at SS and its port
-registers lie within 23.1 ps of its mean. The figures are the same in both
+typical corner. ``ring_clk`` has 21.8 ps of skew at SS and its port
+registers lie within 15.5 ps of its mean. The figures are the same in both
 modes.
+
+Timing margins
+--------------
+
+The specification's uncertainty (21 ps for setup, 8 ps for hold) covers the
+clock's jitter and the tree's variation. The block keeps these margins on
+top of it at sign-off, because some effects are not seen when the block is
+timed alone.
+
+============================= ========= =================================================
+End                           Margin    Reason
+============================= ========= =================================================
+Register hold at FF           5 ps      allowance for timing the block flat inside the
+                                        chip, not yet measured for this block
+SRAM data and address hold    15 ps     the SRAM view is typical-only, with a fixed hold
+at FF                                   time of 50 ps at every corner, so 20% of it is kept
+                                        on top of the register margin's 5 ps
+Setup at SS                   5 ps      the same flat-timing allowance as for hold
+============================= ========= =================================================
+
+The flow repairs to these margins in its own extraction. An SRAM clock pin
+gets a hold uncertainty of 18 ps while timing is repaired (8 ps plus the
+10 ps that the SRAM keeps beyond the register margin), and the repair adds
+5 ps everywhere. Sign-off reads the block with the constraints alone, so
+its slack should show at least these margins.
+
+The SRAM clocks were checked before the margin was set. At FF the SRAM
+clock pins arrive within 10 ps of the mean of the registers that launch into
+them, and within 10 ps of those that capture from them (``make
+flow-reports``, route-3). The worst hold path at route-3 ran from a
+register behind an early leaf of the tree into a coordinate SRAM whose clock
+arrived 34 ps later with derates, so the tree is balanced and the SRAM's own
+50 ps hold time is what the data path must cover. Hold buffers on the data
+pins are therefore the repair, not a change to the tree.
 
 Scan
 ----

@@ -338,8 +338,8 @@ In the read pipeline the row is registered at the macro's output and
 compared with the key. A hit gives the ID, the point leaves the lane, and
 the key is added to the table if fewer than two entries are added in that
 cycle. A miss moves the point to the next slot and back to the compare
-stage. A point whose key is already being read in its lane waits for that
-read instead of reading again, and a read of a row that the lane has just
+stage. A point whose key and slot are already being read, in any lane,
+waits for that read instead of reading again, and a read of a row that the lane has just
 fetched reuses it. Each probe after the first counts towards the limit of
 eight.
 
