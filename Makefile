@@ -28,6 +28,7 @@ endef
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/views.mk
 
 FORCE:
 

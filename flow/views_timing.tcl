@@ -1,0 +1,24 @@
+# Timing views at one corner
+source [file join [file dirname [info script]] settings.tcl]
+
+set views_dir $::env(VIEWS_DIR)
+set corner $::env(VIEWS_CORNER)
+set tag [dict get {slow ss fast ff typical tt} $corner]
+
+# Load this corner alone, since with several loaded the model takes the slow clock-to-output
+foreach lib [set ${corner}_libs] {
+  read_liberty $lib
+}
+read_db $::env(VIEWS_DB)
+
+puts "Extracting at the $corner corner"
+source $rc_script
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+write_spef $views_dir/vfe_$tag.spef
+
+# Time the ports against the closed constraints without the clock ports' driving cell
+# The model would otherwise count that driver's delay into every arc.
+read_sdc $::env(VIEWS_MODEL_SDC)
+
+puts "Writing the timing model at the $corner corner"
+write_timing_model -library_name vfe_$tag -cell_name vfe $views_dir/vfe_$tag.lib
