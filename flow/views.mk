@@ -53,3 +53,46 @@ $(VIEWS_DIR)/vfe_$(1).lib $(VIEWS_DIR)/vfe_$(1).spef &: $(FLOW_FINAL_DB) $(VIEWS
 endef
 $(foreach tag,$(VIEWS_CORNERS),$(eval $(call views_corner,$(tag))))
 
+# Checks of the views: the LEF against the database, then each Liberty model against flat timing of the
+# netlist and parasitics at the slow and the fast corner
+VIEWS_CHECK_DIR := $(VIEWS_DIR)/check
+VIEWS_TOLERANCE_PS ?= 5
+STA ?= sta
+
+define check_lef
+CHECK_DB=$(FLOW_FINAL_DB) CHECK_LEF=$(1) CHECK_TOP=$(TOP) \
+  $(PNR) -exit -no_splash -threads 2 scripts/check_views_lef.tcl > $(2) 2>&1
+endef
+
+check-views: $(VIEWS_ALL)
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@status=0; \
+	echo "Checking the LEF"; \
+	$(call check_lef,$(VIEWS_DIR)/vfe.lef,$(VIEWS_CHECK_DIR)/lef.log) || status=1; \
+	grep -E "^(PASS|FAIL|Error)" $(VIEWS_CHECK_DIR)/lef.log; \
+	for tag in ss ff; do \
+	  corner=$$(case $$tag in ss) echo slow;; ff) echo fast;; esac); \
+	  echo "Flat timing at the $$corner corner"; \
+	  CHECK_CORNER=$$corner CHECK_OUT=$(VIEWS_CHECK_DIR)/flat_$$tag.txt CHECK_NETLIST=$(VIEWS_DIR)/vfe.v CHECK_TOP=$(TOP) \
+	    CHECK_SPEF=$(VIEWS_DIR)/vfe_$$tag.spef CHECK_SDC=$(VIEWS_DIR)/vfe_func.sdc \
+	    $(STA) -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/check_views_flat.tcl > $(VIEWS_CHECK_DIR)/flat_$$tag.log 2>&1 \
+	    || { status=1; tail -5 $(VIEWS_CHECK_DIR)/flat_$$tag.log; }; \
+	  echo "Liberty model at the $$corner corner"; \
+	  CHECK_CORNER=$$corner CHECK_LIBERTY=$(VIEWS_DIR)/vfe_$$tag.lib CHECK_TOP=$(TOP) CHECK_WORK=$(VIEWS_CHECK_DIR) \
+	    CHECK_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) CHECK_FLAT=$(VIEWS_CHECK_DIR)/flat_$$tag.txt CHECK_SDC=$(VIEWS_DIR)/vfe_func.sdc \
+	    $(STA) -no_init -no_splash -exit scripts/check_views_liberty.tcl > $(VIEWS_CHECK_DIR)/liberty_$$tag.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|Error)" $(VIEWS_CHECK_DIR)/liberty_$$tag.log; \
+	done; \
+	exit $$status
+
+# Move one backbone pin by one track along the south edge, so the LEF check must fail
+check-views-selftest: $(VIEWS_DIR)/vfe.lef
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	perl -0pe 's/(PIN bb_rsp_valid\n(?:.*\n){4}\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)/$$1 . sprintf("%.3f %s %.3f %s", $$2 + 0.048, $$3, $$4 + 0.048, $$5)/e' \
+	  $(VIEWS_DIR)/vfe.lef > $(VIEWS_CHECK_DIR)/moved_pin.lef
+	@if cmp -s $(VIEWS_DIR)/vfe.lef $(VIEWS_CHECK_DIR)/moved_pin.lef; then echo "FAIL: the pin was not moved"; exit 1; fi
+	@if $(call check_lef,$(VIEWS_CHECK_DIR)/moved_pin.lef,$(VIEWS_CHECK_DIR)/moved_pin.log); then \
+	  echo "check-views-selftest: FAIL (the moved pin passed)"; exit 1; \
+	fi
+	@grep "^FAIL pin shapes" $(VIEWS_CHECK_DIR)/moved_pin.log
+	@echo "check-views-selftest: PASS (the moved pin was caught)"

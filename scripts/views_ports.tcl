@@ -1,0 +1,46 @@
+# Port groups and constraints of the views' timing checks
+
+# Leave out the resets, whose paths end on a synchronizer under a bound of the constraints and not under a clock check
+set port_groups {
+  stream_in    {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}
+  stream_out   {s_axis_tready}
+  backbone_in  {bb_sector_done bb_req_valid bb_req_id[*] bb_rsp_ready}
+  backbone_out {bb_sector_valid bb_sector_voxels[*] bb_req_ready bb_rsp_valid bb_rsp_id[*] bb_rsp_feature[*] bb_rsp_coord[*]}
+  status_out   {stat_*}
+  ring_in      {ring_sin ring_shift ring_update}
+  ring_out     {ring_sout ring_busy}
+  scan_in      {scan_in[*]}
+  scan_out     {scan_out[*]}
+}
+
+# Count every port budget from the clock pin instead of a register inside the block, which a model lacks
+# With model set, also drop what the model already holds: the derating and the data inputs' driver.
+proc port_constraints {source target model} {
+  set stream [open $source]
+  set text [string map [list "\\\n" ""] [read $stream]]
+  close $stream
+  set stream [open $target w]
+  foreach line [split $text "\n"] {
+    regsub { -reference_pin \[get_pins \{[^\}]+\}\]} $line "" line
+    if {$model && [string match set_driving_cell* $line] && ![regexp {\[get_ports \{(clk|ring_clk)\}\]$} $line]} {
+      continue
+    }
+    if {$model && [regexp {get_pins|get_cells|get_lib_cells|^current_design|^set_timing_derate} $line]} {
+      continue
+    }
+    puts $stream $line
+  }
+  close $stream
+}
+
+# Find the worst setup and hold slack of each port group
+proc group_slacks {} {
+  set slacks {}
+  foreach {group patterns} $::port_groups {
+    set ports [get_ports $patterns]
+    set setup [tcl::mathfunc::min {*}[lmap port $ports {get_property $port slack_max}]]
+    set hold [tcl::mathfunc::min {*}[lmap port $ports {get_property $port slack_min}]]
+    lappend slacks $group $setup $hold
+  }
+  return $slacks
+}
