@@ -1,0 +1,263 @@
+Brooklime-VFE integration
+=========================
+
+Brooklime-VFE is one flat ASAP7 hard macro, ``vfe``, with 16 SRAMs and about
+149,000 placed cells. It is placed once per chip, in the strip between the
+point aggregation DMA on its north side and the sparse-convolution backbone on
+its south side. This guide gives what you need to place, supply, clock and
+time it in the chip. The ports and their protocols are specified in
+*Brooklime-VFE interface*, and the floorplan in *Brooklime-VFE floorplan and
+clocking*.
+
+The block is not signed off. Every figure below names the run that made it.
+Route-3 is the routed layout of commit 8015c70, and "views" are the hand-off
+views that ``make views`` writes from that layout. The figures will be
+brought up to date on the final layout.
+
+Views
+-----
+
+``make views`` writes the views into ``build/flow/views/`` from the final
+database, and ``make check-views`` checks them. Nothing there is committed.
+
+=================== ================================================================
+File                Contents
+=================== ================================================================
+``vfe.gds``         the layout with fill, as sign-off judged it (SRAMs as black boxes)
+``vfe.lef``         abstract: outline, pins, supply pins, obstructions
+``vfe_ss.lib``      timing model at SS (0.63 V, 100 C), ``func`` mode
+``vfe_ff.lib``      timing model at FF, ``func`` mode
+``vfe_tt.lib``      timing model at TT, ``func`` mode
+``vfe.v``           the routed netlist, without taps and fillers
+``vfe_ss.spef``     parasitics, one file for each corner of the models
+``vfe_func.sdc``    the constraints of ``func`` as the block was closed
+``vfe_shift.sdc``   the constraints of ``shift`` as the block was closed
+=================== ================================================================
+
+The kit's extraction rules hold one RC corner, so the three SPEF files carry
+the same parasitics. In the written constraints every port budget counts
+from one register chosen near the mean clock arrival at SS (``-reference_pin``),
+as ``at_mean_arrival`` resolved it in the block's own constraints.
+
+Outline and placement
+---------------------
+
+================================ =====================================
+Figure                           Value
+================================ =====================================
+Die (LEF ``SIZE``)               499.608 x 114.750 um
+Core                             495.288 x 110.430 um, 2.16 um inside
+Orientation                      R0 (north edge up), ``CLASS BLOCK``
+================================ =====================================
+
+Place the block R0. A mirror about the x axis (MX) swaps the north and
+south pins, which suits only a chip whose DMA lies south of the block. Keep the top's rows and cells
+outside the die. The block needs no halo of its own beyond the top's
+spacing rules, because its ring lies inside the die.
+
+Pins
+----
+
+Signal pins lie on the die edge, 0.024 um wide and 0.084 um deep.
+
+=================================== ====== ===== ======
+Ports                               Edge   Layer Pins
+=================================== ====== ===== ======
+``s_axis_*``                        north  M5    259
+``bb_*``, ``stat_*``                south  M5    259
+``clk``, ``rst_n``, ``ring_*``,     west   M4    42
+``scan_*``
+none                                east   --    0
+=================================== ====== ===== ======
+
+The north pins stand over region A (the west end, x up to about 31 um) and
+the south pins under region F (x about 366 to 395 um). ``clk`` is placed
+within 4 um of the middle of the west edge.
+
+The abstract obstructs M1 to M9 over the whole die, except the supply pins
+on M8 and M9. No routing layer is left free above the block, so the top
+must route around it. The long edges meet the DMA and the backbone, so no
+top signal needs to cross.
+
+Supply
+------
+
+The block's supply pins are the M9 straps of its grid and its ring.
+
+=========================== ====== =====================================================
+Pin                         Layer  Shape
+=========================== ====== =====================================================
+Straps (``VDD``, ``VSS``)   M9     0.8 um wide, full core height (y 0.26 to 114.49 um),
+                                   alternating every 14.4 um, with extra straps over
+                                   macros and at column ends
+Ring sides, west and east   M9     0.4 um wide, ``VDD`` outer, ``VSS`` inner
+Ring sides, north and south M8     0.4 um wide, ``VDD`` outer, ``VSS`` inner
+=========================== ====== =====================================================
+
+There are 45 ``VDD`` and 44 ``VSS`` shapes on M9. Join the top's supply on the
+M9 straps from the bumps above them, or by M9 straps of the top that land on
+them, and tie the ring from any edge where the top's grid reaches it.
+
+The static drop limit is 3% of the supply for block and top together,
+because the drops add. The block uses 1.44% (10.1 mV) of it at 54.3 mW in the
+workload (route-3, sign-off's drop check, with its sources on the M9
+straps), so the top's own drop to the straps must stay within 1.56%. The
+power rests on the specification's SRAM estimates and is an estimate.
+
+Clocks
+------
+
+``clk`` (1.4 GHz, 714 ps) and ``ring_clk`` (100 MHz) are asynchronous to each
+other. In ``shift`` both run at 200 MHz and stay asynchronous. Each has its
+own tree inside the block, rooted at its pin.
+
+Balance the top's tree to the block's insertion at the register clock pins:
+
+================================ ============ ============ ==========================
+Insertion (mean, min to max)     SS           FF           Run
+================================ ============ ============ ==========================
+``clk``                          364.0,       256.4,       route-3, flat timing of
+                                 350.2 to     243.9 to     the views
+                                 376.6 ps     267.3 ps
+``ring_clk``                     332.2,       232.6,       route-3, flat timing of
+                                 311.1 to     222.1 to     the views
+                                 337.0 ps     239.5 ps
+``clk`` in the model (min and    324.2 and    230.9 and    views, at zero input slew
+max clock tree path)             368.5 ps     265.6 ps
+================================ ============ ============ ==========================
+
+The model's ``minimum_period`` of ``clk`` is 701.6 ps at SS and 423.0 ps at FF
+(views).
+
+Resets
+------
+
+Each reset is asserted low at its pin and synchronized inside the block,
+so the top needs no synchronizer.
+
+=============== ========================================= ===================================
+Reset           Minimum length                            Effect
+=============== ========================================= ===================================
+``rst_n``       8 ``clk`` cycles and 3 ``ring_clk``       clears the core and the core's copy
+                cycles                                    of the configuration
+``ring_rst_n``  4 ``ring_clk`` cycles and 8 ``clk``       clears the ring
+                cycles
+=============== ========================================= ===================================
+
+The two resets are independent and can be released in either order. After
+a core reset alone
+the core's copy of the configuration is zero, so pulse ``ring_update`` once
+more to restore it (see *Brooklime-VFE interface*, Resets).
+
+Port budgets
+------------
+
+The budgets count from the block's mean clock arrival at the registers.
+The slack is that of the flat timing of the views with the closed
+constraints (route-3).
+
+=================== ===================== ========== ========== ========== ==========
+Ports               Budget outside        Setup SS   Hold SS    Setup FF   Hold FF
+=================== ===================== ========== ========== ========== ==========
+point stream in     290 ps of 714         99.7 ps    70.9 ps    255.5 ps   16.9 ps
+``s_axis_tready``   290 ps of 714         144.8 ps   187.6 ps   286.1 ps   88.0 ps
+backbone in         360 ps of 714         32.5 ps    78.4 ps    156.2 ps   20.6 ps
+backbone out        360 ps of 714         99.1 ps    130.5 ps   224.5 ps   58.2 ps
+status out          360 ps of 714         101.1 ps   140.6 ps   223.1 ps   69.0 ps
+ring in             4 ns of 10 ns         5155.8 ps  106.1 ps   5532.3 ps  40.8 ps
+ring out            4 ns of 10 ns         5740.5 ps  174.5 ps   5869.9 ps  81.1 ps
+scan in (func)      100 ps                286.5 ps   76.2 ps    442.8 ps   18.9 ps
+scan out (func)     100 ps                359.2 ps   136.2 ps   474.1 ps   55.5 ps
+=================== ===================== ========== ========== ========== ==========
+
+Every output is driven from a register. Every data input goes to a
+register, except ``bb_rsp_ready`` and the ring inputs (see *Brooklime-VFE
+interface*, Ports). Hold the minimum delays at zero or more outside the block.
+
+Configuration ring
+------------------
+
+You program the block on ``ring_clk`` as follows.
+
+1. Wait until ``ring_busy`` is low.
+2. Shift the 1968-bit configuration word in with ``ring_shift`` high, from
+   bit 0 to bit 1967, one bit on ``ring_sin`` at each edge. The old contents
+   come out on ``ring_sout``.
+3. Raise ``ring_update`` for one edge. ``ring_busy`` rises after it.
+4. Wait until ``ring_busy`` falls before you shift the next word.
+
+An update is applied at the next sector boundary, and ``ring_busy`` stays high
+until then. While it is high, ``ring_shift`` and ``ring_update`` are ignored.
+
+Backbone port
+-------------
+
+The block offers each encoded sector with ``bb_sector_valid`` and its voxel
+count, and holds the offer until the backbone pulses ``bb_sector_done``.
+While a sector is offered, the backbone reads it by voxel ID through a
+valid and ready request, and gets each response exactly 5 cycles later while
+``bb_rsp_ready`` is high, in request order. The full rules are given in
+*Brooklime-VFE interface*, Backbone port.
+
+Scan
+----
+
+The block holds 16 chains (*Brooklime-VFE floorplan and clocking*, Scan).
+Chains 0 to 14 are on ``clk``, 2,076 or 2,077 registers each, and chain 15
+is on ``ring_clk`` with 1,976 registers. Chains 7 and 14 invert. Hold
+``scan_en`` high to shift and low in function. In ``shift`` both clocks run at
+200 MHz, and the tester drives and samples every port at 2 ns of the 5 ns
+period, counted from the mean clock arrival. ``scan_in[c]`` and
+``scan_out[c]`` of chain c stand on the west edge beside the chain's band.
+
+Estimates
+---------
+
+The SRAMs have typical-only timing views, derated by 10% each way at every
+corner. Every figure on a path through an SRAM, the power and the static
+drop are therefore estimates. No port path passes through an SRAM, but the
+block's internal hold at FF (+0.4 ps in sign-off's slack check on route-3)
+does.
+
+What the checks of the views found
+----------------------------------
+
+``make check-views`` holds the LEF to the database and compares each model
+with flat timing of the netlist and SPEF at SS and FF. For that comparison
+the budgets are counted from the clock pins, because a model has no
+registers inside, and the difference is the model's slack less the flat
+slack (views of route-3).
+
+============= ============ ============ ============ ============
+Ports         Setup SS     Hold SS      Setup FF     Hold FF
+============= ============ ============ ============ ============
+stream in     +7.7 ps      -5.8 ps      +3.3 ps      -2.8 ps
+stream out    +30.0 ps     +28.4 ps     +17.7 ps     +17.8 ps
+backbone in   +8.0 ps      -4.2 ps      +3.8 ps      -2.9 ps
+backbone out  +28.5 ps     +25.1 ps     +17.3 ps     +16.4 ps
+status out    +28.5 ps     +25.6 ps     +17.4 ps     +16.9 ps
+ring in       +10.2 ps     -7.4 ps      +6.0 ps      -5.3 ps
+ring out      +25.0 ps     +28.7 ps     +13.4 ps     +19.0 ps
+scan in       +7.2 ps      -5.3 ps      +3.5 ps      -2.7 ps
+scan out      +28.8 ps     +27.6 ps     +18.0 ps     +18.4 ps
+============= ============ ============ ============ ============
+
+The LEF equals the database in its outline and in all 562 pins. The input
+arcs agree with flat timing within 10 ps. The clock-to-output arcs are too
+optimistic by 25 to 30 ps at SS and 13 to 19 ps at FF, in setup and in hold
+alike: their early and late arcs lie closer together than the flat
+timing's, which derates the whole clock tree by 5% each way. Until this is
+resolved, add 30 ps of setup and 20 ps of hold margin to every output path
+of the block at the top, or time the outputs flat.
+
+Open items
+----------
+
+* The model's clock-to-output arcs are optimistic, as above, so the
+  Liberty check fails at both corners.
+* The ``VSS`` ring on M8 ends at x = 484.56 um, 13.9 um short of its east
+  side on M9. The grid is connected through the M8 straps, and sign-off's
+  grid check passes, but the ring is not closed there.
+* The figures are those of route-3. The final layout will add an ECO stage,
+  and the views and these tables must then be made again.
+* The ``shift`` mode has constraints but no timing model.
