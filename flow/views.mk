@@ -1,6 +1,5 @@
 # Hand-off views
 
-FLOW_FINAL_DB ?= $(FLOW_DIR)/10_finish.odb
 FLOW_FINAL_GDS ?= $(FLOW_GDS)
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEWS_THREADS ?= 4
