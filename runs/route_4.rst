@@ -1,0 +1,93 @@
+Post-route repair and SRAM hold margin
+======================================
+
+Route-3 met hold at FF by +0.4 ps in sign-off's slack check and by +1.2 ps
+in the flow's own extraction. The worst path ran from
+``u_bb_port.coord_second_data[58]`` into ``wd_in[26]`` of the coordinate
+SRAM of bank 3. The flow repaired hold to 5 ps at the clock tree and at
+global route, and detailed routing took most of that away.
+
+Cause
+-----
+
+The clock report now lists each SRAM's clock arrival against the registers
+that launch into it and capture from it. On route-3 at FF every SRAM clock
+pin lay within 10 ps of both means (for bank 3's coordinate SRAM, 1.8 ps
+early against its launching registers). The tree was balanced. The SRAM view
+asks for 50 ps of hold at every corner, and the path had one hold buffer:
+
+.. code-block:: text
+
+   234.2 ^ u_bb_port.coord_second_data[58]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   273.6 ^ u_bb_port.coord_second_data[58]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+   313.8 v hold28625/Y (HB1xp67_ASAP7_75t_SL)
+   314.3 v u_bb_port.memory[3].coord_memory.macro/wd_in[26] (fakeram7_256x32)
+   268.2 ^ u_bb_port.memory[3].coord_memory.macro/clk (fakeram7_256x32)
+     8.0   clock uncertainty
+   -13.0   clock reconvergence pessimism
+    50.0   library hold time
+     1.2   slack (MET)
+
+The 34 ps between the two clock pins is mostly the 5% derates on about
+260 ps of tree, which reconvergence gives back only in part.
+
+Fix
+---
+
+* A post-route repair stage (``flow/10_eco.tcl``) times the routed design
+  on extracted wires in every scene, repairs setup to 5 ps and hold to 5 ps,
+  legalizes the new cells, and routes what changed incrementally. Fill and
+  the final views moved to ``flow/11_finish.tcl``.
+* The SRAM inputs keep 15 ps of hold (see the floorplan document, *Timing
+  margins*). While timing is repaired at the tree, at global route and after
+  routing, each SRAM clock pin gets a hold uncertainty of 18 ps.
+
+The whole flow was run again from the floorplan on commit ed620ee
+(route-4). The post-route stage added 3,929 hold buffers, found no setup
+miss, and the router finished with 0 violations.
+
+Results
+-------
+
+================================ ================ ================
+Figure                           route-3          route-4
+================================ ================ ================
+Setup at SS (flow's extraction)  +12.4 ps         +5.1 ps
+Hold at FF (flow's extraction)   +1.2 ps          +8.1 ps
+SRAM input hold at FF (flow)     +1.2 ps          +22.7 ps
+Setup at SS (sign-off's slack)   +23.3 ps         +14.5 ps
+Hold at FF (sign-off's slack)    +0.4 ps          +8.1 ps
+Router DRC                       0                0
+DRC markers judged (120 windows) 0                0
+Logic cells (design report)      148,993          152,900
+SLVT share (design report)       17.0%            15.3%
+Utilization                      69.9%            69.8%
+``clk`` insertion at SS, skew    376.6, 25.1 ps   377.2, 29.3 ps
+================================ ================ ================
+
+Sign-off's slack, electrical, routing, LVS and DRC checks passed on route-4
+in partial runs (``--only slack,electrical,clocks`` and ``--only
+drc,lvs,routing,antenna``). Antenna is not applicable, since the kit has
+no antenna rules. DRC judged one draw of 120 of the 600 windows (the
+default seed). No other seed was run on route-4, and the whole run was not
+made on it.
+
+Setup at SS fell by 8.8 ps in sign-off's reading. Every earlier stage now
+also pads the SRAM inputs, and the route differs from route-3 from the tree
+on. The margin of 5 ps still holds.
+
+Repeatable runs
+---------------
+
+Every stage runs with eight threads. The clock tree stage was run three
+times from one placed database (``build/flow``, ``build/cts-a`` and
+``build/cts-b``, each from the same ``6_detail_place.odb``). The three
+``7_clock_tree.odb`` files are byte for byte the same (SHA-256
+``a8fff95d...``), with 3,202 tree buffers each and the same slack (setup
++9.1 ps, hold +5.5 ps on the placement's estimate).
+
+Not run
+-------
+
+The whole sign-off run, power and drop, more DRC draws, and the clock check
+of sign-off on route-4 beyond the flow's own clock report.

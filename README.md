@@ -16,28 +16,30 @@ The block is **not signed off**. The RTL is frozen (commit ce30a34, see the
 specification's RTL freeze) with its outline, core 495.288 x 110.430 um and
 die 499.608 x 114.750 um. The first whole `signoff run`, signoff-1, judged
 every check in `func` and `shift` at SS, TT and FF on commit 6137a0e and
-the route-2 layout: 27 checks passed, and DRC failed on 7,647 grid via pads
-on M5 (rule M5.W.3). The grid was mended in route-3 (commit 8015c70), whose
-DRC, slack, electrical, routing, LVS, power and drop checks pass by partial
-runs; the whole run has not yet been repeated on it. `make ci` passed on a
-clean clone of commit 1906a8f in 27.9 minutes. See
-[runs/signoff_1.rst](runs/signoff_1.rst) and [runs/route_3.rst](runs/route_3.rst).
-`runs/signoff.csv` is sign-off's record of signoff-1.
+the route-2 layout: 27 checks passed, and DRC failed on grid via pads on M5,
+which route-3 mended. Route-4 (commit ed620ee) adds a post-route repair
+stage and keeps 15 ps of hold at the SRAM inputs. Its slack, electrical,
+routing, LVS and DRC checks pass in partial sign-off runs. The whole run has
+not yet been made on route-4, so there is no SIGNOFF PASS. The figures below
+come from commit ed620ee unless the run column names another. See
+[runs/route_4.rst](runs/route_4.rst), [runs/signoff_1.rst](runs/signoff_1.rst)
+and [runs/route_3.rst](runs/route_3.rst). `runs/signoff.csv` is sign-off's
+record of signoff-1.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 1.4 GHz at SS, 5% OCV, 21 ps setup uncertainty | setup +14.5 ps (SS); +23.3 ps on route-3 | signoff-1; route-3 partial |
-| Hold at FF, 8 ps uncertainty | +0.8 ps (FF); +0.4 ps on route-3 | signoff-1; route-3 partial |
+| 1.4 GHz at SS, 5% OCV, 21 ps setup uncertainty | setup +14.5 ps (SS) | route-4 partial sign-off |
+| Hold at FF, 8 ps uncertainty | +8.1 ps (FF); SRAM inputs +22.7 ps in the flow's extraction | route-4 partial sign-off; route-4 flow |
 | Placed timing within 5% of the period | setup +18.9 ps after placement | route_1 |
 | Sustained workload, 1.4 points a cycle at L = 2 | 1.742 (`test=workload`), goal check passes | signoff-1 |
-| About 88,000 cells (planned) | 124,673 synthesized, 148,914 placed; planned size corrected in the specification | signoff-1 |
-| Outline about 4.5:1, 62% starting utilization, frozen at RTL freeze | core 495.3 x 110.4 um (4.49:1), 62.0% at the floorplan, 69.9% routed | signoff-1 |
-| SLVT at most 25% of cells | 17.0% (25,376 of 148,993 cells) | route-3 (design report) |
-| Clock insertion at most 400 ps at SS, port registers within 30 ps of the mean | 367 ps, skew 26.7 ps, port skew 12.3 ps | signoff-1 (clocks check) |
-| Clock-pin slew at most 60 ps at TT | 37.4 ps | signoff-1 (clocks check) |
-| Static IR drop at most 3% per rail | 1.37% (9.6 mV) at 54.2 mW; 1.44% (10.1 mV) at 54.3 mW on route-3 | signoff-1; route-3 partial |
-| Signals on M1 to M7, supplies on M8 and M9 | router DRC 0, overflow 0, routing check passes | signoff-1; route-3 |
-| DRC (no class beyond a stock block's) and LVS | LVS passes; DRC 7,647 markers of M5.W.3 on route-2, 0 on route-3 | signoff-1; route-3 partial |
+| About 88,000 cells (planned) | 124,673 synthesized, 152,900 placed; planned size corrected in the specification | signoff-1; route-4 |
+| Outline about 4.5:1, 62% starting utilization, frozen at RTL freeze | core 495.3 x 110.4 um (4.49:1), 62.0% at the floorplan, 69.8% routed | route-4 |
+| SLVT at most 25% of cells | 15.3% (23,387 of 152,900 cells) | route-4 (design report) |
+| Clock insertion at most 400 ps at SS, port registers within 30 ps of the mean | 377.2 ps, skew 29.3 ps, port registers within 7.3 ps | route-4 (flow's clock report) |
+| Clock-pin slew at most 60 ps at TT | 36.9 ps | route-4 (flow's clock report) |
+| Static IR drop at most 3% per rail | 1.37% (9.6 mV) at 54.2 mW; 1.44% at 54.3 mW on route-3 | signoff-1; route-3 partial |
+| Signals on M1 to M7, supplies on M8 and M9 | router DRC 0, no gcell edge short of tracks, routing check passes | route-4 |
+| DRC (no class beyond a stock block's) and LVS | DRC 0 in one draw of 120 windows, LVS passes | route-4 partial sign-off |
 | Testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 29 of 30 and 18 of 20 mutants caught | signoff-1 and CI |
 | Gate-level simulation, equivalence, crossings | synthesized and final netlists pass every run; final netlist equal to the RTL; 1,972 crossings all listed | signoff-1 and CI |
 | Scan chains, reset to known state (DR-9) | 16 chains shift cleanly; no control output or gated configuration register unknown after reset | CI |
@@ -52,30 +54,42 @@ clean clone of commit 1906a8f in 27.9 minutes. See
   the top-level testbench (twelve runs, the most that sign-off allows), at
   100% line and branch coverage.
 - Constraints for `func` and `shift`, synthesis, and the flow from floorplan
-  through scan, placement, clock tree, hold repair, routing, fill and GDS,
-  with the floorplan check, the flow gate, the scan shift simulation and the
-  four-state reset check in CI. The block is flat, with no partitions, so
-  there is no hierarchy to time flat.
-- A whole sign-off run in both modes at every corner, recorded in
-  `runs/signoff.csv`, with its one miss listed and mended.
+  through scan, placement, clock tree, routing, post-route repair, fill and
+  GDS, with the floorplan check, the flow gate, the scan shift simulation and
+  the four-state reset check in CI. The block is flat, with no partitions.
+- Timing margins beyond the specification's uncertainty are derived in the
+  floorplan document (*Timing margins*) and met in the flow and in sign-off's
+  partial slack run on route-4. Every stage runs at eight threads, and the
+  clock tree stage built three times from one placed database gave the same
+  database byte for byte.
+- Hand-off views: `make views` writes the GDS, LEF, Liberty at SS, FF and
+  TT, SPEF, netlist and the SDC of both modes into `build/flow/views/`.
+  `make check-views` checks them, and the integration guide is in
+  [doc/integration.rst](doc/integration.rst).
 
 ### Open
 
-- The whole sign-off run has not been repeated on the route-3 layout, so
-  the block has no SIGNOFF PASS. That layout passes sign-off's DRC (two
-  draws of 120 windows), slack, electrical, routing, LVS, power and drop
-  checks by partial runs. This stands in `signoff/pending`.
-- Margins are small: hold is +0.8 ps at FF and setup +14.5 ps at SS in
-  signoff-1. Paths through the SRAMs, and their power, rest on typical-only
-  views and are estimates.
-- Three mutants survive, all in the hash unit's shortcuts (one recent-key
-  table entry, lane 1's in-flight slot compare and its in-flight flag).
-  `test=collide` now drives each of their conditions, and every one passes
-  with the same records and drop counts. The shortcuts only save SRAM reads,
-  so these mutants change cycle counts (31,393 against 31,396 to 31,406 in
-  the race sectors) and nothing that the specification states.
-- Two records of one voxel in the write-back buffer at once never occurred in
-  the unit testbench, so taking the newer of the two is untested.
+- No whole sign-off run on route-4, so no SIGNOFF PASS. This stands in
+  `signoff/pending`. A whole run took 142 minutes (signoff-1). Power and
+  drop, and sign-off's clocks check, have not been run on route-4. DRC was
+  judged on one draw of 120 of the 600 windows.
+- The views' Liberty check fails. Against flat timing of the routed block,
+  the models' output arcs are 25 to 30 ps optimistic at SS and 13 to 19 ps
+  at FF, for setup and hold alike, and the ring inputs differ by up to
+  10 ps. The integration guide gives the margins that the top must add until
+  this is mended. The LEF check passes. The figures in the integration guide
+  are from route-3.
+- Three mutants survive, all in the hash unit's read-saving shortcuts (the
+  recent-key table's entry 12, lane 1's in-flight slot compare and its
+  in-flight flag). A bench change that measured, for each sector, the cycles
+  from its last beat to the backbone offer, with sectors aimed at each
+  shortcut, gave the same counts with and without each mutant (153, 156 and
+  154 cycles), so it was not committed. No port-level test tells them apart
+  yet.
+- Two records of one voxel in the write-back buffer at once never occurred
+  in the unit testbench, so taking the newer of the two is untested.
+- The SRAM figures (timing, power) rest on typical-only views and are
+  estimates.
 
 Sign-off's mutants check reads the RTL through Yosys into Verilator, which
 evaluates a negative part-select base wrongly; two indexed writes in the RTL
@@ -88,7 +102,8 @@ were rewritten as decoded writes so that both readings agree.
 | [doc/specification.rst](doc/specification.rst) | function, formats, microarchitecture, clocks and resets, workload |
 | [doc/interface.rst](doc/interface.rst) | ports, protocols, resets, and where requests meet |
 | [doc/units.rst](doc/units.rst) | signals between the units |
-| [doc/floorplan.rst](doc/floorplan.rst) | outline, regions, macros, pins, power grid, clock tree, budgets |
+| [doc/floorplan.rst](doc/floorplan.rst) | outline, regions, macros, pins, power grid, clock tree, margins, budgets |
+| [doc/integration.rst](doc/integration.rst) | placing the block in the chip: outline, pins, supply, clocks, resets, budgets, scan, views |
 | [doc/design_review.rst](doc/design_review.rst) | review findings DR-1 to DR-20 with fixes and tests |
 | [runs/](runs/) | table of runs (runs.csv) and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the synthesis, place-and-route, simulation and equivalence tools, their versions and the steps they run |
@@ -113,7 +128,8 @@ self-test.
 |---|---|
 | `make signoff` | the layout from the sources to the GDS, the project's own checks, then the whole `signoff run` into `build/signoff/vfe/` (`RECORD=1` records it) |
 | `make synth` | synthesis at the SS corner into `build/synth/` |
-| `make flow-place`, `flow-route`, `flow-final`, `flow-gds` | the layout flow into `build/flow/`, a database after each stage |
+| `make flow-place`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the layout flow into `build/flow/`, a database after each stage |
+| `make views`, `check-views` | the hand-off views into `build/flow/views/`, and their checks |
 | `make bench` | every testbench run in Verilator |
 | `make unit` | the unit testbenches |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
