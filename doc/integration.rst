@@ -216,8 +216,8 @@ Estimates
 The SRAMs have typical-only timing views, derated by 10% each way at every
 corner. Every figure on a path through an SRAM, the power and the static
 drop are therefore estimates. No port path passes through an SRAM, but the
-block's internal hold at FF (+0.4 ps in sign-off's slack check on route-3)
-does.
+block's internal hold at FF does (+8.1 ps in sign-off's slack check on
+route-4, with 15 ps kept at the SRAM inputs in the flow's own extraction).
 
 What the checks of the views found
 ----------------------------------
@@ -258,6 +258,9 @@ Open items
 * The ``VSS`` ring on M8 ends at x = 484.56 um, 13.9 um short of its east
   side on M9. The grid is connected through the M8 straps, and sign-off's
   grid check passes, but the ring is not closed there.
-* The figures are those of route-3. The final layout will add an ECO stage,
-  and the views and these tables must then be made again.
+* Most figures here are those of route-3. Route-4 added the post-route
+  repair stage and 3,929 hold buffers. Its clock insertion in the flow's own
+  report differs from route-3 by under 2 ps (377.2 ps at SS), but its views
+  have not yet been compared with flat timing, so these tables are not yet
+  brought to it.
 * The ``shift`` mode has constraints but no timing model.
