@@ -86,6 +86,20 @@ times from one placed database (``build/flow``, ``build/cts-a`` and
 ``a8fff95d...``), with 3,202 tree buffers each and the same slack (setup
 +9.1 ps, hold +5.5 ps on the placement's estimate).
 
+Views
+-----
+
+``make views`` built every hand-off view of route-4, and ``make
+check-views`` ran on them. The LEF equals the database (outline and all 562
+pins). The Liberty check failed at both corners, as on route-3:
+
+.. code-block:: text
+
+   FAIL stream_out    at slow    setup model  -206.8 flat  -236.0 (+29.2), hold model   545.5 flat   517.5 (+28.0) ps, within 5
+   FAIL backbone_in   at slow    setup model   404.3 flat   397.9 ( +6.5), hold model  -251.1 flat  -245.1 ( -6.0) ps, within 5
+   FAIL ring_out      at fast    setup model  5629.1 flat  5615.4 (+13.7), hold model   320.8 flat   301.4 (+19.4) ps, within 5
+   PASS scan_in       at fast    setup model   719.9 flat   716.5 ( +3.5), hold model  -216.8 flat  -214.1 ( -2.7) ps, within 5
+
 Not run
 -------
 

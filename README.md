@@ -73,10 +73,10 @@ record of signoff-1.
   `signoff/pending`. A whole run took 142 minutes (signoff-1). Power and
   drop, and sign-off's clocks check, have not been run on route-4. DRC was
   judged on one draw of 120 of the 600 windows.
-- The views' Liberty check fails. Against flat timing of the routed block,
-  the models' output arcs are 25 to 30 ps optimistic at SS and 13 to 19 ps
-  at FF, for setup and hold alike, and the ring inputs differ by up to
-  10 ps. The integration guide gives the margins that the top must add until
+- The views' Liberty check fails, on route-3's and route-4's views alike.
+  Against flat timing of the routed block, the models' output arcs are 25
+  to 30 ps optimistic at SS and 13 to 19 ps at FF, for setup and hold
+  alike, and the inputs differ by 5 to 9 ps at SS. The integration guide gives the margins that the top must add until
   this is mended. The LEF check passes. The figures in the integration guide
   are from route-3.
 - Three mutants survive, all in the hash unit's read-saving shortcuts (the
