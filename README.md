@@ -20,7 +20,9 @@ the route-2 layout: 27 checks passed, and DRC failed on grid via pads on M5,
 which route-3 mended. Route-4 (commit ed620ee) adds a post-route repair
 stage and keeps 15 ps of hold at the SRAM inputs. Its slack, electrical,
 routing, LVS and DRC checks pass in partial sign-off runs. The whole run has
-not yet been made on route-4, so there is no SIGNOFF PASS. The figures below
+not yet been made on route-4, so there is no SIGNOFF PASS. `make ci` passed
+on a clean clone of commit 7c48a0e in 32.9 minutes (run ci-3, with partial
+sign-off runs beside it). The figures below
 come from commit ed620ee unless the run column names another. See
 [runs/route_4.rst](runs/route_4.rst), [runs/signoff_1.rst](runs/signoff_1.rst)
 and [runs/route_3.rst](runs/route_3.rst). `runs/signoff.csv` is sign-off's
