@@ -72,6 +72,25 @@ no antenna rules. DRC judged one draw of 120 of the 600 windows (the
 default seed). No other seed was run on route-4, and the whole run was not
 made on it.
 
+Sign-off's lines on route-4, from the two partial runs:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1016 s
+   PASS  slack        36 of 36 items passed, 1020 s
+   PASS  lvs          7 of 7 items passed, 292 s
+   PASS  routing      6 of 6 items passed, 952 s
+   PASS  drc          3 of 3 items passed, 1792 s
+           note: the deck ran on 120 of the die's 600 windows; --seed draws others
+   N/A   antenna      the kit has no antenna rules
+
+The worst slack in the slack check's reports is +14.5 ps of setup in
+``func`` at SS and +8.1 ps of hold in both modes at FF. The clocks check of
+the first run had not ended when this record was written, and a DRC draw
+with seed 2 was still running. Neither result is counted here.
+
+``runs/layout_routed.png`` is drawn from route-4's final DEF (M6 to M9).
+
 Setup at SS fell by 8.8 ps in sign-off's reading. Every earlier stage now
 also pads the SRAM inputs, and the route differs from route-3 from the tree
 on. The margin of 5 ps still holds.
@@ -104,4 +123,4 @@ Not run
 -------
 
 The whole sign-off run, power and drop, more DRC draws, and the clock check
-of sign-off on route-4 beyond the flow's own clock report.
+of sign-off on route-4. The flow's own clock report stands in for it here.
