@@ -115,14 +115,20 @@ flow-reports: $(FLOW_DIR)/11_finish.odb
 	grep -E "^(PASS|FAIL|Error|utilization)" $(FLOW_DIR)/logs/design_report.log; \
 	exit $$status
 
-# Routed layout picture, from the final DEF
+# Routed layout picture: macros, unit regions and pins over the signal wires, drawn by KLayout from the final DEF
 FLOW_ROUTED_PICTURE := runs/layout_routed.png
+FLOW_FLOORPLAN_REPORT := $(FLOW_DIR)/reports/floorplan.txt
 
-flow-picture-routed: $(FLOW_FINAL_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_FINAL_DEF) PICTURE_LAYERS="M6 M7 M8 M9" \
-	  PICTURE_FULL=$(FLOW_DIR)/routed_full.png \
-	  $(OPENROAD) -exit -no_splash -threads $(FLOW_THREADS) flow/picture.tcl
-	convert $(FLOW_DIR)/routed_full.png -resize 1200x -colors 16 $(FLOW_ROUTED_PICTURE)
+$(FLOW_FLOORPLAN_REPORT): $(FLOW_DIR)/1_floorplan.odb ;
+
+flow-picture-routed: $(FLOW_FINAL_DEF) $(FLOW_FLOORPLAN_REPORT) scripts/routed_picture.py flow/settings.tcl
+	@mkdir -p $(FLOW_DIR)/logs
+	$(PYTHON) scripts/routed_picture.py --def $(FLOW_FINAL_DEF) $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+	  --settings flow/settings.tcl --floorplan $(FLOW_FLOORPLAN_REPORT) --width 1600 \
+	  --out $(FLOW_DIR)/routed_full.png > $(FLOW_DIR)/logs/routed_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/routed_picture.log; exit 1; }
+	@grep -v "^Warning" $(FLOW_DIR)/logs/routed_picture.log
+	convert $(FLOW_DIR)/routed_full.png -colors 64 $(FLOW_ROUTED_PICTURE)
 	@echo "Wrote $(FLOW_ROUTED_PICTURE)"
 
 # M6 use over the macro walls, from a trial global route of the placed design
