@@ -89,7 +89,10 @@ The worst slack in the slack check's reports is +14.5 ps of setup in
 the first run had not ended when this record was written, and a DRC draw
 with seed 2 was still running. Neither result is counted here.
 
-``runs/layout_routed.png`` is drawn from route-4's final DEF (M6 to M9).
+``runs/layout_routed.png`` is drawn by ``make flow-picture-routed`` from
+route-4's final DEF (commit ed620ee) and the region spans of its floorplan
+report. It shows the SRAMs, the unit regions and the signal pins over the
+signal wires of M2 to M7. The supplies are left out.
 
 Setup at SS fell by 8.8 ps in sign-off's reading. Every earlier stage now
 also pads the SRAM inputs, and the route differs from route-3 from the tree
