@@ -63,6 +63,11 @@ CHECK_DB=$(FLOW_FINAL_DB) CHECK_LEF=$(1) CHECK_TOP=$(TOP) \
   $(PNR) -exit -no_splash -threads 2 scripts/check_views_lef.tcl > $(2) 2>&1
 endef
 
+define check_liberty
+CHECK_CORNER=$(1) CHECK_LIBERTY=$(2) CHECK_TOP=$(TOP) CHECK_WORK=$(VIEWS_CHECK_DIR) CHECK_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
+  CHECK_FLAT=$(3) CHECK_SDC=$(VIEWS_DIR)/vfe_func.sdc $(STA) -no_init -no_splash -exit scripts/check_views_liberty.tcl > $(4) 2>&1
+endef
+
 check-views: $(VIEWS_ALL)
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@status=0; \
@@ -77,15 +82,14 @@ check-views: $(VIEWS_ALL)
 	    $(STA) -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/check_views_flat.tcl > $(VIEWS_CHECK_DIR)/flat_$$tag.log 2>&1 \
 	    || { status=1; tail -5 $(VIEWS_CHECK_DIR)/flat_$$tag.log; }; \
 	  echo "Liberty model at the $$corner corner"; \
-	  CHECK_CORNER=$$corner CHECK_LIBERTY=$(VIEWS_DIR)/vfe_$$tag.lib CHECK_TOP=$(TOP) CHECK_WORK=$(VIEWS_CHECK_DIR) \
-	    CHECK_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) CHECK_FLAT=$(VIEWS_CHECK_DIR)/flat_$$tag.txt CHECK_SDC=$(VIEWS_DIR)/vfe_func.sdc \
-	    $(STA) -no_init -no_splash -exit scripts/check_views_liberty.tcl > $(VIEWS_CHECK_DIR)/liberty_$$tag.log 2>&1 || status=1; \
+	  $(call check_liberty,$$corner,$(VIEWS_DIR)/vfe_$$tag.lib,$(VIEWS_CHECK_DIR)/flat_$$tag.txt,$(VIEWS_CHECK_DIR)/liberty_$$tag.log) || status=1; \
 	  grep -E "^(PASS|FAIL|Error)" $(VIEWS_CHECK_DIR)/liberty_$$tag.log; \
 	done; \
 	exit $$status
 
-# Move one backbone pin by one track along the south edge, so the LEF check must fail
-check-views-selftest: $(VIEWS_DIR)/vfe.lef
+# Move one backbone pin by one track along the south edge, so the LEF check must fail, and delay one output
+# by twice the tolerance in the SS model, so the Liberty check must fail on that port's group alone
+check-views-selftest: $(VIEWS_DIR)/vfe.lef $(VIEWS_DIR)/vfe_ss.lib
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	perl -0pe 's/(PIN bb_rsp_valid\n(?:.*\n){4}\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)/$$1 . sprintf("%.3f %s %.3f %s", $$2 + 0.048, $$3, $$4 + 0.048, $$5)/e' \
 	  $(VIEWS_DIR)/vfe.lef > $(VIEWS_CHECK_DIR)/moved_pin.lef
@@ -94,4 +98,17 @@ check-views-selftest: $(VIEWS_DIR)/vfe.lef
 	  echo "check-views-selftest: FAIL (the moved pin passed)"; exit 1; \
 	fi
 	@grep "^FAIL pin shapes" $(VIEWS_CHECK_DIR)/moved_pin.log
-	@echo "check-views-selftest: PASS (the moved pin was caught)"
+	@echo "check-views-selftest: the moved pin was caught"
+	@test -s $(VIEWS_CHECK_DIR)/flat_ss.txt || { echo "check-views-selftest: FAIL (no flat timing at SS, run make check-views first)"; exit 1; }
+	@echo "Shifting the clock-to-output arcs of s_axis_tready by 10 ps in the SS model"
+	perl -pe '$$in = ($$1 eq "s_axis_tready") if /^\s*pin\("([^"]+)"\)/; $$delay = 1 if $$in && /^\s*cell_(rise|fall)\(/; \
+	  s/(-?\d+(?:\.\d+)?)/$$1 + 10/ge if $$delay && /^\s*(values\(|")/; $$delay = 0 if /^\s*\}/' \
+	  $(VIEWS_DIR)/vfe_ss.lib > $(VIEWS_CHECK_DIR)/shifted_arc.lib
+	@if cmp -s $(VIEWS_DIR)/vfe_ss.lib $(VIEWS_CHECK_DIR)/shifted_arc.lib; then echo "FAIL: the arcs were not shifted"; exit 1; fi
+	@if $(call check_liberty,slow,$(VIEWS_CHECK_DIR)/shifted_arc.lib,$(VIEWS_CHECK_DIR)/flat_ss.txt,$(VIEWS_CHECK_DIR)/shifted_arc.log); then \
+	  echo "check-views-selftest: FAIL (the shifted arcs passed)"; exit 1; \
+	fi
+	@grep "^FAIL" $(VIEWS_CHECK_DIR)/shifted_arc.log
+	@test $$(grep -c "^FAIL [a-z]" $(VIEWS_CHECK_DIR)/shifted_arc.log) -eq 1 && grep -q "^FAIL stream_out " $(VIEWS_CHECK_DIR)/shifted_arc.log \
+	  || { echo "check-views-selftest: FAIL (expected stream_out alone to fail)"; exit 1; }
+	@echo "check-views-selftest: PASS (the moved pin and the shifted arcs were caught)"

@@ -93,7 +93,8 @@ port_constraints $::env(CHECK_SDC) $wrapper_sdc 1
 read_sdc $wrapper_sdc
 
 # Compare each port group
-# The model's early and late arcs carry the block's own derating, so the wrapper adds none.
+# The model's setup and hold checks hold the block's derating, but its delay arcs do not, so the wrapper
+# derates them as flat timing derates the cells they stand for. Without -cell_check the checks stay as written.
 foreach {group setup hold} [group_slacks] {
   lassign [dict get $flat $group] flat_setup flat_hold
   set setup_difference [expr {$setup - $flat_setup}]

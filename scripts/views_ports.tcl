@@ -14,7 +14,8 @@ set port_groups {
 }
 
 # Count every port budget from the clock pin instead of a register inside the block, which a model lacks
-# With model set, also drop what the model already holds: the derating and the data inputs' driver.
+# With model set, drop only the lines that name objects inside the block. The model holds neither the port
+# drivers nor the derating of its delay arcs, so the wrapper keeps both, as a top would.
 proc port_constraints {source target model} {
   set stream [open $source]
   set text [string map [list "\\\n" ""] [read $stream]]
@@ -22,10 +23,7 @@ proc port_constraints {source target model} {
   set stream [open $target w]
   foreach line [split $text "\n"] {
     regsub { -reference_pin \[get_pins \{[^\}]+\}\]} $line "" line
-    if {$model && [string match set_driving_cell* $line] && ![regexp {\[get_ports \{(clk|ring_clk)\}\]$} $line]} {
-      continue
-    }
-    if {$model && [regexp {get_pins|get_cells|get_lib_cells|^current_design|^set_timing_derate} $line]} {
+    if {$model && [regexp {get_pins|get_cells|get_lib_cells|^current_design} $line]} {
       continue
     }
     puts $stream $line
