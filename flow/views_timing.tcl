@@ -21,7 +21,7 @@ write_spef $views_dir/vfe_$tag.spef
 read_sdc $::env(VIEWS_MODEL_SDC)
 
 # Keep the derates of the constraints in the session. The model then holds them in its setup, hold and
-# period checks, while its clock-to-output and input-to-output arcs are written underated, for the top's
+# period checks, while its clock-to-output arcs and clock tree paths are written underated, for the top's
 # own derate to scale.
 puts "Writing the timing model at the $corner corner"
 write_timing_model -library_name vfe_$tag -cell_name vfe $views_dir/vfe_$tag.lib
