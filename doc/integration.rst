@@ -39,6 +39,16 @@ the same parasitics. In the written constraints every port budget counts
 from one register chosen near the mean clock arrival at SS (``-reference_pin``),
 as ``at_mean_arrival`` resolved it in the block's own constraints.
 
+Time a model under the top's own 5% derate (``set_timing_derate -early
+0.95`` and ``-late 1.05``), as the block's cells were timed. Each model holds
+the block's derates in its setup, hold and period checks, but its
+clock-to-output arcs are written underated, and OpenSTA scales a model's
+delay arcs by the top's derate as it does any cell's while it leaves check
+arcs as written. Do not exempt the block from the derate, or its
+clock-to-output delays read 5% short, and give it no ``-cell_check``
+derate, or its input checks are derated twice. The models hold no driver
+at their inputs, so the top's drivers count in full.
+
 Outline and placement
 ---------------------
 
@@ -225,42 +235,42 @@ What the checks of the views found
 ``make check-views`` holds the LEF to the database and compares each model
 with flat timing of the netlist and SPEF at SS and FF. For that comparison
 the budgets are counted from the clock pins, because a model has no
-registers inside, and the difference is the model's slack less the flat
-slack (views of route-3).
+registers inside. The model is timed in a wrapper under the same
+constraints as the flat netlist, with the port drivers and the 5% derate,
+as a top would time it. The difference below is the model's slack less the
+flat slack, and the check allows 5 ps (views of route-4, commit ed620ee).
 
 ============= ============ ============ ============ ============
 Ports         Setup SS     Hold SS      Setup FF     Hold FF
 ============= ============ ============ ============ ============
-stream in     +7.7 ps      -5.8 ps      +3.3 ps      -2.8 ps
-stream out    +30.0 ps     +28.4 ps     +17.7 ps     +17.8 ps
-backbone in   +8.0 ps      -4.2 ps      +3.8 ps      -2.9 ps
-backbone out  +28.5 ps     +25.1 ps     +17.3 ps     +16.4 ps
-status out    +28.5 ps     +25.6 ps     +17.4 ps     +16.9 ps
-ring in       +10.2 ps     -7.4 ps      +6.0 ps      -5.3 ps
-ring out      +25.0 ps     +28.7 ps     +13.4 ps     +19.0 ps
-scan in       +7.2 ps      -5.3 ps      +3.5 ps      -2.7 ps
-scan out      +28.8 ps     +27.6 ps     +18.0 ps     +18.4 ps
+stream in     +0.4 ps      -0.6 ps      +0.5 ps      -0.6 ps
+stream out    -1.3 ps      +0.3 ps      -0.9 ps      +0.1 ps
+backbone in   +0.4 ps      -0.7 ps      +0.4 ps      -0.5 ps
+backbone out  -1.4 ps      0.0 ps       -0.7 ps      +0.3 ps
+status out    -1.4 ps      +0.2 ps      -0.9 ps      +0.4 ps
+ring in       +2.8 ps      -3.1 ps      +2.7 ps      -3.4 ps
+ring out      -3.4 ps      +2.7 ps      -3.8 ps      +3.0 ps
+scan in       +0.4 ps      -0.6 ps      +0.4 ps      -0.6 ps
+scan out      -0.9 ps      +0.7 ps      -0.7 ps      +2.0 ps
 ============= ============ ============ ============ ============
 
-The LEF equals the database in its outline and in all 562 pins. The input
-arcs agree with flat timing within 10 ps. The clock-to-output arcs are too
-optimistic by 25 to 30 ps at SS and 13 to 19 ps at FF, in setup and in hold
-alike: their early and late arcs lie closer together than the flat
-timing's, which derates the whole clock tree by 5% each way. Until this is
-resolved, add 30 ps of setup and 20 ps of hold margin to every output path
-of the block at the top, or time the outputs flat.
+The LEF equals the database in its outline and in all 562 pins. The ring
+ports differ most because the model gives ``ring_clk`` as a lumped pin of
+13.7 fF, of which 11.4 fF is wire. The clock pin's driver is timed into that
+lumped load at the model and into the block's RC network in flat timing, and
+the two give the ring clock a different delay and slew. With the drivers of
+both clock pins left out of both timings, every group agrees within 1 ps at
+SS.
 
 Open items
 ----------
 
-* The model's clock-to-output arcs are optimistic, as above, so the
-  Liberty check fails at both corners.
 * The ``VSS`` ring on M8 ends at x = 484.56 um, 13.9 um short of its east
   side on M9. The grid is connected through the M8 straps, and sign-off's
   grid check passes, but the ring is not closed there.
 * Most figures here are those of route-3. Route-4 added the post-route
   repair stage and 3,929 hold buffers. Its clock insertion in the flow's own
-  report differs from route-3 by under 2 ps (377.2 ps at SS), but its views
-  have not yet been compared with flat timing, so these tables are not yet
-  brought to it.
+  report differs from route-3 by under 2 ps (377.2 ps at SS). Its views
+  pass the views' checks (above), but the tables of clocks and budgets are
+  not yet brought to it.
 * The ``shift`` mode has constraints but no timing model.

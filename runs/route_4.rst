@@ -119,6 +119,44 @@ pins). The Liberty check failed at both corners, as on route-3:
    FAIL ring_out      at fast    setup model  5629.1 flat  5615.4 (+13.7), hold model   320.8 flat   301.4 (+19.4) ps, within 5
    PASS scan_in       at fast    setup model   719.9 flat   716.5 ( +3.5), hold model  -216.8 flat  -214.1 ( -2.7) ps, within 5
 
+The check compared unlike things. The model writer keeps the session's
+derates in the setup, hold and period checks but writes the clock-to-output
+arcs and the clock tree paths underated. Two models written from one SS
+session, with and without the derates, differ only in those checks. Models
+written with and without the data inputs' driving cells are the same, so
+the model holds no input driver, and its checks take the pin's slew
+instead. The wrapper had dropped the derates and the data inputs' drivers,
+on the belief that the model held both. The outputs therefore read 5%
+optimistic, and the inputs missed the driver's delay.
+
+The wrapper now keeps the constraints' 5% derate and every port driver, as a
+top would, and drops only the lines that name cells or pins inside the block
+(the SRAMs' derate among them). The views themselves are unchanged, byte for
+byte. Each change alone mends its own side at SS:
+
+============================ ============== ============== ============== ==============
+Wrapper                      stream out     backbone in    ring in        ring out
+                             setup, hold    setup, hold    setup, hold    setup, hold
+============================ ============== ============== ============== ==============
+neither (before)             +29.2, +28.0   +6.5, -6.0     +8.8, -6.3     +25.3, +28.9
+drivers only                 +29.2, +28.0   +1.0, 0.0      +4.2, -1.8     +25.3, +28.9
+derate only                  -1.3, +0.3     +5.9, -6.6     +7.5, -7.6     -3.4, +2.7
+both (after)                 -1.3, +0.3     +0.4, -0.7     +2.8, -3.1     -3.4, +2.7
+============================ ============== ============== ============== ==============
+
+After the change every group passes at both corners, within 1.4 ps but for
+the ring ports (3.8 ps at most). That remainder comes from the clock pins'
+driving cell, which the wrapper times into the model's lumped ``ring_clk``
+pin (13.7 fF) and flat timing into the RC network. With those two lines
+left out of both timings every group agrees within 1 ps at SS. The
+self-test moves one LEF pin and shifts the clock-to-output arcs of
+``s_axis_tready`` by 10 ps in the SS model, and the check caught both:
+
+.. code-block:: text
+
+   FAIL pin shapes and layers equal the database's: 1 differ {bb_rsp_valid}
+   FAIL stream_out    at slow    setup model  -247.8 flat  -236.0 (-11.8), hold model   527.3 flat   517.5 ( +9.8) ps, within 5
+
 Not run
 -------
 
