@@ -62,12 +62,12 @@ tracks each (29.2 um).
 ====== ================== ===================================================== ===========
 Region x (um)             Contents                                              Cell area
 ====== ================== ===================================================== ===========
-A      2.160 to 31.374    ring and clock entry, input buffer, quantizer lanes   1,817 um2
-B      40.304 to 74.594   hash insert logic, valid bits, recent-key table       3,989 um2
-C      151.524 to 188.298 sort window and segment reduce                        4,184 um2
-D      188.298 to 225.612 accumulator file and its port logic, sector control   4,222 um2
-E      276.332 to 312.890 encoder and the core copy of the configuration        4,166 um2
-F      363.610 to 392.910 backbone port and status                              954 um2
+A      2.160 to 31.374    ring and clock entry, input buffer, quantizer lanes   1,819 um2
+B      40.304 to 77.186   hash insert logic, valid bits, recent-key table       4,246 um2
+C      154.116 to 192.348 sort window and segment reduce                        4,354 um2
+D      192.348 to 228.960 accumulator file and its port logic, sector control   4,227 um2
+E      279.680 to 315.374 encoder and the core copy of the configuration        4,155 um2
+F      366.094 to 395.448 backbone port and status                              951 um2
 ====== ================== ===================================================== ===========
 
 The regions only decide where the macros stand. No cell is fenced, so the
@@ -82,20 +82,22 @@ them.
 Column x (um)          Macros                          Edge   Orient Pins face
 ====================== =============================== ====== ====== ==========
 31.374 to 40.304       hash banks 0 (south), 1 (north) stack  MY     east (B)
-74.594 to 83.524       hash banks 2 (south), 3 (north) stack  R0     west (B)
-100.804 to 117.524     record, set 0 even IDs          north  MY     east
-134.804 to 151.524     record, set 0 odd IDs           south  MY     east (C)
-225.612 to 242.332     record, set 1 even IDs          north  R0     west (D)
-259.612 to 276.332     record, set 1 odd IDs           south  R0     west
-312.890 to 329.610     feature, set 0 even IDs         north  MY     east
-346.890 to 363.610     feature, set 0 odd IDs          south  MY     east (F)
-392.910 to 409.630     feature, set 1 even IDs         north  R0     west (F)
-426.910 to 443.630     feature, set 1 odd IDs          south  R0     west
-460.910 to 469.270     coordinates, set 0 even, odd    stack  R0     west
-486.550 to 494.910     coordinates, set 1 even, odd    stack  R0     west
+77.186 to 86.116       hash banks 2 (south), 3 (north) stack  R0     west (B)
+103.396 to 120.116     record, set 0 even IDs          north  MY     east
+137.396 to 154.116     record, set 0 odd IDs           south  MY     east (C)
+228.960 to 245.680     record, set 1 even IDs          north  R0     west (D)
+262.960 to 279.680     record, set 1 odd IDs           south  R0     west
+315.374 to 332.094     feature, set 0 even IDs         north  MY     east
+349.374 to 366.094     feature, set 0 odd IDs          south  MY     east (F)
+395.448 to 412.168     feature, set 1 even IDs         north  R0     west (F)
+429.448 to 446.168     feature, set 1 odd IDs          south  R0     west
+463.448 to 471.808     coordinates, set 0 even, odd    stack  R0     west
+489.088 to 497.448     coordinates, set 1 even, odd    stack  R0     west
 ====================== =============================== ====== ====== ==========
 
-The x positions are those of the current outline. The flow finds every
+The x positions and cell areas are those of route-4 (commit ed620ee), from
+the floorplan stage's report, which recomputes them from the netlist at
+every run. The flow finds every
 macro by its master and by the unit in its instance name, and takes the
 index in name order as two times the buffer set plus the ID parity.
 
@@ -138,7 +140,7 @@ design to them.
 * A gap between 0.27 um and 14 um beside a macro is covered by a placement
   blockage. The current floorplan has no such gap.
 
-The hash bank stack at 74.594 um and the first record SRAM are not placed
+The hash bank stack at 77.186 um and the first record SRAM are not placed
 back to back, for the reason given above. No other pair of macros stands
 back to back.
 
