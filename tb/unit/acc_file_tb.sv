@@ -169,10 +169,17 @@ module acc_file_tb;
       3: begin pool = new[32]; words = 40; end
       4: begin pool = new[3]; words = 120; end
       6: begin pool = new[17]; words = 500; end
+      7: begin pool = new[17]; words = 400; end
       default: begin pool = new[1]; words = 0; end
     endcase
     // Keep the first pools of neighbouring sectors equal so that IDs are reused at once in the other set
     for (int index = 0; index < pool.size(); index++) pool[index] = (kind == 3) ? index : (kind == 6) ? 2 * index : $urandom_range(0, 510);
+    // Give one even ID among odd ones, so that an odd miss evicts the even voxel as soon as its fill is merged
+    if (kind == 7) begin
+      int base;
+      base = $urandom_range(0, 200);
+      foreach (pool[index]) pool[index] = (index == 0) ? 2 * base : 2 * (base + index) + 1;
+    end
     for (int step = 0; step < words; step++) begin
       send_pattern(kind, step, set, pool);
       if (kind == 0 && $urandom_range(0, 4) == 0) repeat ($urandom_range(1, 3)) @(posedge clk);
@@ -264,6 +271,7 @@ module acc_file_tb;
   int cover_full_close = 0;
   int cover_dirty_victim = 0;
   int cover_saturated = 0;
+  int cover_two_buffered = 0;
   bit [15:0] written_last = '0;
 
   always @(posedge clk) begin
@@ -285,6 +293,29 @@ module acc_file_tb;
       for (int port = 0; port < PORTS; port++) begin
         if (dut.write_select_low[16*port +: 16] != 0 && dut.port_sum[96*port+8 +: 16] == 16'hffff) cover_saturated++;
       end
+      for (int first = 0; first < 4; first++) begin
+        for (int second = first + 1; second < 4; second++) begin
+          if (dut.buffer_valid[first] && dut.buffer_valid[second] && dut.buffer_set[first] == dut.buffer_set[second] &&
+              dut.buffer_id[9*first +: 9] == dut.buffer_id[9*second +: 9])
+            cover_two_buffered++;
+        end
+      end
+    end
+  end
+
+  // Check that a fill never finds two buffered records of its voxel
+  int fills_checked = 0;
+
+  always @(posedge clk) begin
+    if (!rst && dut.fill_reserve) begin
+      int found;
+      found = 0;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (dut.buffer_valid[slot] && dut.buffer_set[slot] == dut.fill_issue_set && dut.buffer_id[9*slot +: 9] == dut.fill_issue_id)
+          found++;
+      end
+      if (found > 1) fail($sformatf("fill of set %0d ID %0d found %0d buffered records", dut.fill_issue_set, dut.fill_issue_id, found));
+      fills_checked++;
     end
   end
 
@@ -303,8 +334,8 @@ module acc_file_tb;
   end
 
   // Patterns: 0 thrash, 1 return through the buffer, 2 back-to-back, 3 close with 16 entries, 4 saturate, 5 empty,
-  // 6 return with one ID parity, so that fills and write-backs meet on one SRAM
-  int schedule [8] = '{1, 0, 2, 3, 3, 5, 4, 6};
+  // 6 return with one ID parity, so that fills and write-backs meet on one SRAM, 7 one even voxel returning among odd ones
+  int schedule [9] = '{1, 0, 2, 3, 3, 5, 4, 6, 7};
 
   initial begin
     int start_cycle;
@@ -315,7 +346,7 @@ module acc_file_tb;
     fork
       begin
         for (int sector = 0; sector < SECTORS; sector++) begin
-          run_sector(sector, sector < 8 ? schedule[sector] : $urandom_range(0, 6));
+          run_sector(sector, sector < 9 ? schedule[sector] : $urandom_range(0, 7));
         end
         wait (!end_sent[0] && !end_sent[1] && !set_reading[0] && !set_reading[1]);
         repeat (10) @(posedge clk);
@@ -333,6 +364,8 @@ module acc_file_tb;
     $display("acc_file: merges held by an update %0d, back-to-back updates %0d, closes with 16 entries %0d",
              cover_merge_wait, cover_back_to_back, cover_full_close);
     $display("acc_file: dirty victims %0d, saturated sums %0d", cover_dirty_victim, cover_saturated);
+    $display("acc_file: cycles with two buffered records of one voxel %0d, fills checked for them %0d",
+             cover_two_buffered, fills_checked);
     if (cover_buffer_fill == 0 || cover_writing_fill == 0 || cover_sram_fill == 0 || cover_merge_wait == 0 ||
         cover_back_to_back == 0 || cover_full_close == 0 || cover_dirty_victim == 0 || cover_saturated == 0)
       fail("a planned case was not reached");
