@@ -156,8 +156,30 @@ testbenches under ``tb/unit`` and the flow's reports.
        overwritten, so points are lost.
      - The fill takes the newest matching record in the write-back buffer,
        including one being written, before the SRAM.
+
+       A fill can never find two records of its voxel, so the choice of the
+       newer one is asserted rather than tested. Let voxel V be evicted as
+       record A, and let the fill of its return be reserved in cycle r. That
+       fill copies A and merges at r+3 at the earliest, V can be a victim again
+       at r+5, and the fill of its next return is issued at r+9 at the
+       earliest. A must still be buffered then, so its write must be held from
+       r+1 to r+7. A write is held only while a fill of its SRAM is at issue.
+       The next fill at issue takes V's fill slot at r+4 at the latest, and a
+       fill allocated with V's second eviction reaches issue at r+7, so two
+       more fills must be allocated between V's return and its second eviction.
+       A second eviction by the flush is harmless, because no fill of its set
+       follows it until the set has flushed. Besides A and V's second record,
+       V's two returns and those two fills each evict a victim behind A. At
+       most one of them can take a free entry, because V was evicted while none
+       was eligible, so at least five records would have to share the four
+       slots. Records queued ahead of A could stand in for the fills, but each
+       one takes a slot as well.
      - ``test=thrash``, ``acc_file_tb`` (a voxel returning a few cycles after
-       its eviction, totals checked).
+       its eviction, totals checked, and one even voxel among odd ones, which
+       odd misses evict as soon as its fill merges). The bench fails any fill
+       that finds more than one buffered record of its voxel and counts the
+       cycles that hold two. In eight seeds of 300 sectors at each of
+       ``LANES`` 1, 2 and 3 (about 1.1 million fills) neither was seen.
    * - DR-17
      - serious
      - The end of a backbone offer is undefined, so a backbone that takes
