@@ -147,6 +147,52 @@ module acc_file_tb;
     if (valid != '0) send_word(valid, ids, records, 1'b0, set);
   endtask
 
+  // Evict voxel 100 a second time while its first record is still buffered. Odd misses prefer
+  // even victims and even misses odd ones, which picks every victim below. Voxels 102, 104, 201
+  // and 203 are written back first, so that their fills come from the SRAM. Updates that hold
+  // their merges keep the fill slots busy while the fill of 106 waits, and that wait holds the
+  // write of the first record. A word of four IDs is needed, so LANES = 1 skips the sequence.
+  task automatic send_second_eviction(input bit set);
+    int plan [$];
+    int step;
+
+    // Write back the slot holders
+    plan = '{4, 102, 104, 201, 203};
+    for (int index = 0; index < 12; index += 4) plan = {plan, 4, 301 + 2 * index, 303 + 2 * index, 305 + 2 * index, 307 + 2 * index};
+    plan = {plan, 2, 108, 110, 2, 325, 327, 2, 329, 331};
+
+    // Place voxel 100 among fifteen odd voxels, then wait for the file to settle (a count of 0)
+    plan = {plan, 1, 100, 0};
+
+    // Return the holders, evict 100, return it, evict it again and return it once more
+    plan = {plan, 1, 102, 4, 104, 201, 203, 100, 2, 100, 106};
+    for (int index = 0; index < 3; index++) plan = {plan, 3, 104, 201, 203};
+    plan = {plan, 4, 104, 201, 203, 102, 1, 205, 1, 100};
+
+    step = 0;
+    while (step < plan.size()) begin
+      bit [PORTS-1:0] valid;
+      int             ids [];
+      bit [95:0]      records [];
+      int             count;
+      count = plan[step];
+      if (count == 0) begin
+        repeat (40) @(posedge clk);
+      end else begin
+        ids = new[PORTS];
+        records = new[PORTS];
+        valid = '0;
+        for (int port = 0; port < PORTS; port++) begin
+          ids[port] = (port < count) ? plan[step + 1 + port] : 0;
+          records[port] = (port < count) ? random_record(0) : '0;
+          valid[port] = port < count;
+        end
+        send_word(valid, ids, records, 1'b0, set);
+      end
+      step += count + 1;
+    end
+  endtask
+
   // Run every sector: start, updates, marker
   task automatic run_sector(input int sector, input int kind);
     bit   set;
@@ -179,6 +225,11 @@ module acc_file_tb;
       int base;
       base = $urandom_range(0, 200);
       foreach (pool[index]) pool[index] = (index == 0) ? 2 * base : 2 * (base + index) + 1;
+    end
+    // Start pattern 8 from an empty file, since its victims follow from the order of allocation
+    if (kind == 8) begin
+      while (end_sent[!set] || set_reading[!set]) @(posedge clk);
+      if (PORTS >= 4) send_second_eviction(set);
     end
     for (int step = 0; step < words; step++) begin
       send_pattern(kind, step, set, pool);
@@ -334,8 +385,9 @@ module acc_file_tb;
   end
 
   // Patterns: 0 thrash, 1 return through the buffer, 2 back-to-back, 3 close with 16 entries, 4 saturate, 5 empty,
-  // 6 return with one ID parity, so that fills and write-backs meet on one SRAM, 7 one even voxel returning among odd ones
-  int schedule [9] = '{1, 0, 2, 3, 3, 5, 4, 6, 7};
+  // 6 return with one ID parity, so that fills and write-backs meet on one SRAM, 7 one even voxel returning among odd ones,
+  // 8 a voxel evicted twice while its first record is held
+  int schedule [10] = '{1, 0, 2, 3, 3, 5, 4, 6, 7, 8};
 
   initial begin
     int start_cycle;
@@ -346,7 +398,7 @@ module acc_file_tb;
     fork
       begin
         for (int sector = 0; sector < SECTORS; sector++) begin
-          run_sector(sector, sector < 9 ? schedule[sector] : $urandom_range(0, 7));
+          run_sector(sector, sector < 10 ? schedule[sector] : $urandom_range(0, 7));
         end
         wait (!end_sent[0] && !end_sent[1] && !set_reading[0] && !set_reading[1]);
         repeat (10) @(posedge clk);
@@ -367,7 +419,8 @@ module acc_file_tb;
     $display("acc_file: cycles with two buffered records of one voxel %0d, fills checked for them %0d",
              cover_two_buffered, fills_checked);
     if (cover_buffer_fill == 0 || cover_writing_fill == 0 || cover_sram_fill == 0 || cover_merge_wait == 0 ||
-        cover_back_to_back == 0 || cover_full_close == 0 || cover_dirty_victim == 0 || cover_saturated == 0)
+        cover_back_to_back == 0 || cover_full_close == 0 || cover_dirty_victim == 0 || cover_saturated == 0 ||
+        (PORTS >= 4 && cover_two_buffered == 0))
       fail("a planned case was not reached");
     if (errors == 0) $display("UNIT PASS");
     else $display("UNIT FAIL %0d errors", errors);
