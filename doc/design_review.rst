@@ -173,13 +173,20 @@ testbenches under ``tb/unit`` and the flow's reports.
        most one of them can take a free entry, because V was evicted while none
        was eligible, so at least five records would have to share the four
        slots. Records queued ahead of A could stand in for the fills, but each
-       one takes a slot as well.
+       one takes a slot as well. With one such fill and all four slots in use,
+       A can still be buffered, being written, when V's second record arrives,
+       but no fill of V is issued by then.
      - ``test=thrash``, ``acc_file_tb`` (a voxel returning a few cycles after
        its eviction, totals checked, and one even voxel among odd ones, which
-       odd misses evict as soon as its fill merges). The bench fails any fill
-       that finds more than one buffered record of its voxel and counts the
-       cycles that hold two. In eight seeds of 300 sectors at each of
-       ``LANES`` 1, 2 and 3 (about 1.1 million fills) neither was seen.
+       odd misses evict as soon as its fill merges). A directed sector of
+       ``acc_file_tb`` evicts a voxel again while the fill of another voxel
+       holds the write of its first record, which puts two records of the voxel
+       in the buffer for one cycle, the older one being written, at ``LANES`` 2
+       and 3 (``LANES`` 1 has too few ports for it). The bench fails any fill
+       that finds more than one buffered record of its voxel, and fails the run
+       if that directed cycle is not reached. In eight seeds of 300 sectors at
+       each of ``LANES`` 1, 2 and 3 (1,127,763 fills) no fill found two, and
+       only the directed sector held two records of one voxel.
    * - DR-17
      - serious
      - The end of a backbone offer is undefined, so a backbone that takes
