@@ -147,6 +147,52 @@ module acc_file_tb;
     if (valid != '0) send_word(valid, ids, records, 1'b0, set);
   endtask
 
+  // Evict voxel 100 a second time while its first record is still buffered. Odd misses prefer
+  // even victims and even misses odd ones, which picks every victim below. Voxels 102, 104, 201
+  // and 203 are written back first, so that their fills come from the SRAM. Updates that hold
+  // their merges keep the fill slots busy while the fill of 106 waits, and that wait holds the
+  // write of the first record. A word of four IDs is needed, so LANES = 1 skips the sequence.
+  task automatic send_second_eviction(input bit set);
+    int plan [$];
+    int step;
+
+    // Write back the slot holders
+    plan = '{4, 102, 104, 201, 203};
+    for (int index = 0; index < 12; index += 4) plan = {plan, 4, 301 + 2 * index, 303 + 2 * index, 305 + 2 * index, 307 + 2 * index};
+    plan = {plan, 2, 108, 110, 2, 325, 327, 2, 329, 331};
+
+    // Place voxel 100 among fifteen odd voxels, then wait for the file to settle (a count of 0)
+    plan = {plan, 1, 100, 0};
+
+    // Return the holders, evict 100, return it, evict it again and return it once more
+    plan = {plan, 1, 102, 4, 104, 201, 203, 100, 2, 100, 106};
+    for (int index = 0; index < 3; index++) plan = {plan, 3, 104, 201, 203};
+    plan = {plan, 4, 104, 201, 203, 102, 1, 205, 1, 100};
+
+    step = 0;
+    while (step < plan.size()) begin
+      bit [PORTS-1:0] valid;
+      int             ids [];
+      bit [95:0]      records [];
+      int             count;
+      count = plan[step];
+      if (count == 0) begin
+        repeat (40) @(posedge clk);
+      end else begin
+        ids = new[PORTS];
+        records = new[PORTS];
+        valid = '0;
+        for (int port = 0; port < PORTS; port++) begin
+          ids[port] = (port < count) ? plan[step + 1 + port] : 0;
+          records[port] = (port < count) ? random_record(0) : '0;
+          valid[port] = port < count;
+        end
+        send_word(valid, ids, records, 1'b0, set);
+      end
+      step += count + 1;
+    end
+  endtask
+
   // Run every sector: start, updates, marker
   task automatic run_sector(input int sector, input int kind);
     bit   set;
@@ -169,10 +215,22 @@ module acc_file_tb;
       3: begin pool = new[32]; words = 40; end
       4: begin pool = new[3]; words = 120; end
       6: begin pool = new[17]; words = 500; end
+      7: begin pool = new[17]; words = 400; end
       default: begin pool = new[1]; words = 0; end
     endcase
     // Keep the first pools of neighbouring sectors equal so that IDs are reused at once in the other set
     for (int index = 0; index < pool.size(); index++) pool[index] = (kind == 3) ? index : (kind == 6) ? 2 * index : $urandom_range(0, 510);
+    // Give one even ID among odd ones, so that an odd miss evicts the even voxel as soon as its fill is merged
+    if (kind == 7) begin
+      int base;
+      base = $urandom_range(0, 200);
+      foreach (pool[index]) pool[index] = (index == 0) ? 2 * base : 2 * (base + index) + 1;
+    end
+    // Start pattern 8 from an empty file, since its victims follow from the order of allocation
+    if (kind == 8) begin
+      while (end_sent[!set] || set_reading[!set]) @(posedge clk);
+      if (PORTS >= 4) send_second_eviction(set);
+    end
     for (int step = 0; step < words; step++) begin
       send_pattern(kind, step, set, pool);
       if (kind == 0 && $urandom_range(0, 4) == 0) repeat ($urandom_range(1, 3)) @(posedge clk);
@@ -264,6 +322,7 @@ module acc_file_tb;
   int cover_full_close = 0;
   int cover_dirty_victim = 0;
   int cover_saturated = 0;
+  int cover_two_buffered = 0;
   bit [15:0] written_last = '0;
 
   always @(posedge clk) begin
@@ -285,6 +344,29 @@ module acc_file_tb;
       for (int port = 0; port < PORTS; port++) begin
         if (dut.write_select_low[16*port +: 16] != 0 && dut.port_sum[96*port+8 +: 16] == 16'hffff) cover_saturated++;
       end
+      for (int first = 0; first < 4; first++) begin
+        for (int second = first + 1; second < 4; second++) begin
+          if (dut.buffer_valid[first] && dut.buffer_valid[second] && dut.buffer_set[first] == dut.buffer_set[second] &&
+              dut.buffer_id[9*first +: 9] == dut.buffer_id[9*second +: 9])
+            cover_two_buffered++;
+        end
+      end
+    end
+  end
+
+  // Check that a fill never finds two buffered records of its voxel
+  int fills_checked = 0;
+
+  always @(posedge clk) begin
+    if (!rst && dut.fill_reserve) begin
+      int found;
+      found = 0;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (dut.buffer_valid[slot] && dut.buffer_set[slot] == dut.fill_issue_set && dut.buffer_id[9*slot +: 9] == dut.fill_issue_id)
+          found++;
+      end
+      if (found > 1) fail($sformatf("fill of set %0d ID %0d found %0d buffered records", dut.fill_issue_set, dut.fill_issue_id, found));
+      fills_checked++;
     end
   end
 
@@ -303,8 +385,9 @@ module acc_file_tb;
   end
 
   // Patterns: 0 thrash, 1 return through the buffer, 2 back-to-back, 3 close with 16 entries, 4 saturate, 5 empty,
-  // 6 return with one ID parity, so that fills and write-backs meet on one SRAM
-  int schedule [8] = '{1, 0, 2, 3, 3, 5, 4, 6};
+  // 6 return with one ID parity, so that fills and write-backs meet on one SRAM, 7 one even voxel returning among odd ones,
+  // 8 a voxel evicted twice while its first record is held
+  int schedule [10] = '{1, 0, 2, 3, 3, 5, 4, 6, 7, 8};
 
   initial begin
     int start_cycle;
@@ -315,7 +398,7 @@ module acc_file_tb;
     fork
       begin
         for (int sector = 0; sector < SECTORS; sector++) begin
-          run_sector(sector, sector < 8 ? schedule[sector] : $urandom_range(0, 6));
+          run_sector(sector, sector < 10 ? schedule[sector] : $urandom_range(0, 7));
         end
         wait (!end_sent[0] && !end_sent[1] && !set_reading[0] && !set_reading[1]);
         repeat (10) @(posedge clk);
@@ -333,8 +416,11 @@ module acc_file_tb;
     $display("acc_file: merges held by an update %0d, back-to-back updates %0d, closes with 16 entries %0d",
              cover_merge_wait, cover_back_to_back, cover_full_close);
     $display("acc_file: dirty victims %0d, saturated sums %0d", cover_dirty_victim, cover_saturated);
+    $display("acc_file: cycles with two buffered records of one voxel %0d, fills checked for them %0d",
+             cover_two_buffered, fills_checked);
     if (cover_buffer_fill == 0 || cover_writing_fill == 0 || cover_sram_fill == 0 || cover_merge_wait == 0 ||
-        cover_back_to_back == 0 || cover_full_close == 0 || cover_dirty_victim == 0 || cover_saturated == 0)
+        cover_back_to_back == 0 || cover_full_close == 0 || cover_dirty_victim == 0 || cover_saturated == 0 ||
+        (PORTS >= 4 && cover_two_buffered == 0))
       fail("a planned case was not reached");
     if (errors == 0) $display("UNIT PASS");
     else $display("UNIT FAIL %0d errors", errors);
