@@ -126,18 +126,18 @@ Balance the top's tree to the block's insertion at the register clock pins:
 ================================ ============ ============ ==========================
 Insertion (mean, min to max)     SS           FF           Run
 ================================ ============ ============ ==========================
-``clk``                          364.0,       256.4,       route-3, flat timing of
-                                 350.2 to     243.9 to     the views
-                                 376.6 ps     267.3 ps
-``ring_clk``                     332.2,       232.6,       route-3, flat timing of
-                                 311.1 to     222.1 to     the views
-                                 337.0 ps     239.5 ps
-``clk`` in the model (min and    324.2 and    230.9 and    views, at zero input slew
-max clock tree path)             368.5 ps     265.6 ps
+``clk``                          362.0,       254.6,       route-4, flat timing of
+                                 347.9 to     240.4 to     the views
+                                 377.2 ps     266.6 ps
+``ring_clk``                     333.2,       233.4,       route-4, flat timing of
+                                 315.5 to     226.3 to     the views
+                                 337.3 ps     239.7 ps
+``clk`` in the model (min and    323.4 and    228.0 and    route-4 views, at zero
+max clock tree path)             367.1 ps     263.9 ps     input slew
 ================================ ============ ============ ==========================
 
-The model's ``minimum_period`` of ``clk`` is 701.6 ps at SS and 423.0 ps at FF
-(views).
+The model's ``minimum_period`` of ``clk`` is 708.9 ps at SS and 419.6 ps at FF
+(route-4 views).
 
 Resets
 ------
