@@ -117,15 +117,15 @@ ci: lint unit
 
 ci-layout: $(CI_LAYOUT)
 
-# Whole sign-off from the sources: the layout to the GDS, the project's own
-# checks, then every check of the sign-off command (RECORD=1 records the run)
+# Whole sign-off from the sources: the layout to the GDS, the project's own checks and the hand-off views with their
+# checks, then every check of the sign-off command (RECORD=1 records the run, RELEASE=1 adds the release bars)
 SIGNOFF_JOBS ?= 4
 
 signoff: flow-gds
-	@status=0; for check in check-floorplan check-flow flow-reports equiv-final scan-shift reset-x; do \
+	@status=0; for check in check-floorplan check-flow flow-reports equiv-final scan-shift reset-x check-views check-views-selftest; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/vfe $(if $(RECORD),--record) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/vfe $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	exit $$status
 
 # Equivalence of the last netlist of the flow with the RTL
