@@ -128,11 +128,17 @@ signoff: flow-gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/vfe $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	exit $$status
 
+# DRC windows that several draws judged together, from their sign-off output folders
+DRC_RUNS ?= build/signoff/vfe
+
+drc-windows:
+	$(PYTHON) scripts/drc_windows.py $(DRC_RUNS)
+
 # Equivalence of the last netlist of the flow with the RTL
 equiv-final: $(FLOW_DIR)/final.v
 	$(MAKE) equiv NETLIST=$(FLOW_DIR)/final.v
 
-.PHONY: unit function-checks early ci ci-layout signoff check-flow check-flow-selftest equiv-final
+.PHONY: unit function-checks early ci ci-layout signoff check-flow check-flow-selftest equiv-final drc-windows
 
 # Scan shift through every chain of the routed netlist
 SCAN_DIR := build/scan
