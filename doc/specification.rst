@@ -335,13 +335,16 @@ probe slot with the slots of the table's entries and of those inserts.
   loses its bank tries again in the next cycle.
 
 In the read pipeline the row is registered at the macro's output and
-compared with the key. A hit gives the ID, the point leaves the lane, and
-the key is added to the table if fewer than two entries are added in that
-cycle. A miss moves the point to the next slot and back to the compare
-stage. A point whose key and slot are already being read, in any lane,
-waits for that read instead of reading again, and a read of a row that the lane has just
-fetched reuses it. Each probe after the first counts towards the limit of
-eight.
+compared with the key. A hit gives the ID and the point leaves the lane. A
+miss moves the point to the next slot and back to the compare stage. Either
+way the row is added to the table with the key that it holds, if fewer than
+two entries are added in that cycle. A point whose key and slot are already
+being read, in any lane, waits for that read in one of its lane's two
+parking places and takes the ID from the row, without a read or a table
+entry of its own. It reads again only when both places are taken. A read of
+the row that its bank fetched last reuses the row at the macro's output,
+without a macro access. Each probe after the first counts towards the limit
+of eight.
 
 Points leave a lane out of order, from the compare stage or from the read
 pipeline, through a small output buffer that takes two points a cycle and
@@ -355,6 +358,13 @@ in flight. Bank writes take priority over reads.
 
 From the lane's input register to the voxel ID, a lookup that reads one bank
 takes at most 8 cycles when no lane competes for the bank.
+
+These rules set the number of macro reads of a sector. A point reads a bank
+only at a taken slot that is not in the table, so a sector of at most 16
+keys reads no bank. Where the stream pauses long enough for every lookup to
+end, the reference model counts the reads, taking a point whose key an
+earlier point since the last pause has read as a waiting point. The count is
+exact when no waiting point reads again for lack of a parking place.
 
 Sort and segment
 ~~~~~~~~~~~~~~~~

@@ -146,6 +146,50 @@ class LimitTest(unittest.TestCase):
         self.assertEqual(table.lookup(keys[0])[:2], ("hit", 0))
 
 
+def key_with_slot(x_high, y_high, z_index, slot):
+    """Pick the low five bits of the x and y indices that land a key on a slot."""
+    for low in range(1024):
+        key = patch_key(x_high << 5 | low >> 5, y_high << 5 | low & 31, z_index)
+        if vfe_model.h3_slot(key) == slot:
+            return key
+    raise ValueError(slot)
+
+
+class BankReadTest(unittest.TestCase):
+
+    def test_sixteen_keys_read_nothing(self):
+        rng = random.Random(7)
+        keys = [patch_key(rng.randrange(1024), rng.randrange(1024), rng.randrange(32)) for _ in range(16)]
+        stream = [rng.choice(keys) for _ in range(400)]
+        self.assertEqual(vfe_model.bank_reads([keys, stream[:200], stream[200:]]), 0)
+
+    def test_collide_steps(self):
+        # The steps of the testbench's bank read sector (test=collide)
+        slots = [40 * n + 8 + (2 if n == 3 else n % 4) for n in range(20)]
+        keys = [key_with_slot(16, n, 14, slots[n]) for n in range(20)]
+        steps = [
+            [keys[:16]],
+            [keys[:16]],
+            [keys[16:20]],
+            [[keys[0], keys[0]], [keys[5]]],
+            [[keys[1], keys[1], keys[1], keys[2], keys[3], keys[2]], [keys[8]]],
+        ]
+        counts = []
+        bursts = []
+        for step in steps:
+            before = vfe_model.bank_reads(bursts)
+            bursts = bursts + step
+            counts.append(vfe_model.bank_reads(bursts) - before)
+        self.assertEqual(counts, [0, 0, 0, 1, 3])
+
+    def test_row_fetched_last_is_reused(self):
+        slots = [8, 12, 16]
+        keys = [key_with_slot(17, n, 3, slots[n]) for n in range(3)]
+        fillers = [key_with_slot(18, n, 3, 100 + 4 * n) for n in range(32)]
+        bursts = [keys, fillers[:16], [keys[0]], fillers[16:], [keys[0]], [keys[1]]]
+        self.assertEqual(vfe_model.bank_reads(bursts), 2)
+
+
 class GoldenTest(unittest.TestCase):
 
     def test_files_are_current(self):

@@ -322,6 +322,56 @@ class HashTable:
         return "probe", DROPPED_ID, MAX_PROBES
 
 
+# Bank reads
+
+RECENT_ENTRIES = 16
+BANKS = 4
+
+
+def bank_reads(bursts):
+    """Count the hash bank reads of one sector.
+
+    bursts lists the sector's keys in stream order (None for a point outside
+    the grid), split where the stream pauses long enough for every lookup to
+    end. The recent-key table keeps the last 16 entries added: every insert,
+    and every row read with the key that it holds. A key in the table reads
+    nothing, and a slot in the table with another key is stepped over. A
+    taken slot is read, at no macro access if its bank fetched that row last.
+    Within a burst, a point of a key that an earlier point read waits for
+    that read. The count is exact when no waiting point reads again for lack
+    of a parking place.
+    """
+    recent = []
+    stored = {}
+    fetched = {}
+    reads = 0
+    for burst in bursts:
+        being_read = set()
+        for key in burst:
+            if key is None or key in being_read:
+                continue
+            home = h3_slot(key)
+            for probe in range(MAX_PROBES):
+                slot = (home + probe) % SLOTS
+                if any(entry_key == key for entry_key, _ in recent):
+                    break
+                if any(entry_slot == slot for _, entry_slot in recent):
+                    continue
+                if slot not in stored:
+                    stored[slot] = key
+                    recent = (recent + [(key, slot)])[-RECENT_ENTRIES:]
+                    break
+                bank, row = slot % BANKS, slot // BANKS
+                if fetched.get(bank) != row:
+                    reads += 1
+                    fetched[bank] = row
+                recent = (recent + [(stored[slot], slot)])[-RECENT_ENTRIES:]
+                if stored[slot] == key:
+                    being_read.add(key)
+                    break
+    return reads
+
+
 # Sectors
 
 @dataclass
