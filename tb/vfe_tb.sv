@@ -1830,6 +1830,80 @@ module vfe_tb;
     queue_sector(points, pinned_plan("race bursts", index), 0, 0);
   endtask
 
+  // Count the hash bank reads of one sector step by step. Keys 0 to 15 fill
+  // the recent-key table and are looked up again, keys 16 to 19 push keys 0
+  // to 3 out, and the last steps read those again: key 0 twice on lane 1 in
+  // consecutive groups, then key 1 three times on lane 1, key 2 on lane 0
+  // and one group later on lane 1, and key 3 beside it on lane 0. Keys 2 and
+  // 3 share a bank, so lane 1 meets a bank conflict with both of its parking
+  // places taken. Keys 5 and 8 are the next to leave the table, and are
+  // looked up once the reads before them have ended. The expected counts
+  // are the reference model's for the same keys and pauses.
+  localparam int BANK_READ_STEPS = 5;
+  localparam int BANK_READS_EXPECTED[BANK_READ_STEPS] = '{0, 0, 0, 1, 3};
+
+  function automatic int bank_read_slot(int n);
+    return 40 * n + 8 + ((n == 3) ? 2 : n % 4);
+  endfunction
+
+  task automatic race_bank_reads(config_t cfg, int index);
+    logic [24:0] keys[20];
+    logic [63:0] pad;
+    sector_plan plan;
+    longint start_reads;
+    longint reads;
+    for (int n = 0; n < 20; n++) begin
+      keys[n] = key_with_slot(16, n, 14, bank_read_slot(n));
+    end
+    pad = padding_point();
+    plan = pinned_plan("race bank reads", index);
+    wait_idle("before bank reads");
+
+    for (int step = 0; step < BANK_READ_STEPS; step++) begin
+      start_reads = fakeram7_256x34_activity::reads;
+      case (step)
+        // Insert keys 0 to 15, then look each up
+        0, 1: begin
+          for (int n = 0; n < 16; n += 2) begin
+            queue_beat(key_point(cfg, keys[n]), pad, key_point(cfg, keys[n + 1]), pad, 0, (n == 0) ? ORDER_GAP : 0,
+                       plan, 2);
+          end
+        end
+
+        // Insert keys 16 to 19
+        2: begin
+          queue_beat(key_point(cfg, keys[16]), pad, key_point(cfg, keys[17]), pad, 0, ORDER_GAP, plan, 2);
+          queue_beat(key_point(cfg, keys[18]), pad, key_point(cfg, keys[19]), pad, 0, 0, plan, 2);
+        end
+
+        // Key 0 on lane 1 in two consecutive groups, then key 5
+        3: begin
+          queue_beat(pad, key_point(cfg, keys[0]), pad, key_point(cfg, keys[0]), 0, ORDER_GAP, plan, 2);
+          queue_beat(key_point(cfg, keys[5]), pad, pad, pad, 0, ORDER_GAP, plan, 3);
+        end
+
+        // Key 1 three times on lane 1, keys 2 and 3 behind it, then key 8
+        default: begin
+          queue_beat(pad, key_point(cfg, keys[1]), pad, key_point(cfg, keys[1]), 0, ORDER_GAP, plan, 2);
+          queue_beat(pad, key_point(cfg, keys[1]), key_point(cfg, keys[2]), pad, 0, 0, plan, 2);
+          queue_beat(key_point(cfg, keys[3]), key_point(cfg, keys[2]), pad, pad, 0, 0, plan, 2);
+          queue_beat(key_point(cfg, keys[8]), pad, pad, pad, 1, 2 * ORDER_GAP, plan, 3);
+        end
+      endcase
+
+      // A parked point waits up to 31 cycles before it probes again
+      wait_beats_taken();
+      wait_cycles(2 * ORDER_GAP);
+      reads = fakeram7_256x34_activity::reads - start_reads;
+      if (reads != longint'(BANK_READS_EXPECTED[step])) begin
+        fail($sformatf("bank reads: step %0d read the hash banks %0d times, expected %0d", step, reads,
+                       BANK_READS_EXPECTED[step]));
+      end else begin
+        note($sformatf("bank reads: step %0d read the hash banks %0d times as expected", step, reads));
+      end
+    end
+  endtask
+
   task automatic run_race();
     vfe_config c;
     config_t cfg;
@@ -1844,6 +1918,7 @@ module vfe_tb;
     end
     race_mixed(cfg, index);
     race_bursts(cfg, index);
+    race_bank_reads(cfg, index);
   endtask
 
   // Run: ground
