@@ -340,11 +340,12 @@ miss moves the point to the next slot and back to the compare stage. Either
 way the row is added to the table with the key that it holds, if fewer than
 two entries are added in that cycle. A point whose key and slot are already
 being read, in any lane, waits for that read in one of its lane's two
-parking places and takes the ID from the row, without a read or a table
-entry of its own. It reads again only when both places are taken. A read of
-the row that its bank fetched last reuses the row at the macro's output,
-without a macro access. Each probe after the first counts towards the limit
-of eight.
+parking places instead of reading again, and takes the ID from the row as
+the row is compared or enters the table. A parked point that has not seen
+the row after 31 cycles looks its key up again. Otherwise only a point that
+finds both places taken reads again. A read of the row that its bank
+fetched last reuses the row at the macro's output, without a macro access.
+Each probe after the first counts towards the limit of eight.
 
 Points leave a lane out of order, from the compare stage or from the read
 pipeline, through a small output buffer that takes two points a cycle and
@@ -364,7 +365,7 @@ only at a taken slot that is not in the table, so a sector of at most 16
 keys reads no bank. Where the stream pauses long enough for every lookup to
 end, the reference model counts the reads, taking a point whose key an
 earlier point since the last pause has read as a waiting point. The count is
-exact when no waiting point reads again for lack of a parking place.
+exact when no waiting point reads a bank itself.
 
 Sort and segment
 ~~~~~~~~~~~~~~~~

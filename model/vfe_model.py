@@ -338,8 +338,7 @@ def bank_reads(bursts):
     nothing, and a slot in the table with another key is stepped over. A
     taken slot is read, at no macro access if its bank fetched that row last.
     Within a burst, a point of a key that an earlier point read waits for
-    that read. The count is exact when no waiting point reads again for lack
-    of a parking place.
+    that read. The count is exact when no waiting point reads a bank itself.
     """
     recent = []
     stored = {}
