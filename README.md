@@ -42,7 +42,7 @@ record of signoff-1.
 | Static IR drop at most 3% per rail | 1.37% (9.6 mV) at 54.2 mW; 1.44% at 54.3 mW on route-3 | signoff-1; route-3 partial |
 | Signals on M1 to M7, supplies on M8 and M9 | router DRC 0, no gcell edge short of tracks, routing check passes | route-4 |
 | DRC (no class beyond a stock block's) and LVS | DRC 0 in one draw of 120 windows, LVS passes | route-4 partial sign-off |
-| Testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 29 of 30 and 18 of 20 mutants caught | signoff-1 and CI |
+| Testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 30 of 30 and 20 of 20 mutants caught | signoff-1 and CI; mutants-1 |
 | Gate-level simulation, equivalence, crossings | synthesized and final netlists pass every run; final netlist equal to the RTL; 1,972 crossings all listed | signoff-1 and CI |
 | Scan chains, reset to known state (DR-9) | 16 chains shift cleanly; no control output or gated configuration register unknown after reset | CI |
 
@@ -64,6 +64,10 @@ record of signoff-1.
   partial slack run on route-4. Every stage runs at eight threads, and the
   clock tree stage built three times from one placed database gave the same
   database byte for byte.
+- Mutants: the three that survived in the hash unit's read-saving
+  shortcuts are caught by `test=collide`, which counts the hash bank reads
+  of a directed sector at the SRAM model and compares them with the
+  reference model's count ([runs/mutants_1.rst](runs/mutants_1.rst)).
 - Hand-off views: `make views` writes the GDS, LEF, Liberty at SS, FF and
   TT, SPEF, netlist and the SDC of both modes into `build/flow/views/`.
   `make check-views` checks them, and the integration guide is in
@@ -81,13 +85,6 @@ record of signoff-1.
   alike, and the inputs differ by 5 to 9 ps at SS. The integration guide gives the margins that the top must add until
   this is mended. The LEF check passes. The figures in the integration guide
   are from route-3.
-- Three mutants survive, all in the hash unit's read-saving shortcuts (the
-  recent-key table's entry 12, lane 1's in-flight slot compare and its
-  in-flight flag). A bench change that measured, for each sector, the cycles
-  from its last beat to the backbone offer, with sectors aimed at each
-  shortcut, gave the same counts with and without each mutant (153, 156 and
-  154 cycles), so it was not committed. No port-level test tells them apart
-  yet.
 - Two records of one voxel in the write-back buffer at once never occurred
   in the unit testbench, so taking the newer of the two is untested.
 - The SRAM figures (timing, power) rest on typical-only views and are
