@@ -12,39 +12,40 @@ reads by voxel ID. It is one flat ASAP7 hard macro (level and top module
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen (commit ce30a34, see the
-specification's RTL freeze) with its outline, core 495.288 x 110.430 um and
-die 499.608 x 114.750 um. The first whole `signoff run`, signoff-1, judged
-every check in `func` and `shift` at SS, TT and FF on commit 6137a0e and
-the route-2 layout: 27 checks passed, and DRC failed on grid via pads on M5,
-which route-3 mended. Route-4 (commit ed620ee) adds a post-route repair
-stage and keeps 15 ps of hold at the SRAM inputs. Its slack, electrical,
-routing, LVS and DRC checks pass in partial sign-off runs. The whole run has
-not yet been made on route-4, so there is no SIGNOFF PASS. `make ci` passed
-on a clean clone of commit 7c48a0e in 32.9 minutes (run ci-3, with partial
-sign-off runs beside it). The figures below
-come from commit ed620ee unless the run column names another. See
-[runs/route_4.rst](runs/route_4.rst), [runs/signoff_1.rst](runs/signoff_1.rst)
-and [runs/route_3.rst](runs/route_3.rst). `runs/signoff.csv` is sign-off's
-record of signoff-1.
+The block is **signed off** on the layout of route-4: a whole
+`make signoff RECORD=1` on a clean clone of commit 294994a (run signoff-2)
+rebuilt it from the sources and printed SIGNOFF PASS, with every check in
+`func` and `shift` at SS, TT and FF and the project's own checks passing.
+That rebuild gave a GDS and DEF byte for byte equal to route-4's (commit
+ed620ee). Later commits change the testbench, the model, the documents,
+the views' check and the records, but no input of the layout. The newer
+bench was judged by sign-off's bench, coverage, mutants and gate-level
+checks in run func-6. Release 1.0 is not yet stated (see Open).
+
+The RTL is frozen (commit ce30a34, see the specification's RTL freeze) with
+its outline, core 495.288 x 110.430 um and die 499.608 x 114.750 um. The
+figures below come from signoff-2 unless the run column names another. See
+[runs/signoff_2.rst](runs/signoff_2.rst) and
+[runs/route_4.rst](runs/route_4.rst). `runs/signoff.csv` is sign-off's
+record of signoff-2.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 1.4 GHz at SS, 5% OCV, 21 ps setup uncertainty | setup +14.5 ps (SS) | route-4 partial sign-off |
-| Hold at FF, 8 ps uncertainty | +8.1 ps (FF); SRAM inputs +22.7 ps in the flow's extraction | route-4 partial sign-off; route-4 flow |
+| 1.4 GHz at SS, 5% OCV, 21 ps setup uncertainty | setup +14.5 ps (SS) | signoff-2 |
+| Hold at FF, 8 ps uncertainty | +8.1 ps (FF); SRAM inputs +22.7 ps | signoff-2; route-4 flow's own extraction |
 | Placed timing within 5% of the period | setup +18.9 ps after placement | route_1 |
-| Sustained workload, 1.4 points a cycle at L = 2 | 1.742 (`test=workload`), goal check passes | signoff-1 |
-| About 88,000 cells (planned) | 124,673 synthesized, 152,900 placed; planned size corrected in the specification | signoff-1; route-4 |
-| Outline about 4.5:1, 62% starting utilization, frozen at RTL freeze | core 495.3 x 110.4 um (4.49:1), 62.0% at the floorplan, 69.8% routed | route-4 |
-| SLVT at most 25% of cells | 15.3% (23,387 of 152,900 cells) | route-4 (design report) |
-| Clock insertion at most 400 ps at SS, port registers within 30 ps of the mean | 377.2 ps, skew 29.3 ps, port registers within 7.3 ps | route-4 (flow's clock report) |
-| Clock-pin slew at most 60 ps at TT | 36.9 ps | route-4 (flow's clock report) |
-| Static IR drop at most 3% per rail | 1.37% (9.6 mV) at 54.2 mW; 1.44% at 54.3 mW on route-3 | signoff-1; route-3 partial |
-| Signals on M1 to M7, supplies on M8 and M9 | router DRC 0, no gcell edge short of tracks, routing check passes | route-4 |
-| DRC (no class beyond a stock block's) and LVS | DRC 0 in one draw of 120 windows, LVS passes | route-4 partial sign-off |
-| Testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 30 of 30 and 20 of 20 mutants caught | signoff-1 and CI; mutants-1 |
-| Gate-level simulation, equivalence, crossings | synthesized and final netlists pass every run; final netlist equal to the RTL; 1,972 crossings all listed | signoff-1 and CI |
-| Scan chains, reset to known state (DR-9) | 16 chains shift cleanly; no control output or gated configuration register unknown after reset | CI |
+| Sustained workload, 1.4 points a cycle at L = 2 | 1.742 (`test=workload`), goal check passes | signoff-2 |
+| About 88,000 cells (planned) | 124,673 synthesized, 152,900 placed; planned size corrected in the specification | signoff-2 |
+| Outline about 4.5:1, 62% starting utilization, frozen at RTL freeze | core 495.3 x 110.4 um (4.49:1), 62.0% at the floorplan, 69.8% routed in the flow's report, 70.3% in sign-off's placement check | route-4; signoff-2 |
+| SLVT at most 25% of cells | 15.3% (23,387 of 152,900 cells) | signoff-2 (flow's design report) |
+| Clock insertion at most 400 ps at SS, port registers within 30 ps of the mean | mean 365.7 ps, skew 29.1 ps, port registers within 5.8 ps | signoff-2 |
+| Clock-pin slew at most 60 ps at TT | 37.7 ps | signoff-2 |
+| Static IR drop at most 3% per rail | 1.47% VSS (10.3 mV), 1.40% VDD, at 54.1 mW | signoff-2 |
+| Signals on M1 to M7, supplies on M8 and M9 | router DRC 0, routing check passes | signoff-2 |
+| DRC (no class beyond a stock block's) and LVS | DRC 0 in six draws of 120 windows, 376 distinct windows of 600; LVS passes | signoff-2 and DRC draws on its GDS |
+| Testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 30 of 30 and 20 of 20 mutants caught | func-6 |
+| Gate-level simulation, equivalence, crossings | synthesized and final netlists pass every run; final netlist equal to the RTL; crossings all listed | signoff-2; func-6 |
+| Scan chains, reset to known state (DR-9) | 16 chains shift cleanly; no control output or gated configuration register unknown after reset | signoff-2 (own checks) |
 
 ### Closed
 
@@ -59,32 +60,40 @@ record of signoff-1.
   through scan, placement, clock tree, routing, post-route repair, fill and
   GDS, with the floorplan check, the flow gate, the scan shift simulation and
   the four-state reset check in CI. The block is flat, with no partitions.
+- Whole sign-off: SIGNOFF PASS in signoff-2, from a clean clone, with the
+  flow rebuilt byte for byte. DRC was judged on the default draw and five
+  more seeds, 376 distinct windows.
 - Timing margins beyond the specification's uncertainty are derived in the
-  floorplan document (*Timing margins*) and met in the flow and in sign-off's
-  partial slack run on route-4. Every stage runs at eight threads, and the
-  clock tree stage built three times from one placed database gave the same
-  database byte for byte.
+  floorplan document (*Timing margins*) and met in signoff-2. Every stage
+  runs at eight threads, and the clock tree stage built three times from
+  one placed database gave the same database byte for byte.
 - Mutants: the three that survived in the hash unit's read-saving
   shortcuts are caught by `test=collide`, which counts the hash bank reads
   of a directed sector at the SRAM model and compares them with the
   reference model's count ([runs/mutants_1.rst](runs/mutants_1.rst)).
+- The accumulator file's write-back buffer can hold two records of one
+  voxel for one cycle. A directed sector of its unit testbench reaches that
+  cycle, and an assertion over the unit's long runs shows that no fill ever
+  finds two, so the choice of the newer record never decides a result
+  (review row DR-16).
 - Hand-off views: `make views` writes the GDS, LEF, Liberty at SS, FF and
-  TT, SPEF, netlist and the SDC of both modes into `build/flow/views/`.
-  `make check-views` checks them, and the integration guide is in
-  [doc/integration.rst](doc/integration.rst). On route-4 the LEF equals the
+  TT, SPEF, netlist and the SDC of both modes into `build/flow/views/`, and
+  `make signoff` builds and checks them too. On route-4 the LEF equals the
   database, and each Liberty model agrees with flat timing of the routed
   block within 3.8 ps at SS and FF, when the top derates the model's
-  delay arcs by the same 5%. Most other figures in the guide are route-3's.
+  delay arcs by the same 5%. The integration guide is in
+  [doc/integration.rst](doc/integration.rst).
 
 ### Open
 
-- No whole sign-off run on route-4, so no SIGNOFF PASS. This stands in
-  `signoff/pending`. A whole run took 142 minutes (signoff-1). Power and
-  drop, and sign-off's clocks check, have not been run on route-4. DRC was
-  judged on one draw of 120 of the 600 windows.
-- Two records of one voxel in the write-back buffer at once never occurred
-  in the unit testbench, so taking the newer of the two is untested.
-- The SRAM figures (timing, power) rest on typical-only views and are
+- Release 1.0 is not stated. It needs `make signoff RECORD=1 RELEASE=1` on
+  a clean clone of the release commit, which passes the release bars and
+  compares the figures above. That run takes about 2 h 40 min and was not
+  started.
+- The port budget table of the integration guide still gives route-3's
+  flat timing. Sign-off's port checks on route-4 pass.
+- 224 of the 600 DRC windows have not been judged by any draw.
+- The SRAM figures (timing, power, drop) rest on typical-only views and are
   estimates.
 
 Sign-off's mutants check reads the RTL through Yosys into Verilator, which
@@ -122,17 +131,19 @@ self-test.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | the layout from the sources to the GDS, the project's own checks, then the whole `signoff run` into `build/signoff/vfe/` (`RECORD=1` records it) |
+| `make signoff` | the layout from the sources to the GDS, the project's own checks, the hand-off views and their checks, then the whole `signoff run` into `build/signoff/vfe/` (`RECORD=1` records it, `RELEASE=1` adds the release bars, `SIGNOFF_JOBS` sets its cores) |
 | `make synth` | synthesis at the SS corner into `build/synth/` |
 | `make flow-place`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the layout flow into `build/flow/`, a database after each stage |
 | `make views`, `check-views` | the hand-off views into `build/flow/views/`, and their checks |
+| `make drc-windows DRC_RUNS=...` | the DRC windows that several sign-off draws judged together |
 | `make bench` | every testbench run in Verilator |
 | `make unit` | the unit testbenches |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
 | `make check-floorplan`, `check-flow` | the floorplan and scan rules, and the flow gate |
 | `make scan-shift`, `reset-x` | the scan shift simulation and the four-state reset check |
 
-A whole sign-off run took 142 minutes on four cores and up to 32.5 GB of
-memory (signoff-1), so run one at a time. Build results go to `build/`,
+A whole `make signoff` took 2 h 39 min with the command on four cores
+(signoff-2), and the machine's memory in use peaked near 31 GB with other
+runs beside it, so run one at a time. Build results go to `build/`,
 which is never committed. A stage is redone
 when the content of its inputs changes.
