@@ -20,7 +20,9 @@ That rebuild gave a GDS and DEF byte for byte equal to route-4's (commit
 ed620ee). Later commits change the testbench, the model, the documents,
 the views' check and the records, but no input of the layout. The newer
 bench was judged by sign-off's bench, coverage, mutants and gate-level
-checks in run func-6. Release 1.0 is not yet stated (see Open).
+checks in run func-6. `make ci` passed on a clean clone of commit 250a5cb
+in 39.9 minutes (run ci-4, beside another sign-off run). Release 1.0 is not
+yet stated (see Open).
 
 The RTL is frozen (commit ce30a34, see the specification's RTL freeze) with
 its outline, core 495.288 x 110.430 um and die 499.608 x 114.750 um. The
@@ -86,10 +88,10 @@ record of signoff-2.
 
 ### Open
 
-- Release 1.0 is not stated. It needs `make signoff RECORD=1 RELEASE=1` on
-  a clean clone of the release commit, which passes the release bars and
-  compares the figures above. That run takes about 2 h 40 min and was not
-  started.
+- Release 1.0 is not stated. It needs `make signoff RELEASE=1` on a clean
+  clone of the release commit, which passes the release bars and compares
+  the figures above with `runs/signoff.csv`. Such a run on commit 250a5cb
+  had not ended when this was written, and nothing from it is counted.
 - The port budget table of the integration guide still gives route-3's
   flat timing. Sign-off's port checks on route-4 pass.
 - 224 of the 600 DRC windows have not been judged by any draw.
