@@ -1,18 +1,19 @@
 Brooklime-VFE integration
 =========================
 
-Brooklime-VFE is one flat ASAP7 hard macro, ``vfe``, with 16 SRAMs and about
-149,000 placed cells. It is placed once per chip, in the strip between the
+Brooklime-VFE is one flat ASAP7 hard macro, ``vfe``, with 16 SRAMs and
+152,900 placed cells. It is placed once per chip, in the strip between the
 point aggregation DMA on its north side and the sparse-convolution backbone on
 its south side. This guide gives what you need to place, supply, clock and
 time it in the chip. The ports and their protocols are specified in
 *Brooklime-VFE interface*, and the floorplan in *Brooklime-VFE floorplan and
 clocking*.
 
-The block is not signed off. Every figure below names the run that made it.
-Route-3 is the routed layout of commit 8015c70, and "views" are the hand-off
-views that ``make views`` writes from that layout. The figures will be
-brought up to date on the final layout.
+Every figure below names the run that made it. Route-4 is the routed layout
+of commit ed620ee, which the whole sign-off run signoff-2 rebuilt byte for
+byte from a clean clone and signed off. "Views" are the hand-off views that
+``make views`` writes from that layout. The release and the runs that
+support it are stated in the project's README.
 
 Views
 -----
@@ -164,22 +165,32 @@ Port budgets
 ------------
 
 The budgets count from the block's mean clock arrival at the registers.
-The slack is that of the flat timing of the views with the closed
-constraints (route-3).
+The slack is that of flat timing of the views (the final netlist with its
+SPEF at each corner) under the closed ``func`` constraints, with the derates
+of the specification, on route-4. ``make port-budgets`` prints it. The SPEF is
+the flow's extraction, which reads setup up to about 9 ps worse than the
+sign-off command's own extraction (the block's worst setup at SS is +5.1 ps
+in the flow and +14.5 ps at sign-off, run signoff-2).
 
 =================== ===================== ========== ========== ========== ==========
 Ports               Budget outside        Setup SS   Hold SS    Setup FF   Hold FF
 =================== ===================== ========== ========== ========== ==========
-point stream in     290 ps of 714         99.7 ps    70.9 ps    255.5 ps   16.9 ps
-``s_axis_tready``   290 ps of 714         144.8 ps   187.6 ps   286.1 ps   88.0 ps
-backbone in         360 ps of 714         32.5 ps    78.4 ps    156.2 ps   20.6 ps
-backbone out        360 ps of 714         99.1 ps    130.5 ps   224.5 ps   58.2 ps
-status out          360 ps of 714         101.1 ps   140.6 ps   223.1 ps   69.0 ps
-ring in             4 ns of 10 ns         5155.8 ps  106.1 ps   5532.3 ps  40.8 ps
-ring out            4 ns of 10 ns         5740.5 ps  174.5 ps   5869.9 ps  81.1 ps
-scan in (func)      100 ps                286.5 ps   76.2 ps    442.8 ps   18.9 ps
-scan out (func)     100 ps                359.2 ps   136.2 ps   474.1 ps   55.5 ps
+point stream in     290 ps of 714         92.4 ps    84.1 ps    251.6 ps   22.9 ps
+``s_axis_tready``   290 ps of 714         152.4 ps   181.9 ps   291.9 ps   83.7 ps
+backbone in         360 ps of 714         9.4 ps     90.5 ps    162.2 ps   24.5 ps
+backbone out        360 ps of 714         102.5 ps   129.8 ps   227.7 ps   59.4 ps
+status out          360 ps of 714         104.2 ps   138.2 ps   222.5 ps   66.8 ps
+ring in             4 ns of 10 ns         5185.7 ps  97.2 ps    5546.2 ps  31.6 ps
+ring out            4 ns of 10 ns         5736.0 ps  177.5 ps   5863.2 ps  86.3 ps
+scan in (func)      100 ps                300.9 ps   75.8 ps    444.2 ps   22.6 ps
+scan out (func)     100 ps                382.7 ps   135.2 ps   488.5 ps   55.8 ps
 =================== ===================== ========== ========== ========== ==========
+
+The backbone inputs have the least setup slack at SS, at ``bb_rsp_ready``,
+which passes through logic before its register. Their budget of 360 ps
+outside the block is met with 9.4 ps to spare in this reading, so a top that
+spends the whole budget keeps little margin there. The least hold slack at FF
+is 22.6 ps, at ``scan_in[2]`` in ``func``.
 
 Every output is driven from a register. Every data input goes to a
 register, except ``bb_rsp_ready`` and the ring inputs (see *Brooklime-VFE
@@ -269,6 +280,4 @@ Open items
 * The ``VSS`` ring on M8 ends at x = 484.56 um, 13.9 um short of its east
   side on M9. The grid is connected through the M8 straps, and sign-off's
   grid check passes, but the ring is not closed there.
-* The port budget table gives route-3's flat timing. Route-4 passes
-  sign-off's port checks (signoff-2), but its table is not yet written.
 * The ``shift`` mode has constraints but no timing model.

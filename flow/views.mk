@@ -112,3 +112,17 @@ check-views-selftest: $(VIEWS_DIR)/vfe.lef $(VIEWS_DIR)/vfe_ss.lib
 	@test $$(grep -c "^FAIL [a-z]" $(VIEWS_CHECK_DIR)/shifted_arc.log) -eq 1 && grep -q "^FAIL stream_out " $(VIEWS_CHECK_DIR)/shifted_arc.log \
 	  || { echo "check-views-selftest: FAIL (expected stream_out alone to fail)"; exit 1; }
 	@echo "check-views-selftest: PASS (the moved pin and the shifted arcs were caught)"
+
+# Port budget table of the integration guide: the slack of each port group in flat timing of the views
+# under the closed func constraints, at the slow and the fast corner
+.PHONY: port-budgets
+port-budgets: $(VIEWS_DIR)/vfe.v $(VIEWS_DIR)/vfe_func.sdc $(VIEWS_DIR)/vfe_ss.spef $(VIEWS_DIR)/vfe_ff.spef
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@for tag in ss ff; do \
+	  corner=$$(case $$tag in ss) echo slow;; ff) echo fast;; esac); \
+	  CHECK_CORNER=$$corner CHECK_OUT=$(VIEWS_CHECK_DIR)/port_budgets_$$tag.txt CHECK_NETLIST=$(VIEWS_DIR)/vfe.v CHECK_TOP=$(TOP) \
+	    CHECK_SPEF=$(VIEWS_DIR)/vfe_$$tag.spef CHECK_SDC=$(VIEWS_DIR)/vfe_func.sdc \
+	    $(STA) -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/port_budgets.tcl > $(VIEWS_CHECK_DIR)/port_budgets_$$tag.log 2>&1 \
+	    || { tail -5 $(VIEWS_CHECK_DIR)/port_budgets_$$tag.log; exit 1; }; \
+	  cat $(VIEWS_CHECK_DIR)/port_budgets_$$tag.txt; \
+	done

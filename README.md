@@ -84,7 +84,10 @@ record of signoff-2.
   database, and each Liberty model agrees with flat timing of the routed
   block within 3.8 ps at SS and FF, when the top derates the model's
   delay arcs by the same 5%. The integration guide is in
-  [doc/integration.rst](doc/integration.rst).
+  [doc/integration.rst](doc/integration.rst); its port budget table gives
+  route-4's flat timing of the views under the closed constraints, as
+  `make port-budgets` prints it (least setup slack 9.4 ps at SS on
+  `bb_rsp_ready`, least hold slack 22.6 ps at FF on `scan_in[2]`).
 
 ### Open
 
@@ -92,8 +95,6 @@ record of signoff-2.
   clone of the release commit, which passes the release bars and compares
   the figures above with `runs/signoff.csv`. Such a run on commit 250a5cb
   had not ended when this was written, and nothing from it is counted.
-- The port budget table of the integration guide still gives route-3's
-  flat timing. Sign-off's port checks on route-4 pass.
 - 224 of the 600 DRC windows have not been judged by any draw.
 - The SRAM figures (timing, power, drop) rest on typical-only views and are
   estimates.
@@ -137,6 +138,7 @@ self-test.
 | `make synth` | synthesis at the SS corner into `build/synth/` |
 | `make flow-place`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the layout flow into `build/flow/`, a database after each stage |
 | `make views`, `check-views` | the hand-off views into `build/flow/views/`, and their checks |
+| `make port-budgets` | the slack of each port group in flat timing of the views, for the integration guide |
 | `make drc-windows DRC_RUNS=...` | the DRC windows that several sign-off draws judged together |
 | `make bench` | every testbench run in Verilator |
 | `make unit` | the unit testbenches |
