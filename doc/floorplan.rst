@@ -410,17 +410,15 @@ are stitched by location.
   most 24 loads each, with one buffer at the port.
 * The tie cells that held ``scan_out`` low are removed.
 
-The current chains:
+The chains of route-4 (``build/flow/reports/scan_chains.txt``):
 
-============ ============ ================= ================
-Chains       Clock        Flops             Polarity
-============ ============ ================= ================
-0 to 6       ``clk``      2,076 each        non-inverting
-7            ``clk``      2,077             inverting
-8 to 13      ``clk``      2,076 each        non-inverting
-14           ``clk``      2,077             inverting
-15           ``ring_clk`` 1,976             non-inverting
-============ ============ ================= ================
+============================ ============ ================= ================
+Chains                       Clock        Flops             Polarity
+============================ ============ ================= ================
+0, 1, 3, 5, 7, 9, 11, 13     ``clk``      2,129 each        inverting
+2, 4, 6, 8, 10, 12, 14       ``clk``      2,130 each        non-inverting
+15                           ``ring_clk`` 1,976             non-inverting
+============================ ============ ================= ================
 
 The flow writes the order of every chain into
 ``build/flow/reports/scan_chains.txt``.
@@ -435,13 +433,13 @@ cells are legalized, and setup is repaired at SS before a last
 legalization.
 
 ======================================== ==================
-Result at placement                      Value
+Result at placement (route-4)            Value
 ======================================== ==================
-Worst setup slack, ``func``, SS          +11.9 ps
+Worst setup slack, ``func``, SS          +12.4 ps
 Total negative slack                     0 ps
-Cells                                    130,983
+Cells                                    133,554
 Utilization                              67%
-SLVT share                               14.3%
+SLVT share                               13.2%
 ======================================== ==================
 
 The target is a worst slack of -36 ps or better (5% of the period). The

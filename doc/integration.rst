@@ -21,19 +21,20 @@ Views
 ``make views`` writes the views into ``build/flow/views/`` from the final
 database, and ``make check-views`` checks them. Nothing there is committed.
 
-=================== ================================================================
-File                Contents
-=================== ================================================================
-``vfe.gds``         the layout with fill, as sign-off judged it (SRAMs as black boxes)
-``vfe.lef``         abstract: outline, pins, supply pins, obstructions
-``vfe_ss.lib``      timing model at SS (0.63 V, 100 C), ``func`` mode
-``vfe_ff.lib``      timing model at FF, ``func`` mode
-``vfe_tt.lib``      timing model at TT, ``func`` mode
-``vfe.v``           the routed netlist, without taps and fillers
-``vfe_ss.spef``     parasitics, one file for each corner of the models
-``vfe_func.sdc``    the constraints of ``func`` as the block was closed
-``vfe_shift.sdc``   the constraints of ``shift`` as the block was closed
-=================== ================================================================
+======================= ==================================================================
+File                    Contents
+======================= ==================================================================
+``vfe.gds``             the layout with fill, as sign-off judged it (SRAMs as black boxes)
+``vfe.lef``             abstract: outline, pins, supply pins, obstructions
+``vfe_ss.lib``          timing model at SS (0.63 V, 100 C), ``func`` mode
+``vfe_ff.lib``          timing model at FF, ``func`` mode
+``vfe_tt.lib``          timing model at TT, ``func`` mode
+``vfe.v``               the routed netlist, without taps and fillers
+``vfe_ss.spef``         parasitics, one file for each corner of the models
+``vfe_func.sdc``        the constraints of ``func`` as the block was closed
+``vfe_shift.sdc``       the constraints of ``shift`` as the block was closed
+``vfe_scan_chains.txt`` the 16 scan chains in shift order, with clock, length and polarity
+======================= ==================================================================
 
 The kit's extraction rules hold one RC corner, so the three SPEF files carry
 the same parasitics. In the written constraints every port budget counts
@@ -225,8 +226,19 @@ Scan
 ----
 
 The block holds 16 chains (*Brooklime-VFE floorplan and clocking*, Scan).
-Chains 0 to 14 are on ``clk``, 2,076 or 2,077 registers each, and chain 15
-is on ``ring_clk`` with 1,976 registers. Chains 7 and 14 invert. Hold
+Chains 0 to 14 are on ``clk``, and chain 15 is on ``ring_clk``. The scan
+flop has only an inverted output, so a chain of an odd length inverts
+(route-4):
+
+============================ ============ ================= ================
+Chains                       Clock        Registers         Polarity
+============================ ============ ================= ================
+0, 1, 3, 5, 7, 9, 11, 13     ``clk``      2,129 each        inverting
+2, 4, 6, 8, 10, 12, 14       ``clk``      2,130 each        non-inverting
+15                           ``ring_clk`` 1,976             non-inverting
+============================ ============ ================= ================
+
+The order of every chain is in ``vfe_scan_chains.txt``. Hold
 ``scan_en`` high to shift and low in function. In ``shift`` both clocks run at
 200 MHz, and the tester drives and samples every port at 2 ns of the 5 ns
 period, counted from the mean clock arrival. ``scan_in[c]`` and

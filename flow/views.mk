@@ -8,7 +8,7 @@ VIEWS_CORNERS := ss ff tt
 VIEWS_LIBERTY := $(foreach tag,$(VIEWS_CORNERS),$(VIEWS_DIR)/vfe_$(tag).lib)
 VIEWS_SPEF := $(foreach tag,$(VIEWS_CORNERS),$(VIEWS_DIR)/vfe_$(tag).spef)
 VIEWS_SDC := $(VIEWS_DIR)/vfe_func.sdc $(VIEWS_DIR)/vfe_shift.sdc
-VIEWS_ALL := $(VIEWS_DIR)/vfe.gds $(VIEWS_DIR)/vfe.lef $(VIEWS_DIR)/vfe.v $(VIEWS_SDC) $(VIEWS_LIBERTY) $(VIEWS_SPEF)
+VIEWS_ALL := $(VIEWS_DIR)/vfe.gds $(VIEWS_DIR)/vfe.lef $(VIEWS_DIR)/vfe.v $(VIEWS_SDC) $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_DIR)/vfe_scan_chains.txt
 
 corner_of = $(patsubst ss,slow,$(patsubst ff,fast,$(patsubst tt,typical,$(1))))
 
@@ -31,6 +31,12 @@ endef
 $(VIEWS_DIR)/vfe.gds: $(FLOW_FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Scan chains in shift order, as the flow stitched them and the scan shift simulation reads them
+$(VIEWS_DIR)/vfe_scan_chains.txt: $(FLOW_FINAL_DB)
+	@mkdir -p $(@D)
+	@grep -q '^chain 15 clock ring_clk' $(FLOW_DIR)/reports/scan_chains.txt || { echo "FAIL: no chain report of 16 chains"; exit 1; }
+	cp $(FLOW_DIR)/reports/scan_chains.txt $@
 
 $(VIEWS_DIR)/vfe.lef: $(FLOW_FINAL_DB) flow/views_lef.tcl flow/settings.tcl
 	$(call views_run,views_lef)

@@ -35,7 +35,7 @@ record of signoff-2.
 |---|---|---|
 | 1.4 GHz at SS, 5% OCV, 21 ps setup uncertainty | setup +14.5 ps (SS) | signoff-2 |
 | Hold at FF, 8 ps uncertainty | +8.1 ps (FF); SRAM inputs +22.7 ps | signoff-2; route-4 flow's own extraction |
-| Placed timing within 5% of the period | setup +18.9 ps after placement | route_1 |
+| Placed timing within 5% of the period | setup +12.4 ps after placement | route-4 (flow's placement report) |
 | Sustained workload, 1.4 points a cycle at L = 2 | 1.742 (`test=workload`), goal check passes | signoff-2 |
 | About 88,000 cells (planned) | 124,673 synthesized, 152,900 placed; planned size corrected in the specification | signoff-2 |
 | Outline about 4.5:1, 62% starting utilization, frozen at RTL freeze | core 495.3 x 110.4 um (4.49:1), 62.0% at the floorplan, 69.8% routed in the flow's report, 70.3% in sign-off's placement check | route-4; signoff-2 |
@@ -79,7 +79,8 @@ record of signoff-2.
   finds two, so the choice of the newer record never decides a result
   (review row DR-16).
 - Hand-off views: `make views` writes the GDS, LEF, Liberty at SS, FF and
-  TT, SPEF, netlist and the SDC of both modes into `build/flow/views/`, and
+  TT, SPEF, netlist, the SDC of both modes and the scan chain order into
+  `build/flow/views/`, and
   `make signoff` builds and checks them too. On route-4 the LEF equals the
   database, and each Liberty model agrees with flat timing of the routed
   block within 3.8 ps at SS and FF, when the top derates the model's
