@@ -99,6 +99,10 @@ record of signoff-2.
 - 224 of the 600 DRC windows have not been judged by any draw.
 - The SRAM figures (timing, power, drop) rest on typical-only views and are
   estimates.
+- The `shift` mode has constraints and passes sign-off, but the views hold
+  no timing model for it.
+- The `VSS` ring on M8 ends 13.9 um short of its east side. The grid is
+  joined through the M8 straps and sign-off's grid check passes.
 
 Sign-off's mutants check reads the RTL through Yosys into Verilator, which
 evaluates a negative part-select base wrongly; two indexed writes in the RTL
