@@ -10,10 +10,11 @@ time it in the chip. The ports and their protocols are specified in
 clocking*.
 
 Every figure below names the run that made it. Route-4 is the routed layout
-of commit ed620ee, which the whole sign-off run signoff-2 rebuilt byte for
-byte from a clean clone and signed off. "Views" are the hand-off views that
-``make views`` writes from that layout. The release and the runs that
-support it are stated in the project's README.
+of commit ed620ee, which the whole sign-off runs signoff-2 and release-1
+(the run of release 1.0, commit 0265b5e) rebuilt byte for byte from clean
+clones and signed off. "Views" are the hand-off views that ``make views``
+writes from that layout; release-1 built them and passed their checks. The
+release and the runs that support it are stated in the project's README.
 
 Views
 -----

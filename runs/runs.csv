@@ -17,3 +17,5 @@ mutants-1,2026-12-24,3feceaa,sign-off,,,,,,,,"bench and mutants only, 4 cores: 1
 signoff-2,2026-12-24,294994a,sign-off,+14.5,0,+8.1,0,0,24015,152900,"make signoff RECORD=1 on a clean clone, 2 h 39 min: SIGNOFF PASS, 28 checks pass; flow rebuilt byte for byte equal to route-4; power 54.13 mW, drop 1.47%; DRC seeds 2 to 6 on the same GDS pass, 376 distinct windows in six draws"
 func-6,2026-12-24,4bcc237,sign-off,,,,,,,,"lock, design, bench, coverage, mutants and gatesim only, on route-4's netlists: all pass; 100% lines and branches; 30 of 30 and 20 of 20 mutants; 1.742 points a cycle"
 ci-4,2026-12-24,250a5cb,GDS,+5.1,0,+8.1,0,0,,124673,"make ci on a clean clone, 39.9 min beside the release sign-off run, passed; flow's own extraction; cells are synthesized cells"
+release-1,2026-12-25,0265b5e,sign-off,+14.5,0,+8.1,0,0,24015,152900,"make signoff RELEASE=1 SIGNOFF_JOBS=6 on a clean clone, 2 h 9 min: SIGNOFF PASS with the release bars, 29 checks pass; GDS byte for byte equal to route-4; views built and checked; record equal to signoff-2 in all 17 figures"
+ci-5,2026-12-25,0265b5e,GDS,+5.1,0,+8.1,0,0,,124673,"make ci on a clean clone, 36.0 min beside release-1, passed; flow's own extraction; cells are synthesized cells"

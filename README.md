@@ -12,24 +12,33 @@ reads by voxel ID. It is one flat ASAP7 hard macro (level and top module
 
 ## Status
 
-The block is **signed off** on the layout of route-4: a whole
-`make signoff RECORD=1` on a clean clone of commit 294994a (run signoff-2)
-rebuilt it from the sources and printed SIGNOFF PASS, with every check in
-`func` and `shift` at SS, TT and FF and the project's own checks passing.
-That rebuild gave a GDS and DEF byte for byte equal to route-4's (commit
-ed620ee). Later commits change the testbench, the model, the documents,
-the views' check and the records, but no input of the layout. The newer
-bench was judged by sign-off's bench, coverage, mutants and gate-level
-checks in run func-6. `make ci` passed on a clean clone of commit 250a5cb
-in 39.9 minutes (run ci-4, beside another sign-off run). Release 1.0 is not
-yet stated (see Open).
+**Release 1.0** is commit 0265b5e. Run release-1, a whole
+`make signoff RELEASE=1` on a clean clone of that commit, rebuilt the block
+from the sources and printed SIGNOFF PASS with the release bars, with every
+check in `func` and `shift` at SS, TT and FF and the project's own checks
+and the views' checks passing, and nothing open in `signoff/pending`. Its
+GDS is byte for byte equal to route-4's (commit ed620ee) and to that of
+run signoff-2 (commit 294994a), and every figure of the table below came
+out equal in it ([runs/release_1.rst](runs/release_1.rst)). `make ci`
+passed on a clean clone of the release commit in 36.0 minutes (run ci-5,
+beside release-1). Commits after the release change only the records and
+the documents, and no input of the layout, the views or the checks.
+
+Release 1.0 hands over the views that `make views` builds into
+`build/flow/views/` (none is committed): the GDS with fill as sign-off
+judged it, the LEF abstract, Liberty timing models at SS, FF and TT in
+`func` mode, the final Verilog netlist, SPEF at SS, TT and FF, the SDC of
+`func` and `shift` as the block was closed, and the scan chain order. The
+integration guide is [doc/integration.rst](doc/integration.rst).
 
 The RTL is frozen (commit ce30a34, see the specification's RTL freeze) with
 its outline, core 495.288 x 110.430 um and die 499.608 x 114.750 um. The
-figures below come from signoff-2 unless the run column names another. See
-[runs/signoff_2.rst](runs/signoff_2.rst) and
+figures below come from signoff-2 unless the run column names another, and
+release-1 measured each of them again with the same result. See
+[runs/signoff_2.rst](runs/signoff_2.rst),
+[runs/release_1.rst](runs/release_1.rst) and
 [runs/route_4.rst](runs/route_4.rst). `runs/signoff.csv` is sign-off's
-record of signoff-2.
+record of signoff-2, which release-1's record check compared.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -45,7 +54,7 @@ record of signoff-2.
 | Static IR drop at most 3% per rail | 1.47% VSS (10.3 mV), 1.40% VDD, at 54.1 mW | signoff-2 |
 | Signals on M1 to M7, supplies on M8 and M9 | router DRC 0, routing check passes | signoff-2 |
 | DRC (no class beyond a stock block's) and LVS | DRC 0 in six draws of 120 windows, 376 distinct windows of 600; LVS passes | signoff-2 and DRC draws on its GDS |
-| Testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 30 of 30 and 20 of 20 mutants caught | func-6 |
+| Testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 30 of 30 and 20 of 20 mutants caught | func-6; release-1 |
 | Gate-level simulation, equivalence, crossings | synthesized and final netlists pass every run; final netlist equal to the RTL; crossings all listed | signoff-2; func-6 |
 | Scan chains, reset to known state (DR-9) | 16 chains shift cleanly; no control output or gated configuration register unknown after reset | signoff-2 (own checks) |
 
@@ -62,6 +71,9 @@ record of signoff-2.
   through scan, placement, clock tree, routing, post-route repair, fill and
   GDS, with the floorplan check, the flow gate, the scan shift simulation and
   the four-state reset check in CI. The block is flat, with no partitions.
+- Release 1.0: SIGNOFF PASS with the release bars in release-1, on a clean
+  clone of commit 0265b5e, with the flow rebuilt byte for byte, the views
+  built and checked, and every figure equal to signoff-2's.
 - Whole sign-off: SIGNOFF PASS in signoff-2, from a clean clone, with the
   flow rebuilt byte for byte. DRC was judged on the default draw and five
   more seeds, 376 distinct windows.
@@ -92,10 +104,6 @@ record of signoff-2.
 
 ### Open
 
-- Release 1.0 is not stated. It needs `make signoff RELEASE=1` on a clean
-  clone of the release commit, which passes the release bars and compares
-  the figures above with `runs/signoff.csv`. Such a run on commit 250a5cb
-  had not ended when this was written, and nothing from it is counted.
 - 224 of the 600 DRC windows have not been judged by any draw.
 - The SRAM figures (timing, power, drop) rest on typical-only views and are
   estimates.
@@ -152,7 +160,8 @@ self-test.
 | `make scan-shift`, `reset-x` | the scan shift simulation and the four-state reset check |
 
 A whole `make signoff` took 2 h 39 min with the command on four cores
-(signoff-2), and the machine's memory in use peaked near 31 GB with other
-runs beside it, so run one at a time. Build results go to `build/`,
+(signoff-2) and 2 h 9 min on six (release-1, with `make ci` beside it),
+and the machine's memory in use peaked near 31 GB with other runs beside
+it, so run one at a time. Build results go to `build/`,
 which is never committed. A stage is redone
 when the content of its inputs changes.
