@@ -35,6 +35,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="sign-off output folders of drc runs, each as FOLDER or LABEL=FOLDER")
     parser.add_argument("--list", help="write the judged windows to this CSV file")
+    parser.add_argument("--known", help="a list that --list wrote before, whose windows count as judged")
     parser.add_argument("--die", type=float, nargs=2, default=[499.608, 114.75], help="die width and height in um")
     parser.add_argument("--grid", type=int, nargs=2, default=[50, 12], help="windows across and up the die")
     arguments = parser.parse_args()
@@ -45,6 +46,23 @@ def main():
     first = {}
     counted = []
     failures = 0
+    if arguments.known:
+        with open(arguments.known) as known:
+            rows = [line for line in known if line.strip() and not line.startswith("#")]
+        if not rows or rows[0].strip() != "column,row,x0_um,y0_um,x1_um,y1_um,first_draw":
+            print(f"FAIL {arguments.known}: not a list of judged windows")
+            return 1
+        for line in rows[1:]:
+            fields = line.strip().split(",")
+            if len(fields) != 7:
+                print(f"FAIL {arguments.known}: unparsed line {line.strip()!r}")
+                return 1
+            place = (int(fields[0]), int(fields[1]))
+            judged.add(place)
+            first[place] = fields[6]
+            if fields[6] not in counted:
+                counted.append(fields[6])
+        print(f"{arguments.known}: {len(judged)} windows judged before")
     for argument in arguments.runs:
         label, _, run = argument.rpartition("=")
         label = label or os.path.basename(os.path.normpath(run))
@@ -80,7 +98,8 @@ def main():
         if len(cells) != len(windows):
             print(f"FAIL {run}: {len(windows)} windows fall on {len(cells)} grid places")
             failures += 1
-        counted.append(label)
+        if label not in counted:
+            counted.append(label)
         new = cells - judged
         for place in new:
             first[place] = label
