@@ -128,11 +128,15 @@ signoff: flow-gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/vfe $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	exit $$status
 
-# DRC windows that several draws judged together, from their sign-off output folders
+# DRC windows that several draws judged together, from their sign-off output folders (each FOLDER or LABEL=FOLDER),
+# added to the committed list of windows judged before (DRC_KNOWN), and written to DRC_LIST where it is set; the
+# windows not judged are counted over the SRAMs' footprints in the final DEF
 DRC_RUNS ?= build/signoff/vfe
+DRC_KNOWN ?= runs/drc_windows.csv
 
 drc-windows:
-	$(PYTHON) scripts/drc_windows.py $(DRC_RUNS)
+	$(PYTHON) scripts/drc_windows.py $(if $(DRC_KNOWN),--known $(DRC_KNOWN)) $(if $(DRC_LIST),--list $(DRC_LIST)) \
+	  --def $(FLOW_FINAL_DEF) $(foreach sram,$(SRAMS),--lef $(KIT_DIR)/lef/$(sram).lef) $(DRC_RUNS)
 
 # Equivalence of the last netlist of the flow with the RTL
 equiv-final: $(FLOW_DIR)/final.v
