@@ -119,7 +119,8 @@ What stays open
 
 The release is signed off, with these items open and stated in the README:
 224 of the die's 600 DRC windows had not been judged by any draw when the
-release was run; every figure on a path through an SRAM, the power and the
+release was run (73 after the later draws of *DRC draws on the release
+layout*); every figure on a path through an SRAM, the power and the
 drop rest on the SRAMs' typical-only views and are estimates; the views
 hold no timing model of the ``shift`` mode; and the ``VSS`` ring on M8
 ends 13.9 um short of its east side.

@@ -1,0 +1,80 @@
+DRC draws on the release layout
+===============================
+
+Sign-off's DRC deck judges 120 of the die's 600 windows in a draw, and the
+seed chooses which. Run release-1 judged the default draw on the GDS of
+release 1.0 (sha1 a9e5bb7f7a1f420b5ea5d466d7e60ffc1e1f8f5d, byte for byte
+route-4's). On the same GDS, in release-1's clean clone of commit 0265b5e,
+further draws ran with::
+
+  signoff run signoff/vfe.toml --only drc --seed N -j 6 --out FOLDER
+
+two side by side at six cores each and a third at three cores (seeds 2,
+5, 30, 31 and 32). Each draw is a partial run, so it prints SIGNOFF PARTIAL;
+only its drc check counts here. Every draw's drc check passed: 0 judged
+markers, with 85,566 to 97,241 markers in 16 to 19 of the rules that stock
+blocks break too, which the deck does not judge. A draw took 13 to 16
+minutes at six cores and about 25 minutes at three.
+
+Windows judged
+--------------
+
+``make drc-windows`` places each draw's windows on the die's grid of 50 by
+12 and counts them together; it counts a draw only where its drc check
+passed. Seeds 2 to 6 had run on signoff-2's GDS before and drew the same
+windows again (200, 264, 311, 350 and 376 in all, as recorded then).
+
+========= ========== ==========
+Seed      New        All so far
+========= ========== ==========
+default   120        120
+2         80         200
+3         64         264
+4         47         311
+5         39         350
+6         26         376
+7         30         406
+8         28         434
+9         11         445
+10        15         460
+11        10         470
+12        13         483
+13        9          492
+14        8          500
+15        4          504
+16        4          508
+17        5          513
+18        1          514
+19        3          517
+20        1          518
+21        2          520
+30        5          525
+31        2          527
+32        0          527
+========= ========== ==========
+
+The twenty-four draws (the default, seeds 2 to 21 and seeds 30 to 32)
+judged 527 distinct windows of the 600, with no judged marker in any.
+
+``runs/drc_windows.csv`` lists the judged windows, each with its place on
+the grid, its extent on the die and the first draw that judged it. It was
+written by::
+
+  make drc-windows DRC_KNOWN= DRC_LIST=runs/drc_windows.csv DRC_RUNS="default=... seed2=... ..."
+
+with the output folders of the draws above, and a later draw is added to
+it with ``make drc-windows DRC_RUNS=FOLDER DRC_LIST=...``.
+
+Windows not judged
+------------------
+
+73 windows were judged by no draw. ``make drc-windows`` counts them over
+the footprints of the 16 SRAMs in the final DEF: 38 lie wholly over an
+SRAM, 34 partly over one, and 1 is clear of them.
+
+The draws favour some windows: from the fifteenth draw on each new one
+added five windows or fewer, and seed 32 added none. The windows that no draw judged lie mostly
+over the SRAMs, whose layout is a black box that the deck takes as the
+LEF's pins; the block's own shapes there are the wires on the layers above
+the SRAMs, the SRAMs' pins and the rows at their edges. Further draws
+would add few windows each; the rest stays open.

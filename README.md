@@ -21,8 +21,11 @@ GDS is byte for byte equal to route-4's (commit ed620ee) and to that of
 run signoff-2 (commit 294994a), and every figure of the table below came
 out equal in it ([runs/release_1.rst](runs/release_1.rst)). `make ci`
 passed on a clean clone of the release commit in 36.0 minutes (run ci-5,
-beside release-1). Commits after the release change only the records and
-the documents, and no input of the layout, the views or the checks.
+beside release-1). Commits after the release change only the records, the
+documents and the script that counts the DRC windows of several draws, and
+no input of the layout, the views or the other checks. Twenty-three more
+DRC draws on the release GDS passed after it, and the windows judged rose
+from 376 to 527 of 600.
 
 Release 1.0 hands over the views that `make views` builds into
 `build/flow/views/` (none is committed): the GDS with fill as sign-off
@@ -53,7 +56,7 @@ record of signoff-2, which release-1's record check compared.
 | Clock-pin slew at most 60 ps at TT | 37.7 ps | signoff-2 |
 | Static IR drop at most 3% per rail | 1.47% VSS (10.3 mV), 1.40% VDD, at 54.1 mW | signoff-2 |
 | Signals on M1 to M7, supplies on M8 and M9 | router DRC 0, routing check passes | signoff-2 |
-| DRC (no class beyond a stock block's) and LVS | DRC 0 in six draws of 120 windows, 376 distinct windows of 600; LVS passes | signoff-2 and DRC draws on its GDS |
+| DRC (no class beyond a stock block's) and LVS | DRC 0 in 24 draws of 120 windows, 527 distinct windows of 600; LVS passes | release-1 and DRC draws on its GDS ([runs/drc_windows.rst](runs/drc_windows.rst)) |
 | Testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 30 of 30 and 20 of 20 mutants caught | func-6; release-1 |
 | Gate-level simulation, equivalence, crossings | synthesized and final netlists pass every run; final netlist equal to the RTL; crossings all listed | signoff-2; func-6 |
 | Scan chains, reset to known state (DR-9) | 16 chains shift cleanly; no control output or gated configuration register unknown after reset | signoff-2 (own checks) |
@@ -76,7 +79,7 @@ record of signoff-2, which release-1's record check compared.
   built and checked, and every figure equal to signoff-2's.
 - Whole sign-off: SIGNOFF PASS in signoff-2, from a clean clone, with the
   flow rebuilt byte for byte. DRC was judged on the default draw and five
-  more seeds, 376 distinct windows.
+  more seeds, 376 distinct windows; 24 draws on the release GDS judged 527.
 - Timing margins beyond the specification's uncertainty are derived in the
   floorplan document (*Timing margins*) and met in signoff-2. Every stage
   runs at eight threads, and the clock tree stage built three times from
@@ -104,7 +107,9 @@ record of signoff-2, which release-1's record check compared.
 
 ### Open
 
-- 224 of the 600 DRC windows have not been judged by any draw.
+- 73 of the 600 DRC windows have not been judged by any of 24 draws: 38
+  lie wholly over an SRAM, 34 partly over one, and 1 is clear of them
+  ([runs/drc_windows.rst](runs/drc_windows.rst)).
 - The SRAM figures (timing, power, drop) rest on typical-only views and are
   estimates.
 - The `shift` mode has constraints and passes sign-off, but the views hold
@@ -152,7 +157,7 @@ self-test.
 | `make flow-place`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the layout flow into `build/flow/`, a database after each stage |
 | `make views`, `check-views` | the hand-off views into `build/flow/views/`, and their checks |
 | `make port-budgets` | the slack of each port group in flat timing of the views, for the integration guide |
-| `make drc-windows DRC_RUNS=...` | the DRC windows that several sign-off draws judged together |
+| `make drc-windows DRC_RUNS=...` | the DRC windows that sign-off draws judged, added to the list of those judged before (`runs/drc_windows.csv`; `DRC_LIST` writes the new list) |
 | `make bench` | every testbench run in Verilator |
 | `make unit` | the unit testbenches |
 | `make equiv NETLIST=...` | equivalence of a netlist with the RTL |
