@@ -20,3 +20,4 @@ ci-4,2026-12-24,250a5cb,GDS,+5.1,0,+8.1,0,0,,124673,"make ci on a clean clone, 3
 release-1,2026-12-25,0265b5e,sign-off,+14.5,0,+8.1,0,0,24015,152900,"make signoff RELEASE=1 SIGNOFF_JOBS=6 on a clean clone, 2 h 9 min: SIGNOFF PASS with the release bars, 29 checks pass; GDS byte for byte equal to route-4; views built and checked; record equal to signoff-2 in all 17 figures"
 ci-5,2026-12-25,0265b5e,GDS,+5.1,0,+8.1,0,0,,124673,"make ci on a clean clone, 36.0 min beside release-1, passed; flow's own extraction; cells are synthesized cells"
 drc-draws-2,2026-12-25,0265b5e,sign-off,,,,,0,,,"--only drc on release-1's GDS, seeds 2 to 21 and 30 to 32, each drc check passes with 0 judged markers; with release-1's default draw 527 distinct windows of 600 (runs/drc_windows.csv)"
+ci-6,2026-12-25,f14900e,GDS,+5.1,0,+8.1,0,0,,124673,"make ci on a clean clone, 29.4 min alone, passed; flow's own extraction; cells are synthesized cells"

@@ -25,7 +25,8 @@ beside release-1). Commits after the release change only the records, the
 documents and the script that counts the DRC windows of several draws, and
 no input of the layout, the views or the other checks. Twenty-three more
 DRC draws on the release GDS passed after it, and the windows judged rose
-from 376 to 527 of 600.
+from 376 to 527 of 600. `make ci` passed on a clean clone of commit
+f14900e, which holds them, in 29.4 minutes (run ci-6).
 
 Release 1.0 hands over the views that `make views` builds into
 `build/flow/views/` (none is committed): the GDS with fill as sign-off
