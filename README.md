@@ -18,8 +18,10 @@ from the sources and printed SIGNOFF PASS with the release bars, with every
 check in `func` and `shift` at SS, TT and FF and the project's own checks
 and the views' checks passing, and nothing open in `signoff/pending`. Its
 GDS is byte for byte equal to route-4's (commit ed620ee) and to that of
-run signoff-2 (commit 294994a), and every figure of the table below came
-out equal in it ([runs/release_1.rst](runs/release_1.rst)). `make ci`
+run signoff-2 (commit 294994a). Every sign-off figure of the table below
+came out equal in it, and its rebuilt flow reports give the same placed
+setup slack (+12.4 ps) and routed utilization (69.8%)
+([runs/release_1.rst](runs/release_1.rst)). `make ci`
 passed on a clean clone of the release commit in 36.0 minutes (run ci-5,
 beside release-1). Commits after the release change only the records, the
 documents and the script that counts the DRC windows of several draws, and
@@ -38,7 +40,7 @@ integration guide is [doc/integration.rst](doc/integration.rst).
 The RTL is frozen (commit ce30a34, see the specification's RTL freeze) with
 its outline, core 495.288 x 110.430 um and die 499.608 x 114.750 um. The
 figures below come from signoff-2 unless the run column names another, and
-release-1 measured each of them again with the same result. See
+release-1 measured the sign-off figures again with the same result. See
 [runs/signoff_2.rst](runs/signoff_2.rst),
 [runs/release_1.rst](runs/release_1.rst) and
 [runs/route_4.rst](runs/route_4.rst). `runs/signoff.csv` is sign-off's
