@@ -32,16 +32,19 @@ simulation (16 chains, both reset levels) and the four-state reset check
 on the RTL and the netlist. ``make views`` built every view, and
 ``make check-views`` passed: the LEF's 562 pins, their shapes, layers and
 edges equal the database's, and each Liberty model (SS and FF) agrees with
-flat timing of the routed block within 3.8 ps at every port group. Each
-self-test of these checks printed its expected failure on its spoiled
-input (a moved pin, a shifted arc, a rotated macro, a bypassed chain, a
-patched reset).
+flat timing of the routed block within 3.8 ps at every port group. The
+views check's self-test, the only self-test that ``make signoff`` runs,
+caught its spoiled inputs (a moved pin and shifted arcs). The self-tests of
+the floorplan check, the flow gate, the scan shift simulation and the reset
+check run in ``make ci``, and passed in ci-5 on the same commit.
 
 Verdict
 -------
 
-Excerpt of the run's output (notes shortened to the ones that bear on a
-figure):
+Excerpt of the run's output: a selection of its check lines and notes
+(the size, structure, placement, crossings, grid, electrical, parasitics,
+corners, macros, exceptions, constrained and sdc lines, all PASS, are left
+out here):
 
 .. code-block:: text
 

@@ -24,8 +24,8 @@ setup slack (+12.4 ps) and routed utilization (69.8%)
 ([runs/release_1.rst](runs/release_1.rst)). `make ci`
 passed on a clean clone of the release commit in 36.0 minutes (run ci-5,
 beside release-1). Commits after the release change only the records, the
-documents and the script that counts the DRC windows of several draws, and
-no input of the layout, the views or the other checks. Twenty-three more
+documents and the script and make target that count the DRC windows of
+several draws, and no input of the layout, the views or the other checks. Twenty-three more
 DRC draws on the release GDS passed after it, and the windows judged rose
 from 376 to 527 of 600. `make ci` passed on a clean clone of commit
 f14900e, which holds them, in 29.4 minutes (run ci-6).
