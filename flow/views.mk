@@ -4,13 +4,16 @@ FLOW_FINAL_GDS ?= $(FLOW_GDS)
 VIEWS_DIR := $(FLOW_DIR)/views
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS := ss ff tt
+VIEWS_SHIFT_CORNERS := ss ff
 
-VIEWS_LIBERTY := $(foreach tag,$(VIEWS_CORNERS),$(VIEWS_DIR)/vfe_$(tag).lib)
+VIEWS_LIBERTY := $(foreach tag,$(VIEWS_CORNERS),$(VIEWS_DIR)/vfe_$(tag).lib) \
+  $(foreach tag,$(VIEWS_SHIFT_CORNERS),$(VIEWS_DIR)/vfe_shift_$(tag).lib)
 VIEWS_SPEF := $(foreach tag,$(VIEWS_CORNERS),$(VIEWS_DIR)/vfe_$(tag).spef)
 VIEWS_SDC := $(VIEWS_DIR)/vfe_func.sdc $(VIEWS_DIR)/vfe_shift.sdc
 VIEWS_ALL := $(VIEWS_DIR)/vfe.gds $(VIEWS_DIR)/vfe.lef $(VIEWS_DIR)/vfe.v $(VIEWS_SDC) $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_DIR)/vfe_scan_chains.txt
 
 corner_of = $(patsubst ss,slow,$(patsubst ff,fast,$(patsubst tt,typical,$(1))))
+modes_at = $(strip func $(if $(filter $(1),$(VIEWS_SHIFT_CORNERS)),shift))
 
 .PHONY: views check-views check-views-selftest
 
@@ -21,8 +24,8 @@ views: $(VIEWS_ALL)
 # Run one view script in the router
 define views_run
 @mkdir -p $(VIEWS_DIR)/logs
-@echo "Running $(1)$(if $(2), at the $(2) corner)"
-@VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(FLOW_FINAL_DB) VIEWS_CORNER=$(2) VIEWS_MODEL_SDC=$(VIEWS_DIR)/model/vfe_func.sdc \
+@echo "Running $(1)$(if $(2), at the $(2) corner)$(if $(3), for $(3))"
+@VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(FLOW_FINAL_DB) VIEWS_CORNER=$(2) VIEWS_MODES="$(3)" VIEWS_MODEL_DIR=$(VIEWS_DIR)/model \
   $(PNR) -exit -no_splash -threads $(VIEWS_THREADS) -log $(VIEWS_DIR)/logs/$(1)$(if $(2),_$(2)).log flow/$(1).tcl \
   > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$(1)$(if $(2),_$(2)).log; exit 1; }
 endef
@@ -45,16 +48,17 @@ $(VIEWS_DIR)/vfe.lef: $(FLOW_FINAL_DB) flow/views_lef.tcl flow/settings.tcl
 $(VIEWS_DIR)/vfe.v $(VIEWS_SDC) &: $(FLOW_FINAL_DB) flow/views_netlist.tcl flow/settings.tcl $(FLOW_SDC_SOURCES) $(FLOW_SHIFT_SDC)
 	$(call views_run,views_netlist)
 
-# Model constraints: the closed func constraints without a driving cell on the clock ports
-$(VIEWS_DIR)/model/vfe_func.sdc: $(VIEWS_DIR)/vfe_func.sdc
+# Model constraints: the closed constraints of each mode without a driving cell on the clock ports
+$(VIEWS_DIR)/model/vfe_func.sdc $(VIEWS_DIR)/model/vfe_shift.sdc: $(VIEWS_DIR)/model/%: $(VIEWS_DIR)/%
 	@mkdir -p $(@D)
 	grep -v -E '^set_driving_cell .*\[get_ports \{(clk|ring_clk)\}\]$$' $< > $@
 	@test $$(( $$(wc -l < $<) - $$(wc -l < $@) )) -eq 2 || { echo "FAIL: expected one driving cell line on each clock port"; rm -f $@; exit 1; }
 
-# Liberty and SPEF, one session a corner
+# Liberty and SPEF, one session a corner, with the shift model at SS and FF
 define views_corner
-$(VIEWS_DIR)/vfe_$(1).lib $(VIEWS_DIR)/vfe_$(1).spef &: $(FLOW_FINAL_DB) $(VIEWS_DIR)/model/vfe_func.sdc flow/views_timing.tcl flow/settings.tcl
-	$$(call views_run,views_timing,$(call corner_of,$(1)))
+$(VIEWS_DIR)/vfe_$(1).lib $(VIEWS_DIR)/vfe_$(1).spef $(if $(filter $(1),$(VIEWS_SHIFT_CORNERS)),$(VIEWS_DIR)/vfe_shift_$(1).lib) &: \
+  $(FLOW_FINAL_DB) $(foreach mode,$(call modes_at,$(1)),$(VIEWS_DIR)/model/vfe_$(mode).sdc) flow/views_timing.tcl flow/settings.tcl
+	$$(call views_run,views_timing,$(call corner_of,$(1)),$(call modes_at,$(1)))
 endef
 $(foreach tag,$(VIEWS_CORNERS),$(eval $(call views_corner,$(tag))))
 

@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set views_dir $::env(VIEWS_DIR)
+set model_dir $::env(VIEWS_MODEL_DIR)
 set corner $::env(VIEWS_CORNER)
 set tag [dict get {slow ss fast ff typical tt} $corner]
 
@@ -18,10 +19,20 @@ write_spef $views_dir/vfe_$tag.spef
 
 # Time the ports against the closed constraints without the clock ports' driving cell
 # The model would otherwise count that driver's delay into every arc.
-read_sdc $::env(VIEWS_MODEL_SDC)
+read_sdc $model_dir/vfe_func.sdc
 
 # Keep the derates of the constraints in the session. The model then holds them in its setup, hold and
 # period checks, while its clock-to-output arcs and clock tree paths are written underated, for the top's
 # own derate to scale.
-puts "Writing the timing model at the $corner corner"
+puts "Writing the func timing model at the $corner corner"
 write_timing_model -library_name vfe_$tag -cell_name vfe $views_dir/vfe_$tag.lib
+
+# Write the shift model on the same extraction
+# set_mode replaces the default mode and drops the func constraints, and the model then equals one written in a
+# session of its own. Two modes as scenes of one session (define_scene) left the shift scene without parasitics.
+if {"shift" in $::env(VIEWS_MODES)} {
+  set_mode shift
+  read_sdc $model_dir/vfe_shift.sdc
+  puts "Writing the shift timing model at the $corner corner"
+  write_timing_model -library_name vfe_shift_$tag -cell_name vfe $views_dir/vfe_shift_$tag.lib
+}
