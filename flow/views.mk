@@ -63,7 +63,7 @@ endef
 $(foreach tag,$(VIEWS_CORNERS),$(eval $(call views_corner,$(tag))))
 
 # Checks of the views: the LEF against the database, then each Liberty model against flat timing of the
-# netlist and parasitics at the slow and the fast corner
+# netlist and parasitics in its mode at the slow and the fast corner
 VIEWS_CHECK_DIR := $(VIEWS_DIR)/check
 VIEWS_TOLERANCE_PS ?= 5
 STA ?= sta
@@ -73,9 +73,15 @@ CHECK_DB=$(FLOW_FINAL_DB) CHECK_LEF=$(1) CHECK_TOP=$(TOP) \
   $(PNR) -exit -no_splash -threads 2 scripts/check_views_lef.tcl > $(2) 2>&1
 endef
 
+define check_flat
+CHECK_CORNER=$(2) CHECK_OUT=$(VIEWS_CHECK_DIR)/flat_$(1)_$(3).txt CHECK_NETLIST=$(VIEWS_DIR)/vfe.v CHECK_TOP=$(TOP) \
+  CHECK_SPEF=$(VIEWS_DIR)/vfe_$(3).spef CHECK_SDC=$(VIEWS_DIR)/vfe_$(1).sdc \
+  $(STA) -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/check_views_flat.tcl > $(VIEWS_CHECK_DIR)/flat_$(1)_$(3).log 2>&1
+endef
+
 define check_liberty
-CHECK_CORNER=$(1) CHECK_LIBERTY=$(2) CHECK_TOP=$(TOP) CHECK_WORK=$(VIEWS_CHECK_DIR) CHECK_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
-  CHECK_FLAT=$(3) CHECK_SDC=$(VIEWS_DIR)/vfe_func.sdc $(STA) -no_init -no_splash -exit scripts/check_views_liberty.tcl > $(4) 2>&1
+CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBERTY=$(3) CHECK_TOP=$(TOP) CHECK_WORK=$(VIEWS_CHECK_DIR) CHECK_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
+  CHECK_FLAT=$(4) CHECK_SDC=$(VIEWS_DIR)/vfe_$(1).sdc $(STA) -no_init -no_splash -exit scripts/check_views_liberty.tcl > $(5) 2>&1
 endef
 
 check-views: $(VIEWS_ALL)
@@ -84,16 +90,16 @@ check-views: $(VIEWS_ALL)
 	echo "Checking the LEF"; \
 	$(call check_lef,$(VIEWS_DIR)/vfe.lef,$(VIEWS_CHECK_DIR)/lef.log) || status=1; \
 	grep -E "^(PASS|FAIL|Error)" $(VIEWS_CHECK_DIR)/lef.log; \
-	for tag in ss ff; do \
+	for run in func:ss func:ff shift:ss shift:ff; do \
+	  mode=$${run%:*}; tag=$${run#*:}; \
 	  corner=$$(case $$tag in ss) echo slow;; ff) echo fast;; esac); \
-	  echo "Flat timing at the $$corner corner"; \
-	  CHECK_CORNER=$$corner CHECK_OUT=$(VIEWS_CHECK_DIR)/flat_$$tag.txt CHECK_NETLIST=$(VIEWS_DIR)/vfe.v CHECK_TOP=$(TOP) \
-	    CHECK_SPEF=$(VIEWS_DIR)/vfe_$$tag.spef CHECK_SDC=$(VIEWS_DIR)/vfe_func.sdc \
-	    $(STA) -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/check_views_flat.tcl > $(VIEWS_CHECK_DIR)/flat_$$tag.log 2>&1 \
-	    || { status=1; tail -5 $(VIEWS_CHECK_DIR)/flat_$$tag.log; }; \
-	  echo "Liberty model at the $$corner corner"; \
-	  $(call check_liberty,$$corner,$(VIEWS_DIR)/vfe_$$tag.lib,$(VIEWS_CHECK_DIR)/flat_$$tag.txt,$(VIEWS_CHECK_DIR)/liberty_$$tag.log) || status=1; \
-	  grep -E "^(PASS|FAIL|Error)" $(VIEWS_CHECK_DIR)/liberty_$$tag.log; \
+	  model=vfe_$$tag.lib; [ $$mode = func ] || model=vfe_$${mode}_$$tag.lib; \
+	  echo "Flat timing of $$mode at the $$corner corner"; \
+	  $(call check_flat,$${mode},$${corner},$${tag}) || { status=1; tail -5 $(VIEWS_CHECK_DIR)/flat_$${mode}_$$tag.log; }; \
+	  echo "Liberty model $$model"; \
+	  $(call check_liberty,$${mode},$${corner},$(VIEWS_DIR)/$${model},$(VIEWS_CHECK_DIR)/flat_$${mode}_$$tag.txt,$(VIEWS_CHECK_DIR)/liberty_$${mode}_$$tag.log) \
+	    || status=1; \
+	  grep -E "^(PASS|FAIL|Error)" $(VIEWS_CHECK_DIR)/liberty_$${mode}_$$tag.log; \
 	done; \
 	exit $$status
 
@@ -109,13 +115,13 @@ check-views-selftest: $(VIEWS_DIR)/vfe.lef $(VIEWS_DIR)/vfe_ss.lib
 	fi
 	@grep "^FAIL pin shapes" $(VIEWS_CHECK_DIR)/moved_pin.log
 	@echo "check-views-selftest: the moved pin was caught"
-	@test -s $(VIEWS_CHECK_DIR)/flat_ss.txt || { echo "check-views-selftest: FAIL (no flat timing at SS, run make check-views first)"; exit 1; }
+	@test -s $(VIEWS_CHECK_DIR)/flat_func_ss.txt || { echo "check-views-selftest: FAIL (no flat timing at SS, run make check-views first)"; exit 1; }
 	@echo "Shifting the clock-to-output arcs of s_axis_tready by 10 ps in the SS model"
 	perl -pe '$$in = ($$1 eq "s_axis_tready") if /^\s*pin\("([^"]+)"\)/; $$delay = 1 if $$in && /^\s*cell_(rise|fall)\(/; \
 	  s/(-?\d+(?:\.\d+)?)/$$1 + 10/ge if $$delay && /^\s*(values\(|")/; $$delay = 0 if /^\s*\}/' \
 	  $(VIEWS_DIR)/vfe_ss.lib > $(VIEWS_CHECK_DIR)/shifted_arc.lib
 	@if cmp -s $(VIEWS_DIR)/vfe_ss.lib $(VIEWS_CHECK_DIR)/shifted_arc.lib; then echo "FAIL: the arcs were not shifted"; exit 1; fi
-	@if $(call check_liberty,slow,$(VIEWS_CHECK_DIR)/shifted_arc.lib,$(VIEWS_CHECK_DIR)/flat_ss.txt,$(VIEWS_CHECK_DIR)/shifted_arc.log); then \
+	@if $(call check_liberty,func,slow,$(VIEWS_CHECK_DIR)/shifted_arc.lib,$(VIEWS_CHECK_DIR)/flat_func_ss.txt,$(VIEWS_CHECK_DIR)/shifted_arc.log); then \
 	  echo "check-views-selftest: FAIL (the shifted arcs passed)"; exit 1; \
 	fi
 	@grep "^FAIL" $(VIEWS_CHECK_DIR)/shifted_arc.log

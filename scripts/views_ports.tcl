@@ -31,14 +31,33 @@ proc port_constraints {source target model} {
   close $stream
 }
 
-# Find the worst setup and hold slack of each port group
+# Find the worst setup and hold slack of each port group, and count its ports that lack either
+# An unconstrained port reads an infinite slack, which Tcl takes as a double, so the bound keeps it out.
 proc group_slacks {} {
   set slacks {}
   foreach {group patterns} $::port_groups {
-    set ports [get_ports $patterns]
-    set setup [tcl::mathfunc::min {*}[lmap port $ports {get_property $port slack_max}]]
-    set hold [tcl::mathfunc::min {*}[lmap port $ports {get_property $port slack_min}]]
-    lappend slacks $group $setup $hold
+    set setup {}
+    set hold {}
+    set untimed 0
+    foreach port [get_ports $patterns] {
+      set port_setup [get_property $port slack_max]
+      set port_hold [get_property $port slack_min]
+      if {![is_timed $port_setup] || ![is_timed $port_hold]} {
+        incr untimed
+        continue
+      }
+      lappend setup $port_setup
+      lappend hold $port_hold
+    }
+    if {[llength $setup] == 0} {
+      lappend slacks $group none none $untimed
+      continue
+    }
+    lappend slacks $group [tcl::mathfunc::min {*}$setup] [tcl::mathfunc::min {*}$hold] $untimed
   }
   return $slacks
+}
+
+proc is_timed {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e20}
 }
