@@ -103,9 +103,27 @@ check-views: $(VIEWS_ALL)
 	done; \
 	exit $$status
 
-# Move one backbone pin by one track along the south edge, so the LEF check must fail, and delay one output
-# by twice the tolerance in the SS model, so the Liberty check must fail on that port's group alone
-check-views-selftest: $(VIEWS_DIR)/vfe.lef $(VIEWS_DIR)/vfe_ss.lib
+# Delay the clock-to-output arcs of the ports named by the pattern $(1) by twice the tolerance, from model $(2) to $(3)
+define delay_arcs
+perl -pe '$$in = ($$1 =~ /^$(1)$$/) if /^\s*pin\("([^"]+)"\)/; $$delay = 1 if $$in && /^\s*cell_(rise|fall)\(/; \
+  s/(-?\d+(?:\.\d+)?)/$$1 + 2 * $(VIEWS_TOLERANCE_PS)/ge if $$delay && /^\s*(values\(|")/; $$delay = 0 if /^\s*\}/' $(2) > $(3)
+@if cmp -s $(2) $(3); then echo "check-views-selftest: FAIL (no arc was delayed in $(notdir $(3)))"; exit 1; fi
+endef
+
+# Check the spoiled model $(3) of mode $(1) at SS, which must fail on the port group $(2) alone
+define expect_group_failure
+@if $(call check_liberty,$(1),slow,$(3),$(VIEWS_CHECK_DIR)/flat_$(1)_ss.txt,$(basename $(3)).log); then \
+  echo "check-views-selftest: FAIL (the delayed arcs in $(notdir $(3)) passed)"; exit 1; \
+fi
+@grep "^FAIL" $(basename $(3)).log
+@test $$(grep -c "^FAIL [a-z]" $(basename $(3)).log) -eq 1 && grep -q "^FAIL $(2) " $(basename $(3)).log \
+  || { echo "check-views-selftest: FAIL (expected $(2) alone to fail in $(1))"; exit 1; }
+@echo "check-views-selftest: the delayed arcs of $(2) in $(1) were caught"
+endef
+
+# Move one backbone pin by one track along the south edge, so the LEF check must fail, and delay one output in
+# the func SS model and the scan outputs in the shift SS model, so each Liberty check must fail on that group alone
+check-views-selftest: $(VIEWS_DIR)/vfe.lef $(VIEWS_DIR)/vfe_ss.lib $(VIEWS_DIR)/vfe_shift_ss.lib
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	perl -0pe 's/(PIN bb_rsp_valid\n(?:.*\n){4}\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)/$$1 . sprintf("%.3f %s %.3f %s", $$2 + 0.048, $$3, $$4 + 0.048, $$5)/e' \
 	  $(VIEWS_DIR)/vfe.lef > $(VIEWS_CHECK_DIR)/moved_pin.lef
@@ -115,19 +133,17 @@ check-views-selftest: $(VIEWS_DIR)/vfe.lef $(VIEWS_DIR)/vfe_ss.lib
 	fi
 	@grep "^FAIL pin shapes" $(VIEWS_CHECK_DIR)/moved_pin.log
 	@echo "check-views-selftest: the moved pin was caught"
-	@test -s $(VIEWS_CHECK_DIR)/flat_func_ss.txt || { echo "check-views-selftest: FAIL (no flat timing at SS, run make check-views first)"; exit 1; }
-	@echo "Shifting the clock-to-output arcs of s_axis_tready by 10 ps in the SS model"
-	perl -pe '$$in = ($$1 eq "s_axis_tready") if /^\s*pin\("([^"]+)"\)/; $$delay = 1 if $$in && /^\s*cell_(rise|fall)\(/; \
-	  s/(-?\d+(?:\.\d+)?)/$$1 + 10/ge if $$delay && /^\s*(values\(|")/; $$delay = 0 if /^\s*\}/' \
-	  $(VIEWS_DIR)/vfe_ss.lib > $(VIEWS_CHECK_DIR)/shifted_arc.lib
-	@if cmp -s $(VIEWS_DIR)/vfe_ss.lib $(VIEWS_CHECK_DIR)/shifted_arc.lib; then echo "FAIL: the arcs were not shifted"; exit 1; fi
-	@if $(call check_liberty,func,slow,$(VIEWS_CHECK_DIR)/shifted_arc.lib,$(VIEWS_CHECK_DIR)/flat_func_ss.txt,$(VIEWS_CHECK_DIR)/shifted_arc.log); then \
-	  echo "check-views-selftest: FAIL (the shifted arcs passed)"; exit 1; \
-	fi
-	@grep "^FAIL" $(VIEWS_CHECK_DIR)/shifted_arc.log
-	@test $$(grep -c "^FAIL [a-z]" $(VIEWS_CHECK_DIR)/shifted_arc.log) -eq 1 && grep -q "^FAIL stream_out " $(VIEWS_CHECK_DIR)/shifted_arc.log \
-	  || { echo "check-views-selftest: FAIL (expected stream_out alone to fail)"; exit 1; }
-	@echo "check-views-selftest: PASS (the moved pin and the shifted arcs were caught)"
+	@for mode in func shift; do \
+	  test -s $(VIEWS_CHECK_DIR)/flat_$${mode}_ss.txt \
+	    || { echo "check-views-selftest: FAIL (no flat timing of $$mode at SS, run make check-views first)"; exit 1; }; \
+	done
+	@echo "Delaying the clock-to-output arcs of s_axis_tready in the func SS model"
+	$(call delay_arcs,s_axis_tready,$(VIEWS_DIR)/vfe_ss.lib,$(VIEWS_CHECK_DIR)/shifted_arc.lib)
+	$(call expect_group_failure,func,stream_out,$(VIEWS_CHECK_DIR)/shifted_arc.lib)
+	@echo "Delaying the clock-to-output arcs of scan_out in the shift SS model"
+	$(call delay_arcs,scan_out\[\d+\],$(VIEWS_DIR)/vfe_shift_ss.lib,$(VIEWS_CHECK_DIR)/shifted_scan_out.lib)
+	$(call expect_group_failure,shift,scan_out,$(VIEWS_CHECK_DIR)/shifted_scan_out.lib)
+	@echo "check-views-selftest: PASS (the moved pin and the delayed arcs in both modes were caught)"
 
 # Port budget table of the integration guide: the slack of each port group in flat timing of the views
 # under the closed func constraints, at the slow and the fast corner
