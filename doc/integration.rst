@@ -30,6 +30,8 @@ File                    Contents
 ``vfe_ss.lib``          timing model at SS (0.63 V, 100 C), ``func`` mode
 ``vfe_ff.lib``          timing model at FF, ``func`` mode
 ``vfe_tt.lib``          timing model at TT, ``func`` mode
+``vfe_shift_ss.lib``    timing model at SS, ``shift`` mode
+``vfe_shift_ff.lib``    timing model at FF, ``shift`` mode
 ``vfe.v``               the routed netlist, without taps and fillers
 ``vfe_ss.spef``         parasitics, one file for each corner of the models
 ``vfe_func.sdc``        the constraints of ``func`` as the block was closed
@@ -38,9 +40,10 @@ File                    Contents
 ======================= ==================================================================
 
 The kit's extraction rules hold one RC corner, so the three SPEF files carry
-the same parasitics. In the written constraints every port budget counts
-from one register chosen near the mean clock arrival at SS (``-reference_pin``),
-as ``at_mean_arrival`` resolved it in the block's own constraints.
+the same parasitics. Both models of a corner come from its one extraction.
+In the written constraints every port budget counts from one register
+chosen near the mean clock arrival at SS (``-reference_pin``), as
+``at_mean_arrival`` resolved it in the block's own constraints.
 
 Time a model under the top's own 5% derate (``set_timing_derate -early
 0.95`` and ``-late 1.05``), as the block's cells were timed. Each model holds
@@ -245,6 +248,28 @@ The order of every chain is in ``vfe_scan_chains.txt``. Hold
 period, counted from the mean clock arrival. ``scan_in[c]`` and
 ``scan_out[c]`` of chain c stand on the west edge beside the chain's band.
 
+To time the block in ``shift``, use ``vfe_shift_ss.lib`` at SS and
+``vfe_shift_ff.lib`` at FF, derated as described in Views. A Liberty model
+holds no clock period, port delay or case analysis, so your shift
+constraints must set them: both clocks at 5 ns, ``scan_en`` held at 1 by
+``set_case_analysis``, and the tester's 2 ns at the ports. The model's
+``scan_en`` pin has no arcs. Every other port keeps its arcs in ``shift``,
+because the scan flop checks its data input whatever the scan enable holds.
+The shift models therefore hold the same arcs as the ``func`` models,
+within 0.23 ps (views of release 1.0's layout). Against flat timing, the
+scan inputs differ by up to 2.8 ps at setup in ``shift``, as the ring ports
+do, because their least setup slack there is at ``scan_in[15]`` on
+``ring_clk``.
+
+To time the block flat in ``shift`` in OpenSTA, from ``vfe.v``, the SPEF of
+the corner and ``vfe_shift.sdc``, move the constant from ``scan_en`` to the
+SE pins of the scan flops (``SDFH*``). OpenSTA passes no clock edge through a
+clock gate whose SE pin is held at 1. With ``scan_en`` held at the port,
+28,201 of the 31,958 ``clk`` registers and 1,968 of the 1,976 ``ring_clk``
+registers have no clock, and 267 of the 289 timed inputs and 177 of the
+266 outputs go untimed without an error. ``make check-views`` times the flat
+netlist in ``shift`` in this way.
+
 Estimates
 ---------
 
@@ -268,6 +293,8 @@ flat slack, and the check allows 5 ps (views of route-4, commit ed620ee).
 ============= ============ ============ ============ ============
 Ports         Setup SS     Hold SS      Setup FF     Hold FF
 ============= ============ ============ ============ ============
+``func`` mode (views of release 1.0's layout gave the same figures)
+-----------------------------------------------------------------
 stream in     +0.4 ps      -0.6 ps      +0.5 ps      -0.6 ps
 stream out    -1.3 ps      +0.3 ps      -0.9 ps      +0.1 ps
 backbone in   +0.4 ps      -0.7 ps      +0.4 ps      -0.5 ps
@@ -276,6 +303,17 @@ status out    -1.4 ps      +0.2 ps      -0.9 ps      +0.4 ps
 ring in       +2.8 ps      -3.1 ps      +2.7 ps      -3.4 ps
 ring out      -3.4 ps      +2.7 ps      -3.8 ps      +3.0 ps
 scan in       +0.4 ps      -0.6 ps      +0.4 ps      -0.6 ps
+scan out      -0.9 ps      +0.7 ps      -0.7 ps      +2.0 ps
+``shift`` mode (views of release 1.0's layout)
+-----------------------------------------------------------------
+stream in     +0.4 ps      -0.6 ps      +0.5 ps      -0.6 ps
+stream out    -1.3 ps      +0.3 ps      -0.9 ps      +0.1 ps
+backbone in   +0.4 ps      -0.7 ps      +0.4 ps      -0.5 ps
+backbone out  -1.4 ps      0.0 ps       -0.7 ps      +0.3 ps
+status out    -1.4 ps      +0.2 ps      -0.9 ps      +0.4 ps
+ring in       +2.8 ps      -3.1 ps      +2.7 ps      -3.4 ps
+ring out      -3.4 ps      +2.7 ps      -3.8 ps      +3.0 ps
+scan in       +2.6 ps      -0.6 ps      +2.8 ps      -0.6 ps
 scan out      -0.9 ps      +0.7 ps      -0.7 ps      +2.0 ps
 ============= ============ ============ ============ ============
 
