@@ -77,16 +77,16 @@ function-checks:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 early: $(FLOW_PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_LAYOUT_DIR) --early $(FLOW_PLACED_DEF) --out build/signoff/early
 
 # Gate on the flow's final figures: slack, router DRC, unrouted nets, placement and supplies
 FLOW_SUMMARY := $(FLOW_DIR)/reports/summary.txt
 
-$(FLOW_SUMMARY): $(FLOW_DIR)/11_finish.odb scripts/flow_summary.tcl
+$(FLOW_SUMMARY): $(FLOW_FINAL_DB) scripts/flow_summary.tcl
 	@rm -f $@.new
 	@for scene in "func slow" "func fast" "shift slow" "shift fast"; do set -- $$scene; \
 	  echo "Summary of $$1 at the $$2 corner"; \
-	  SUMMARY_MODE=$$1 SUMMARY_CORNER=$$2 SUMMARY_OUT=$@.new SUMMARY_DB=$(FLOW_DIR)/11_finish.odb \
+	  SUMMARY_MODE=$$1 SUMMARY_CORNER=$$2 SUMMARY_OUT=$@.new SUMMARY_DB=$(FLOW_FINAL_DB) \
 	    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) scripts/flow_summary.tcl \
 	    > $(FLOW_DIR)/logs/summary_$$1_$$2.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/summary_$$1_$$2.log; exit 1; }; \
 	done
@@ -103,7 +103,7 @@ check-flow-selftest:
 # Run sign-off's function checks on four cores beside the layout flow, which
 # takes eight, so that CI stays near half an hour.
 CI_LAYOUT := synth flow-final flow-gds check-floorplan check-floorplan-selftest early check-flow check-flow-selftest \
-  equiv-final scan-shift scan-shift-selftest reset-x reset-x-selftest
+  check-eco check-eco-selftest equiv-final scan-shift scan-shift-selftest reset-x reset-x-selftest
 
 ci: lint unit
 	@mkdir -p build/signoff
@@ -122,10 +122,11 @@ ci-layout: $(CI_LAYOUT)
 SIGNOFF_JOBS ?= 4
 
 signoff: flow-gds
-	@status=0; for check in check-floorplan check-flow flow-reports equiv-final scan-shift reset-x check-views check-views-selftest; do \
+	@status=0; for check in check-floorplan check-flow check-eco flow-reports equiv-final scan-shift reset-x check-views check-views-selftest; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/vfe $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_LAYOUT_DIR) -j $(SIGNOFF_JOBS) --out build/signoff/vfe \
+	  $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	exit $$status
 
 # DRC windows that several draws judged together, from their sign-off output folders (each FOLDER or LABEL=FOLDER),
@@ -139,8 +140,8 @@ drc-windows:
 	  --def $(FLOW_FINAL_DEF) $(foreach sram,$(SRAMS),--lef $(KIT_DIR)/lef/$(sram).lef) $(DRC_RUNS)
 
 # Equivalence of the last netlist of the flow with the RTL
-equiv-final: $(FLOW_DIR)/final.v
-	$(MAKE) equiv NETLIST=$(FLOW_DIR)/final.v
+equiv-final: $(FLOW_FINAL_NETLIST)
+	$(MAKE) equiv NETLIST=$(FLOW_FINAL_NETLIST)
 
 .PHONY: unit function-checks early ci ci-layout signoff check-flow check-flow-selftest equiv-final drc-windows
 

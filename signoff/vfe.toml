@@ -1,10 +1,21 @@
 include = "signoff/vfe.limits.toml"
 design = "design.json"
 
+# Layout folder of the release: build/flow/eco for 1.0.1, build/flow for 1.0
+[vars]
+layout = "build/flow/eco"
+
 [files]
 synth = "build/synth/vfe_synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# Release 1.0.1 mends the VSS ring in metal alone on release 1.0's finished database: every layer below M8 is
+# kept, with the cells, their places and the netlist
+[frozen]
+start = "build/flow/final.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7"]
 
 # Modes
 [[mode]]
@@ -79,3 +90,24 @@ reason = "asynchronous assertion, release through the ring reset synchronizer"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Targets of the ring ECO: no cell added, removed, resized or moved, and VSS the only net routed again
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1
