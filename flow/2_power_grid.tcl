@@ -115,9 +115,33 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $stack_cut_pitch -max_colu
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $stack_cut_pitch
 
 # Join the M4 supply straps of every macro to the M9 straps above
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
-  -grid_over_boundary -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
+if {$macro_grid_halo_in_core} {
+  # Stop each macro's halo at the core's edge, one grid for each halo
+  # A halo that passes the edge covers the ring, whose corner there the grid generator then leaves out.
+  set halos [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [lmap space [list [expr {[$box xMin] - $core_x0}] [expr {[$box yMin] - [$core yMin]}] \
+      [expr {$core_x1 - [$box xMax]}] [expr {[$core yMax] - [$box yMax]}]] {
+      expr {min($macro_halo, [microns $space])}
+    }]
+    # The grid generator matches instance names as patterns, so the brackets and their escapes are escaped
+    dict lappend halos $halo [string map {\\ \\\\ [ \\[ ] \\]} [$inst getName]]
+  }
+  set index 0
+  dict for {halo names} $halos {
+    define_pdn_grid -name macros_$index -voltage_domains CORE -macro -instances $names -grid_over_boundary -halo $halo
+    add_pdn_connect -grid macros_$index -layers {M4 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
+    incr index
+  }
+} else {
+  define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+    -grid_over_boundary -halo [lrepeat 4 $macro_halo]
+  add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $stack_cut_pitch -max_columns $stack_columns
+}
 
 pdngen
 check_power_grid -net VDD

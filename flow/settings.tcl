@@ -155,6 +155,10 @@ set stack_columns 4
 set m8_width 0.08
 set m8_pitch 10.8
 
+# Stop macro halos at the core's edge, so that the ring keeps its corners beside a macro there. Off in
+# releases 1.0 and 1.0.1, whose ring the ECO stage mends; for the next full layout.
+set macro_grid_halo_in_core 0
+
 # Scan
 set plain_flop_pattern DFFHQN*
 set scan_flop_base SDFH
