@@ -293,6 +293,49 @@ These traps of ASAP7 above M6 are handled in the scripts.
   first run that took it to the edge placed every strap 0.04 um low and
   left 1,017 violations of the M8 spacing and the V8 cut spacing.
 
+The ring's east corners
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 the inner ring (``VSS``) has no east corners. Its M8 sides
+run from x = 1.160 um to 484.560 um and stop 13.9 um short of its M9 east
+side, which stands at x = 498.248 um, so that side joins the grid only
+through the M8 straps. The cause is the halo of the macro grid. The two
+coordinate SRAMs of the east stack stand flush with the core's east edge
+(x = 497.448 um), one on its south edge and one 0.03 um below its north
+edge, and the macro grid gives every macro a halo of 1.08 um on each side.
+Beside these two SRAMs the halo reaches x = 498.528 um and y = 1.08 um and
+113.64 um, and so covers both east corners of the ``VSS`` ring (its M9 side
+from x = 498.048 to 498.448 um, its M8 sides 0.4 um wide at y = 1.36 and
+113.39 um). The grid generator made no via at a corner under the halo and
+trimmed each M8 side back to its last via, on the ``VSS`` core strap at
+x = 484.160 um, whose east edge is 484.560 um. The ``VDD`` ring lies 0.9 um
+further out, beyond the halo, and is whole.
+
+This was found by running the power grid stage again on release 1.0's
+floorplan with one change at a time. With the halo at 1.08 um the ``VSS``
+sides ended at 484.560 um, as in the release. With no halo, or with a halo
+of 0 on the east side alone, both sides reached 498.448 um with both corner
+vias, and the ``VSS`` strap over the east stack (x = 494.758 um) got its
+vias to them too.
+
+Release 1.0.1 mends the ring by a metal-only ECO (stage ``12_ring_eco``)
+on release 1.0's finished database. The stage extends each M8 side of a
+ring to the far edge of both M9 sides where it stops short, and adds the
+missing corner via of the same 3 by 4 cuts as the other corners. On this
+layout that is the two ``VSS`` sides from x = 484.560 to 498.448 um and
+their two corner vias, and nothing else. The new M8 passes under the
+``VDD`` strap at x = 490.978 um and the ``VSS`` strap at x = 494.758 um
+without a via, so the ECO gives the ring its corners but not the two strap
+vias that a new grid would have. No cell, signal wire or layer below M8
+changes. ``make check-eco`` holds the ECO's layout to release 1.0's, and
+``make LAYOUT=1.0`` still builds release 1.0.
+
+For the next full layout, the setting ``macro_grid_halo_in_core`` stops
+each macro's halo at the core's edge (one macro grid for each set of
+halos). On release 1.0's floorplan it gave the whole ring and the two strap
+vias, and changed no other supply shape. It is off in releases 1.0 and
+1.0.1, whose grid the stage must rebuild as it was.
+
 Clock tree
 ----------
 
