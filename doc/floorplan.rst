@@ -390,6 +390,27 @@ arrived 34 ps later with derates, so the tree is balanced and the SRAM's own
 50 ps hold time is what the data path must cover. Hold buffers on the data
 pins are therefore the repair, not a change to the tree.
 
+The flow's own setup figure is pessimistic against sign-off's. On route-4
+(release-1) the worst setup slack at SS in ``func`` is +5.1 ps in the
+flow's final report and +14.5 ps at sign-off. The cause is the extraction.
+From the same rules file, the router's extractor reads 9.8% more wire
+capacitance than OpenRCX, which sign-off runs (182.3 against 166.0 pF over
+all nets), and the data-path cells are slower for it. Timed in OpenSTA, the
+block reads +5.1 ps on the router's parasitics and +14.5 ps on sign-off's.
+Both extractions count the via resistance. The router's timer also adds
+delay to gates whose inputs switch together, up to 6 ps on a few encoder
+paths. The clock arrivals, reconvergence credit, derates and sign-off's
+library copies move no register path by more than 1.6 ps. You should trust
+sign-off's figure, because it is the one that signs the block off, and the
+flow's extraction commands give it exactly when OpenROAD runs them. A
+register path that the post-route repair leaves at its 5 ps margin stands
+at 8 to 16 ps at sign-off, so the repair works on paths that sign-off
+already passes. Port paths are the exception. The flow picks the register
+that port budgets count from before it extracts, and reads the
+``bb_req_id`` paths up to 2 ps better than sign-off, which the margin
+covers. The setup correlation run record (setup-correlation-1) gives every
+endpoint.
+
 Scan
 ----
 
