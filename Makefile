@@ -29,6 +29,7 @@ endef
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/views.mk
+-include scripts/setup_correlation.mk
 
 FORCE:
 
