@@ -21,3 +21,4 @@ release-1,2026-12-25,0265b5e,sign-off,+14.5,0,+8.1,0,0,24015,152900,"make signof
 ci-5,2026-12-25,0265b5e,GDS,+5.1,0,+8.1,0,0,,124673,"make ci on a clean clone, 36.0 min beside release-1, passed; flow's own extraction; cells are synthesized cells"
 drc-draws-2,2026-12-25,0265b5e,sign-off,,,,,0,,,"--only drc on release-1's GDS, seeds 2 to 21 and 30 to 32, each drc check passes with 0 judged markers; with release-1's default draw 527 distinct windows of 600 (runs/drc_windows.csv)"
 ci-6,2026-12-25,f14900e,GDS,+5.1,0,+8.1,0,0,,124673,"make ci on a clean clone, 29.4 min alone, passed; flow's own extraction; cells are synthesized cells"
+setup-correlation-1,2026-12-25,642165f,timing,,,,,,,,"setup at SS in func on release-1's layout (route-4): +5.1 ps on the router's extraction, +14.5 ps in OpenSTA on sign-off's SPEF; the router's extraction has 9.8% more capacitance and accounts for the 9.4 ps; on 26 endpoints sign-off reads -2.0 to +11.1 ps more; the flow's extraction commands in OpenROAD give sign-off's figure exactly"

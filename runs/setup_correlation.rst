@@ -15,7 +15,7 @@ flow's reports, and sign-off's SPEF, library copies and slack report. It
 changed no margin, constraint or stage script. You repeat it after the flow
 and sign-off have run with::
 
-  make -f Makefile -f scripts/setup_correlation.mk -j3 setup-correlation
+  make -j3 setup-correlation
 
 It takes 18 minutes with two threads a session and three sessions at a
 time, and writes ``build/flow/correlation/table.txt`` and ``spef.txt``.
