@@ -12,9 +12,12 @@ clocking*.
 Every figure below names the run that made it. Route-4 is the routed layout
 of commit ed620ee, which the whole sign-off runs signoff-2 and release-1
 (the run of release 1.0, commit 0265b5e) rebuilt byte for byte from clean
-clones and signed off. "Views" are the hand-off views that ``make views``
-writes from that layout; release-1 built them and passed their checks. The
-release and the runs that support it are stated in the project's README.
+clones and signed off. Release 1.0.1 is route-4 with its ``VSS`` ring
+mended by a metal-only ECO, which changes M8, V8 and M9 alone, so every
+timing figure of route-4 holds for it. "Views" are the hand-off views that
+``make views`` writes from release 1.0.1's layout; release-2, the run of
+release 1.0.1, built them and passed their checks. The release and the
+runs that support it are stated in the project's README.
 
 Views
 -----
@@ -98,7 +101,8 @@ top signal needs to cross.
 Supply
 ------
 
-The block's supply pins are the M9 straps of its grid and its ring.
+The block's supply pins are the M9 straps of its grid and the four sides
+of each ring. Both rings are closed, each with a via at every corner.
 
 =========================== ====== =====================================================
 Pin                         Layer  Shape
@@ -106,13 +110,25 @@ Pin                         Layer  Shape
 Straps (``VDD``, ``VSS``)   M9     0.8 um wide, full core height (y 0.26 to 114.49 um),
                                    alternating every 14.4 um, with extra straps over
                                    macros and at column ends
-Ring sides, west and east   M9     0.4 um wide, ``VDD`` outer, ``VSS`` inner
-Ring sides, north and south M8     0.4 um wide, ``VDD`` outer, ``VSS`` inner
+Ring sides, west and east   M9     0.4 um wide, ``VDD`` at x 0.26 to 0.66 and 498.948 to
+                                   499.348 um, ``VSS`` at x 1.16 to 1.56 and 498.048 to
+                                   498.448 um
+Ring sides, north and south M8     0.4 um wide, ``VDD`` at y 0.26 to 0.66 and 114.09 to
+                                   114.49 um, ``VSS`` at y 1.16 to 1.56 and 113.19 to
+                                   113.59 um, each from the ring's west side to its east
+                                   side
 =========================== ====== =====================================================
 
 There are 45 ``VDD`` and 44 ``VSS`` shapes on M9. Join the top's supply on the
 M9 straps from the bumps above them, or by M9 straps of the top that land on
-them, and tie the ring from any edge where the top's grid reaches it.
+them, and tie either ring from any edge where the top's grid reaches it.
+
+In release 1.0 the ``VSS`` ring's M8 sides stopped at x = 484.56 um, 13.9 um
+short of its east side, so that side could be tied only through the
+grid. Release 1.0.1 extends them to x = 498.448 um with a via at each east
+corner (*Brooklime-VFE floorplan and clocking*, Power grid). The LEF gives
+each M8 side as a pin shape, in two pieces on ``VSS``, and its M8
+obstruction leaves them free.
 
 The static drop limit is 3% of the supply for block and top together,
 because the drops add. The block uses 1.47% (10.3 mV, on ``VSS``) of it at
@@ -324,11 +340,3 @@ lumped load at the model and into the block's RC network in flat timing, and
 the two give the ring clock a different delay and slew. With the drivers of
 both clock pins left out of both timings, every group agrees within 1 ps at
 SS.
-
-Open items
-----------
-
-* The ``VSS`` ring on M8 ends at x = 484.56 um, 13.9 um short of its east
-  side on M9. The grid is connected through the M8 straps, and sign-off's
-  grid check passes, but the ring is not closed there.
-* The ``shift`` mode has constraints but no timing model.
