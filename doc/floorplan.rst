@@ -257,27 +257,31 @@ along its whole length. They tie the M9 straps together across the strip,
 so that a strap whose stacks carry more than their share passes current to
 its neighbours.
 
-Sign-off's power, drop and grid checks on the routed design gave these
-figures. The power is that of the workload at the typical corner, with the
+Sign-off's power, drop and grid checks gave these figures on release 1.0
+(run release-1) and on release 1.0.1, after the ring ECO (run signoff-3).
+The power is that of the workload at the typical corner, with the
 specification's estimates for the SRAMs, so the drop is an estimate too.
 
-==================================== ============= ==========
-Sign-off check on the routed design  Result        Limit
-==================================== ============= ==========
-Power in the workload                52.3 mW
-Static drop, VDD                     15.0 mV, 2.1% 3%
-Static drop, VSS                     10.9 mV, 1.6% 3%
-Grid, every supply connected         passed
-==================================== ============= ==========
+==================================== ====================== ====================== ==========
+Sign-off check                       Release 1.0            Release 1.0.1          Limit
+==================================== ====================== ====================== ==========
+Power in the workload                54.1 mW                54.1 mW
+Static drop, ``VDD``                 9.82 mV, 1.40%         9.82 mV, 1.40%         3%
+Static drop, ``VSS``                 10.3 mV, 1.47%         10.3 mV, 1.47%         3%
+Mean drop, ``VDD`` and ``VSS``       0.41 mV and 0.47 mV    0.41 mV and 0.47 mV
+Grid, ``VDD``                        fed, nothing cut off   fed, nothing cut off
+Grid, ``VSS``                        fed, nothing cut off   fed, nothing cut off
+==================================== ====================== ====================== ==========
 
-The mean drop is 0.35 mV on VDD and 0.41 mV on VSS. The worst drop lies at
-clock leaf buffers midway between two straps of their net, 28.8 um apart,
-where the current density is several times the mean that the pitch was
-derived from. Only 14 VDD pins and 36 VSS pins drop more than 10 mV. Between
-runs the worst drop moved between 10 and 17 mV on either net with the
-placement of the clock tree, so the 3% limit holds with a margin of a few
-millivolts. If the power of the workload grows towards the first estimate,
-the strap pitch must come down.
+The drop check feeds each net at its M9 pin shapes (45 on ``VDD``, 44 on
+``VSS``), which the ECO leaves as they were, so the mended ring changes no
+drop figure. The worst drop lies at clock leaf buffers midway between two
+straps of their net, 28.8 um apart, where the current density is several
+times the mean that the pitch was derived from. Between earlier runs the
+worst drop moved between 10 and 17 mV on either net with the placement of
+the clock tree, so the 3% limit holds with a margin of a few millivolts. If
+the power of the workload grows towards the first estimate, the strap
+pitch must come down.
 
 These traps of ASAP7 above M6 are handled in the scripts.
 

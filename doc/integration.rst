@@ -24,6 +24,9 @@ Views
 
 ``make views`` writes the views into ``build/flow/views/`` from the final
 database, and ``make check-views`` checks them. Nothing there is committed.
+Release 1.0.1 changes only the GDS and the LEF's ``VSS`` pin shapes and M8
+obstruction. Its Liberty models and SPEF came out byte for byte those of
+release 1.0's layout, because the ECO changes no cell and no signal wire.
 
 ======================= ==================================================================
 File                    Contents
@@ -132,7 +135,8 @@ obstruction leaves them free.
 
 The static drop limit is 3% of the supply for block and top together,
 because the drops add. The block uses 1.47% (10.3 mV, on ``VSS``) of it at
-54.1 mW in the workload (signoff-2 on route-4, sign-off's drop check, with
+54.1 mW in the workload (sign-off's drop check in signoff-3 on release 1.0.1,
+the same as on release 1.0, with
 its sources on the M9
 straps), so the top's own drop to the straps must stay within 1.53%. The
 power rests on the specification's SRAM estimates and is an estimate.
@@ -272,7 +276,7 @@ constraints must set them: both clocks at 5 ns, ``scan_en`` held at 1 by
 ``scan_en`` pin has no arcs. Every other port keeps its arcs in ``shift``,
 because the scan flop checks its data input whatever the scan enable holds.
 The shift models therefore hold the same arcs as the ``func`` models,
-within 0.23 ps (views of release 1.0's layout). Against flat timing, the
+within 0.23 ps (views of release 1.0 and 1.0.1). Against flat timing, the
 scan inputs differ by up to 2.8 ps at setup in ``shift``, as the ring ports
 do, because their least setup slack there is at ``scan_in[15]`` on
 ``ring_clk``.
@@ -309,7 +313,7 @@ flat slack, and the check allows 5 ps (views of route-4, commit ed620ee).
 ============= ============ ============ ============ ============
 Ports         Setup SS     Hold SS      Setup FF     Hold FF
 ============= ============ ============ ============ ============
-``func`` mode (views of release 1.0's layout gave the same figures)
+``func`` mode (views of release 1.0 and 1.0.1 gave the same figures)
 -----------------------------------------------------------------
 stream in     +0.4 ps      -0.6 ps      +0.5 ps      -0.6 ps
 stream out    -1.3 ps      +0.3 ps      -0.9 ps      +0.1 ps
@@ -320,7 +324,7 @@ ring in       +2.8 ps      -3.1 ps      +2.7 ps      -3.4 ps
 ring out      -3.4 ps      +2.7 ps      -3.8 ps      +3.0 ps
 scan in       +0.4 ps      -0.6 ps      +0.4 ps      -0.6 ps
 scan out      -0.9 ps      +0.7 ps      -0.7 ps      +2.0 ps
-``shift`` mode (views of release 1.0's layout)
+``shift`` mode (views of release 1.0 and of release 1.0.1)
 -----------------------------------------------------------------
 stream in     +0.4 ps      -0.6 ps      +0.5 ps      -0.6 ps
 stream out    -1.3 ps      +0.3 ps      -0.9 ps      +0.1 ps

@@ -78,3 +78,42 @@ over the SRAMs, whose layout is a black box that the deck takes as the
 LEF's pins; the block's own shapes there are the wires on the layers above
 the SRAMs, the SRAMs' pins and the rows at their edges. Further draws
 would add few windows each; the rest stays open.
+
+Release 1.0.1
+-------------
+
+The ring ECO of release 1.0.1 adds M8 and V8 only in four windows of the
+grid: columns 48 (x 479.624 to 489.616 um) and 49 (x 489.616 to
+499.608 um) in rows 0 and 11, along the east end of the south and north
+edges. Three draws ran on release 1.0.1's GDS (sha1 e403f383...): the
+default draw in signoff-3, and seeds 2 and 11 with
+``signoff run signoff/vfe.toml --only drc --seed N -j 4 --out FOLDER`` in
+the project's build (run drc-draws-3, 21 minutes each, side by side).
+Seeds 2 and 11 were chosen because they had judged windows (48, 11) and
+(48, 0) on release 1.0. All three drc checks passed with 0 judged markers
+(97,241, 93,699 and 85,567 markers in rules that stock blocks break too),
+and the draws chose the same windows as on release 1.0.
+
+============================= ================= ==================================
+Window                        Draw that judged  New metal in it
+============================= ================= ==================================
+(48, 0), south edge           seed 11           x 484.560 to 489.616 um of the
+                                                ``VSS`` M8 side
+(48, 11), north edge          seed 2            the same on the north side
+(49, 0), south-east corner    none              x 489.616 to 498.448 um of the M8
+                                                side and the corner via
+(49, 11), north-east corner   none              the same on the north side
+============================= ================= ==================================
+
+The two corner windows lie almost wholly over the east coordinate SRAMs,
+which carry no signal wire of the block, and no draw of the 27 on either
+release has chosen a window of column 49 outside rows 4 to 7, where the
+cells between the two SRAMs stand. The draw favours windows that hold
+more signal wires, so further draws would seldom reach these two, and they
+stay open.
+
+``runs/drc_windows.csv`` was written again by ``make drc-windows`` with the
+three draws of release 1.0.1 first and the 24 of release 1.0 after them, so
+that a window judged on both releases names release 1.0.1's draw. The set
+of judged windows is the same 527 of 600.
+

@@ -22,3 +22,7 @@ ci-5,2026-12-25,0265b5e,GDS,+5.1,0,+8.1,0,0,,124673,"make ci on a clean clone, 3
 drc-draws-2,2026-12-25,0265b5e,sign-off,,,,,0,,,"--only drc on release-1's GDS, seeds 2 to 21 and 30 to 32, each drc check passes with 0 judged markers; with release-1's default draw 527 distinct windows of 600 (runs/drc_windows.csv)"
 ci-6,2026-12-25,f14900e,GDS,+5.1,0,+8.1,0,0,,124673,"make ci on a clean clone, 29.4 min alone, passed; flow's own extraction; cells are synthesized cells"
 setup-correlation-1,2026-12-25,642165f,timing,,,,,,,,"setup at SS in func on release-1's layout (route-4): +5.1 ps on the router's extraction, +14.5 ps in OpenSTA on sign-off's SPEF; the router's extraction has 9.8% more capacitance and accounts for the 9.4 ps; on 26 endpoints sign-off reads -2.0 to +11.1 ps more; the flow's extraction commands in OpenROAD give sign-off's figure exactly"
+ring-eco-1,2026-12-25,07c5db5,ECO,,,,,,,,"stage 12_ring_eco on release 1.0's 11_finish.odb: VSS ring M8 sides extended from x 484.560 to 498.448 um, two corner vias; netlist equal; make check-eco passes (only M8, V8, M9 differ: +11.1 um2 M8, +24 V8 cuts) and its self-test fails both spoiled layouts; sign-off frozen check 24 of 24; release 1.0's GDS rebuilt byte for byte with the new power grid setting off"
+ci-7,2026-12-25,93ca241,GDS,+5.1,0,+8.1,0,0,,124673,"make ci on a clean clone, 32.9 min, passed, with the ECO's comparison and its self-test; flow's own extraction; cells are synthesized cells"
+drc-draws-3,2026-12-25,93ca241,sign-off,,,,,0,,,"--only drc on release 1.0.1's GDS, seeds 2 and 11, each drc check passes with 0 judged markers; same windows as on release 1.0; windows (48,11) and (48,0) hold the west part of the new M8; (49,0) and (49,11) not judged by any draw"
+signoff-3,2026-12-25,93ca241,sign-off,+14.5,0,+8.1,0,0,24015,152900,"make signoff RECORD=1 SIGNOFF_JOBS=8 on a clean clone (release 1.0.1), 1 h 59 min: SIGNOFF PASS, 28 checks pass, lock N/A outside the project folder; frozen 24 of 24, goals 8 of 8; drop 1.47% VSS, 1.40% VDD as before the ECO; record unchanged"
