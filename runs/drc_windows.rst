@@ -112,6 +112,14 @@ cells between the two SRAMs stand. The draw favours windows that hold
 more signal wires, so further draws would seldom reach these two, and they
 stay open.
 
+To look for a seed that chooses a corner window, further draws on release
+1.0.1's GDS were started and stopped as soon as their 120 windows had been
+cut, before the deck ran, and their windows were placed on the grid. Of 22
+such probes (seeds 100, 101, 400, 401, 700 to 708 and 800 to 808), eight
+chose (48, 0) or (48, 11) and six chose windows of column 49 (rows 3, 5, 6,
+7 and 9), but none chose (49, 0) or (49, 11). The probes judged nothing and
+are not counted here, and no further draw was run.
+
 ``runs/drc_windows.csv`` was written again by ``make drc-windows`` with the
 three draws of release 1.0.1 first and the 24 of release 1.0 after them, so
 that a window judged on both releases names release 1.0.1's draw. The set

@@ -26,3 +26,4 @@ ring-eco-1,2026-12-25,07c5db5,ECO,,,,,,,,"stage 12_ring_eco on release 1.0's 11_
 ci-7,2026-12-25,93ca241,GDS,+5.1,0,+8.1,0,0,,124673,"make ci on a clean clone, 32.9 min, passed, with the ECO's comparison and its self-test; flow's own extraction; cells are synthesized cells"
 drc-draws-3,2026-12-25,93ca241,sign-off,,,,,0,,,"--only drc on release 1.0.1's GDS, seeds 2 and 11, each drc check passes with 0 judged markers; same windows as on release 1.0; windows (48,11) and (48,0) hold the west part of the new M8; (49,0) and (49,11) not judged by any draw"
 signoff-3,2026-12-25,93ca241,sign-off,+14.5,0,+8.1,0,0,24015,152900,"make signoff RECORD=1 SIGNOFF_JOBS=8 on a clean clone (release 1.0.1), 1 h 59 min: SIGNOFF PASS, 28 checks pass, lock N/A outside the project folder; frozen 24 of 24, goals 8 of 8; drop 1.47% VSS, 1.40% VDD as before the ECO; record unchanged"
+ci-8,2026-12-25,60bad31,GDS,+5.1,0,+8.1,0,0,,124673,"make ci on a clean clone, 33.4 min beside release-2, passed; flow's own extraction; cells are synthesized cells"
