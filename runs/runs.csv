@@ -27,3 +27,4 @@ ci-7,2026-12-25,93ca241,GDS,+5.1,0,+8.1,0,0,,124673,"make ci on a clean clone, 3
 drc-draws-3,2026-12-25,93ca241,sign-off,,,,,0,,,"--only drc on release 1.0.1's GDS, seeds 2 and 11, each drc check passes with 0 judged markers; same windows as on release 1.0; windows (48,11) and (48,0) hold the west part of the new M8; (49,0) and (49,11) not judged by any draw"
 signoff-3,2026-12-25,93ca241,sign-off,+14.5,0,+8.1,0,0,24015,152900,"make signoff RECORD=1 SIGNOFF_JOBS=8 on a clean clone (release 1.0.1), 1 h 59 min: SIGNOFF PASS, 28 checks pass, lock N/A outside the project folder; frozen 24 of 24, goals 8 of 8; drop 1.47% VSS, 1.40% VDD as before the ECO; record unchanged"
 ci-8,2026-12-25,60bad31,GDS,+5.1,0,+8.1,0,0,,124673,"make ci on a clean clone, 33.4 min beside release-2, passed; flow's own extraction; cells are synthesized cells"
+release-2,2026-12-25,cd76692,sign-off,+14.5,0,+8.1,0,0,24015,152900,"release 1.0.1: make signoff RELEASE=1 SIGNOFF_JOBS=8 on a clean clone beside the project, 1 h 57 min: SIGNOFF PASS with the release bars, 30 checks pass (lock, frozen 24 of 24, goals 8 of 8, record 17 of 17); release 1.0 GDS byte for byte, 1.0.1 GDS sha1 e403f383; views built and checked with the shift models"
