@@ -116,3 +116,7 @@ that setting was added, the flow rebuilt every stage from the floorplan
 (in about seven minutes at eight threads) and release 1.0's GDS came out
 byte for byte as before (sha1 a9e5bb7f7a1f420b5ea5d466d7e60ffc1e1f8f5d).
 Release 1.0.1's GDS has sha1 e403f383c6783f2bcc944382a64881a9ec618c6f.
+
+The routed layout picture draws the signal wires, macros and pins, not the
+supplies. ``make flow-picture-routed`` from release 1.0.1's DEF gave a
+picture equal pixel for pixel to ``runs/layout_routed.png``, which stands.
