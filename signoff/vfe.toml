@@ -1,6 +1,10 @@
 include = "signoff/vfe.limits.toml"
 design = "design.json"
 
+# Four times every tool's time-out. The timing audit of func at SS took up to 53 minutes in a passing run and
+# stopped at the 60-minute default in a slower one, where it had reached two thirds of the ports.
+patience = 4
+
 # Layout folder of the release: build/flow/eco for 1.0.1, build/flow for 1.0
 [vars]
 layout = "build/flow/eco"
