@@ -130,6 +130,12 @@ signoff: flow-gds
 	  $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	exit $$status
 
+# Tool and check times of a sign-off run, for its record
+SIGNOFF_RUN ?= build/signoff/vfe
+
+signoff-times:
+	python3 scripts/signoff_times.py $(SIGNOFF_RUN)
+
 # DRC windows that several draws judged together, from their sign-off output folders (each FOLDER or LABEL=FOLDER),
 # added to the committed list of windows judged before (DRC_KNOWN), and written to DRC_LIST where it is set; the
 # windows not judged are counted over the SRAMs' footprints in the final DEF
@@ -144,7 +150,7 @@ drc-windows:
 equiv-final: $(FLOW_FINAL_NETLIST)
 	$(MAKE) equiv NETLIST=$(FLOW_FINAL_NETLIST)
 
-.PHONY: unit function-checks early ci ci-layout signoff check-flow check-flow-selftest equiv-final drc-windows
+.PHONY: unit function-checks early ci ci-layout signoff check-flow check-flow-selftest equiv-final drc-windows signoff-times
 
 # Scan shift through every chain of the routed netlist
 SCAN_DIR := build/scan
