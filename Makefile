@@ -104,7 +104,7 @@ check-flow-selftest:
 # Run sign-off's function checks on four cores beside the layout flow, which
 # takes eight, so that CI stays near half an hour.
 CI_LAYOUT := synth flow-final flow-gds check-floorplan check-floorplan-selftest early check-flow check-flow-selftest \
-  check-eco check-eco-selftest equiv-final scan-shift scan-shift-selftest reset-x reset-x-selftest
+  equiv-final scan-shift scan-shift-selftest reset-x reset-x-selftest
 
 ci: lint unit
 	@mkdir -p build/signoff
@@ -123,7 +123,7 @@ ci-layout: $(CI_LAYOUT)
 SIGNOFF_JOBS ?= 4
 
 signoff: flow-gds
-	@status=0; for check in check-floorplan check-flow check-eco flow-reports equiv-final scan-shift reset-x check-views check-views-selftest; do \
+	@status=0; for check in check-floorplan check-flow flow-reports equiv-final scan-shift reset-x check-views check-views-selftest; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(FLOW_LAYOUT_DIR) -j $(SIGNOFF_JOBS) --out build/signoff/vfe \

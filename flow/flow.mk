@@ -69,29 +69,14 @@ flow-route: $(FLOW_DIR)/9_detail_route.odb
 
 flow-eco: $(FLOW_DIR)/10_eco.odb
 
-# Ring ECO: release 1.0's finished database with the missing corners of the VSS ring, in metal alone
-$(eval $(call flow_stage,12_ring_eco,11_finish))
-
-# Layout of each release: 1.0 ends at the finish stage, and 1.0.1 adds the ring ECO on that database
-LAYOUT ?= 1.0.1
-FINISH_DIR := $(FLOW_DIR)
-ECO_DIR := $(FLOW_DIR)/eco
-
-$(FINISH_DIR)/final.def $(FINISH_DIR)/final.v: $(FLOW_DIR)/11_finish.odb ;
-$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(FLOW_DIR)/12_ring_eco.odb ;
-
-ifeq ($(LAYOUT),1.0)
+# Final layout and its netlist
 FLOW_FINAL_DB := $(FLOW_DIR)/11_finish.odb
-FLOW_LAYOUT_DIR := $(FINISH_DIR)
-else ifeq ($(LAYOUT),1.0.1)
-FLOW_FINAL_DB := $(FLOW_DIR)/12_ring_eco.odb
-FLOW_LAYOUT_DIR := $(ECO_DIR)
-else
-$(error LAYOUT must be 1.0 or 1.0.1)
-endif
-FLOW_FINAL_DEF := $(FLOW_LAYOUT_DIR)/final.def
-FLOW_FINAL_NETLIST := $(FLOW_LAYOUT_DIR)/final.v
-FLOW_GDS := $(FLOW_LAYOUT_DIR)/final.gds
+FLOW_LAYOUT_DIR := $(FLOW_DIR)
+FLOW_FINAL_DEF := $(FLOW_DIR)/final.def
+FLOW_FINAL_NETLIST := $(FLOW_DIR)/final.v
+FLOW_GDS := $(FLOW_DIR)/final.gds
+
+$(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST): $(FLOW_FINAL_DB) ;
 
 flow-final: $(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST)
 
@@ -114,42 +99,9 @@ $(1)/final.gds: $(1)/gds.stamp
 	  --black-box 'fakeram.*' --out $$@ > $(1)/merge_gds.log 2>&1 || { tail -20 $(1)/merge_gds.log; exit 1; }
 	@tail -1 $(1)/merge_gds.log
 endef
-$(eval $(call gds_merge,$(FINISH_DIR)))
-$(eval $(call gds_merge,$(ECO_DIR)))
+$(eval $(call gds_merge,$(FLOW_DIR)))
 
 flow-gds: $(FLOW_GDS)
-
-# The ECO changes metal alone: the same netlist, instances, signal wires and cell layers as release 1.0, with
-# only the supply layers M8, V8 and M9 changed
-ECO_LAYERS := M8,V8,M9
-ECO_COMPARE = $(PYTHON) scripts/compare_metal_only.py --before $(FINISH_DIR)/final.gds --before-def $(FINISH_DIR)/final.def \
-  --top $(TOP) --tech $(KIT_DIR)/KLayout/asap7.lyt --allow $(ECO_LAYERS)
-
-.PHONY: check-eco check-eco-selftest
-check-eco: $(FINISH_DIR)/final.gds $(ECO_DIR)/final.gds $(FINISH_DIR)/final.v $(ECO_DIR)/final.v
-	@cmp $(FINISH_DIR)/final.v $(ECO_DIR)/final.v && echo "PASS: the ECO's netlist is release 1.0's" \
-	  || { echo "FAIL: the ECO's netlist differs from release 1.0's"; exit 1; }
-	$(ECO_COMPARE) --after $(ECO_DIR)/final.gds --after-def $(ECO_DIR)/final.def > $(ECO_DIR)/compare.log 2>&1; \
-	  status=$$?; cat $(ECO_DIR)/compare.log; exit $$status
-
-# Move one cell by a site, and draw one M1 box, so the comparison must fail on each for its own reason
-ECO_SPOILED := moved_cell:DEF_instances moved_cell:top_instances m1_shape:top_shapes
-check-eco-selftest: $(FINISH_DIR)/final.gds $(ECO_DIR)/final.gds
-	@mkdir -p $(ECO_DIR)/selftest
-	@for spoil in moved_cell m1_shape; do \
-	  $(PYTHON) scripts/spoil_layout.py --gds $(ECO_DIR)/final.gds --def $(ECO_DIR)/final.def --top $(TOP) --spoil $$spoil \
-	    --out-gds $(ECO_DIR)/selftest/$$spoil.gds --out-def $(ECO_DIR)/selftest/$$spoil.def || exit 1; \
-	  if $(ECO_COMPARE) --after $(ECO_DIR)/selftest/$$spoil.gds --after-def $(ECO_DIR)/selftest/$$spoil.def \
-	    > $(ECO_DIR)/selftest/$$spoil.log 2>&1; then \
-	    echo "check-eco-selftest: FAIL (the $$spoil layout passed)"; exit 1; \
-	  fi; \
-	done
-	@for case in $(ECO_SPOILED); do \
-	  spoil=$${case%%:*}; check=$$(echo $${case##*:} | tr _ ' '); \
-	  grep "^FAIL $$check" $(ECO_DIR)/selftest/$$spoil.log \
-	    || { echo "check-eco-selftest: FAIL (the $$spoil layout did not fail on $$check)"; exit 1; }; \
-	done
-	@echo "check-eco-selftest: PASS (the moved cell and the M1 box were caught)"
 
 # Clock trees at each corner, cell mix and utilization, all on the extracted final layout
 flow-reports: $(FLOW_FINAL_DB)

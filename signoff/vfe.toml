@@ -5,21 +5,14 @@ design = "design.json"
 # stopped at the 60-minute default in a slower one, where it had reached two thirds of the ports.
 patience = 4
 
-# Layout folder of the release: build/flow/eco for 1.0.1, build/flow for 1.0
+# Layout folder, where the flow writes the final DEF and GDS
 [vars]
-layout = "build/flow/eco"
+layout = "build/flow"
 
 [files]
 synth = "build/synth/vfe_synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
-
-# Release 1.0.1 mends the VSS ring in metal alone on release 1.0's finished database: every layer below M8 is
-# kept, with the cells, their places and the netlist
-[frozen]
-start = "build/flow/final.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7"]
 
 # Modes
 [[mode]]
@@ -94,24 +87,3 @@ reason = "asynchronous assertion, release through the ring reset synchronizer"
 [power]
 mode = "func"
 workload = "test=workload"
-
-# Targets of the ring ECO: no cell added, removed, resized or moved, and VSS the only net routed again
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 1
