@@ -8,6 +8,10 @@ EQUIV := eqcheck
 # Versions, folded into the stage stamps
 TOOL_VERSIONS = $(shell $(SYNTH) --version; $(EQUIV) --version)
 
+# Router settings for timing a routed layout, sourced by the post-route stages, reports and views
+PNR_TIMING_HOOK := tools/pnr_timing.tcl
+export FLOW_TIMING_HOOK := $(PNR_TIMING_HOOK)
+
 # Synthesis
 SYNTH_SCRIPT ?= tools/synth.tcl
 
