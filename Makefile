@@ -83,11 +83,11 @@ early: $(FLOW_PLACED_DEF)
 # Gate on the flow's final figures: slack, router DRC, unrouted nets, placement and supplies
 FLOW_SUMMARY := $(FLOW_DIR)/reports/summary.txt
 
-$(FLOW_SUMMARY): $(FLOW_FINAL_DB) scripts/flow_summary.tcl
+$(FLOW_SUMMARY): $(FLOW_FINAL_DB) $(FLOW_FINAL_SPEF) scripts/flow_summary.tcl
 	@rm -f $@.new
 	@for scene in "func slow" "func fast" "shift slow" "shift fast"; do set -- $$scene; \
 	  echo "Summary of $$1 at the $$2 corner"; \
-	  SUMMARY_MODE=$$1 SUMMARY_CORNER=$$2 SUMMARY_OUT=$@.new SUMMARY_DB=$(FLOW_FINAL_DB) \
+	  SUMMARY_MODE=$$1 SUMMARY_CORNER=$$2 SUMMARY_OUT=$@.new SUMMARY_DB=$(FLOW_FINAL_DB) SUMMARY_SPEF=$(FLOW_FINAL_SPEF) \
 	    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) scripts/flow_summary.tcl \
 	    > $(FLOW_DIR)/logs/summary_$$1_$$2.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/summary_$$1_$$2.log; exit 1; }; \
 	done

@@ -7,7 +7,7 @@ FLOW_SHIFT_SDC ?= constraints/vfe_shift.sdc
 FLOW_THREADS ?= 8
 OPENROAD ?= openroad
 
-export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC
+export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC OPENROAD
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 FLOW_SDC_SOURCES := $(FLOW_SDC) $(wildcard constraints/vfe_common.sdc)
@@ -17,10 +17,10 @@ FLOW_PICTURE := runs/layout_placed.png
 .PHONY: flow-floorplan flow-place flow-picture flow-walls check-floorplan check-floorplan-selftest FORCE
 .PHONY: flow-cts flow-route flow-eco flow-final flow-gds flow-reports flow-picture-routed
 
-# Rewrite a stamp only when the content of its inputs or the router's version has changed
+# Rewrite a stamp only when the content of its inputs, the router's version or the extractor's has changed
 define flow_stamp
 @mkdir -p $(@D)/logs
-@{ sha256sum $(filter-out FORCE,$^); $(PNR) -version; } > $@.new
+@{ sha256sum $(filter-out FORCE,$^); $(PNR) -version; $(OPENROAD) -version; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(@F)) changed"; fi
 endef
 
@@ -54,8 +54,11 @@ $(eval $(call flow_stage,6_detail_place,5_scan_stitch))
 $(eval $(call flow_stage,7_clock_tree,6_detail_place,$(FLOW_SHIFT_SDC)))
 $(eval $(call flow_stage,8_global_route,7_clock_tree,$(FLOW_SHIFT_SDC)))
 $(eval $(call flow_stage,9_detail_route,8_global_route,$(FLOW_SHIFT_SDC)))
-$(eval $(call flow_stage,10_eco,9_detail_route,$(FLOW_SHIFT_SDC)))
-$(eval $(call flow_stage,11_finish,10_eco,$(FLOW_SHIFT_SDC)))
+# The post-route stages time the layout on OpenROAD's extraction
+FLOW_EXTRACTION := flow/parasitics.tcl flow/extract.tcl $(PNR_TIMING_HOOK)
+
+$(eval $(call flow_stage,10_eco,9_detail_route,$(FLOW_SHIFT_SDC) $(FLOW_EXTRACTION)))
+$(eval $(call flow_stage,11_finish,10_eco,$(FLOW_SHIFT_SDC) $(FLOW_EXTRACTION)))
 
 $(FLOW_PLACED_DEF): $(FLOW_DIR)/6_detail_place.odb ;
 
@@ -69,16 +72,17 @@ flow-route: $(FLOW_DIR)/9_detail_route.odb
 
 flow-eco: $(FLOW_DIR)/10_eco.odb
 
-# Final layout and its netlist
+# Final layout, its netlist and its extraction
 FLOW_FINAL_DB := $(FLOW_DIR)/11_finish.odb
 FLOW_LAYOUT_DIR := $(FLOW_DIR)
 FLOW_FINAL_DEF := $(FLOW_DIR)/final.def
 FLOW_FINAL_NETLIST := $(FLOW_DIR)/final.v
+FLOW_FINAL_SPEF := $(FLOW_DIR)/final.spef
 FLOW_GDS := $(FLOW_DIR)/final.gds
 
-$(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST): $(FLOW_FINAL_DB) ;
+$(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST) $(FLOW_FINAL_SPEF): $(FLOW_FINAL_DB) ;
 
-flow-final: $(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST)
+flow-final: $(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST) $(FLOW_FINAL_SPEF)
 
 # GDS: the routed DEF with the kit's cell layouts, the SRAMs as black boxes
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
@@ -104,10 +108,10 @@ $(eval $(call gds_merge,$(FLOW_DIR)))
 flow-gds: $(FLOW_GDS)
 
 # Clock trees at each corner, cell mix and utilization, all on the extracted final layout
-flow-reports: $(FLOW_FINAL_DB)
+flow-reports: $(FLOW_FINAL_DB) $(FLOW_FINAL_SPEF)
 	@status=0; for corner in slow fast typical; do \
 	  echo "Clock report at the $$corner corner"; \
-	  REPORT_DB=$(FLOW_FINAL_DB) REPORT_CORNER=$$corner REPORT_PARASITICS=extraction \
+	  REPORT_DB=$(FLOW_FINAL_DB) REPORT_CORNER=$$corner REPORT_PARASITICS=$(FLOW_FINAL_SPEF) \
 	    REPORT_OUT=$(FLOW_DIR)/reports/clock_$$corner.txt \
 	    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) scripts/clock_report.tcl \
 	    > $(FLOW_DIR)/logs/clock_$$corner.log 2>&1 || status=1; \

@@ -25,7 +25,7 @@ views: $(VIEWS_ALL)
 define views_run
 @mkdir -p $(VIEWS_DIR)/logs
 @echo "Running $(1)$(if $(2), at the $(2) corner)$(if $(3), for $(3))"
-@VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(FLOW_FINAL_DB) VIEWS_CORNER=$(2) VIEWS_MODES="$(3)" VIEWS_MODEL_DIR=$(VIEWS_DIR)/model \
+@VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(FLOW_FINAL_DB) VIEWS_SPEF=$(FLOW_FINAL_SPEF) VIEWS_CORNER=$(2) VIEWS_MODES="$(3)" VIEWS_MODEL_DIR=$(VIEWS_DIR)/model \
   $(PNR) -exit -no_splash -threads $(VIEWS_THREADS) -log $(VIEWS_DIR)/logs/$(1)$(if $(2),_$(2)).log flow/$(1).tcl \
   > /dev/null 2>&1 || { tail -20 $(VIEWS_DIR)/logs/$(1)$(if $(2),_$(2)).log; exit 1; }
 endef
@@ -45,7 +45,7 @@ $(VIEWS_DIR)/vfe.lef: $(FLOW_FINAL_DB) flow/views_lef.tcl flow/settings.tcl
 	$(call views_run,views_lef)
 
 # Netlist and the constraints of both modes, written together
-$(VIEWS_DIR)/vfe.v $(VIEWS_SDC) &: $(FLOW_FINAL_DB) flow/views_netlist.tcl flow/settings.tcl $(FLOW_SDC_SOURCES) $(FLOW_SHIFT_SDC)
+$(VIEWS_DIR)/vfe.v $(VIEWS_SDC) &: $(FLOW_FINAL_DB) $(FLOW_FINAL_SPEF) flow/views_netlist.tcl flow/settings.tcl $(FLOW_SDC_SOURCES) $(FLOW_SHIFT_SDC)
 	$(call views_run,views_netlist)
 
 # Model constraints: the closed constraints of each mode without a driving cell on the clock ports
@@ -57,7 +57,7 @@ $(VIEWS_DIR)/model/vfe_func.sdc $(VIEWS_DIR)/model/vfe_shift.sdc: $(VIEWS_DIR)/m
 # Liberty and SPEF, one session a corner, with the shift model at SS and FF
 define views_corner
 $(VIEWS_DIR)/vfe_$(1).lib $(VIEWS_DIR)/vfe_$(1).spef $(if $(filter $(1),$(VIEWS_SHIFT_CORNERS)),$(VIEWS_DIR)/vfe_shift_$(1).lib) &: \
-  $(FLOW_FINAL_DB) $(foreach mode,$(call modes_at,$(1)),$(VIEWS_DIR)/model/vfe_$(mode).sdc) flow/views_timing.tcl flow/settings.tcl
+  $(FLOW_FINAL_DB) $(FLOW_FINAL_SPEF) $(foreach mode,$(call modes_at,$(1)),$(VIEWS_DIR)/model/vfe_$(mode).sdc) flow/views_timing.tcl flow/settings.tcl
 	$$(call views_run,views_timing,$(call corner_of,$(1)),$(call modes_at,$(1)))
 endef
 $(foreach tag,$(VIEWS_CORNERS),$(eval $(call views_corner,$(tag))))

@@ -12,9 +12,9 @@ read_db $::env(VIEWS_DB)
 puts "Writing the netlist"
 write_verilog -remove_cells [concat $filler_masters [list $tap_master]] $views_dir/vfe.v
 
-# Extract before the constraints are read, so that the port budgets count from the routed tree
-source $rc_script
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+# Read the final extraction before the constraints, so that the port budgets count from the routed tree
+source $::env(FLOW_TIMING_HOOK)
+read_spef $::env(VIEWS_SPEF)
 
 # Write each mode with its reference registers resolved, so that the files stand alone
 set ::clock_tree_built 1

@@ -11,11 +11,12 @@ foreach lib [set ${corner}_libs] {
   read_liberty $lib
 }
 read_db $::env(VIEWS_DB)
+source $::env(FLOW_TIMING_HOOK)
 
-puts "Extracting at the $corner corner"
-source $rc_script
-extract_parasitics -for_timing -ext_model_file $rcx_rules
-write_spef $views_dir/vfe_$tag.spef
+# Time the layout on the finish stage's extraction, which the views hand over as this corner's SPEF
+puts "Reading the final extraction at the $corner corner"
+read_spef $::env(VIEWS_SPEF)
+file copy -force $::env(VIEWS_SPEF) $views_dir/vfe_$tag.spef
 
 # Time the ports against the closed constraints without the clock ports' driving cell
 # The model would otherwise count that driver's delay into every arc.

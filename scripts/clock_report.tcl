@@ -61,11 +61,14 @@ read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
 define_scene func -mode func -liberty $libs
 define_scene shift -mode shift -liberty $libs
 source $rc_script
-if {$::env(REPORT_PARASITICS) eq "extraction"} {
-  extract_parasitics -for_timing -ext_model_file $rcx_rules
-} else {
+if {$::env(REPORT_PARASITICS) eq "estimate"} {
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
+} else {
+  source $::env(FLOW_TIMING_HOOK)
+  foreach scene {func shift} {
+    read_spef -corner $scene $::env(REPORT_PARASITICS)
+  }
 }
 
 set report [open $::env(REPORT_OUT) w]

@@ -10,14 +10,16 @@ foreach lib [set ${corner}_libs] {
   read_liberty $lib
 }
 read_db $::env(SUMMARY_DB)
+source $::env(FLOW_TIMING_HOOK)
+
+# Read the final extraction before the constraints, as sign-off does, so that the port budgets count from the routed tree
+read_spef $::env(SUMMARY_SPEF)
 set ::clock_tree_built 1
 if {$mode eq "func"} {
   read_sdc $::env(FLOW_SDC)
 } else {
   read_sdc $::env(FLOW_SHIFT_SDC)
 }
-source $rc_script
-extract_parasitics -for_timing -ext_model_file $rcx_rules
 
 # Append the worst slack of the check that this corner judges, in ps
 set stream [open $out a]
