@@ -87,3 +87,8 @@ reason = "asynchronous assertion, release through the ring reset synchronizer"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# Release 1.1 recovers power at 1.4 GHz: the workload's power at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 48.7
