@@ -155,9 +155,9 @@ set stack_columns 4
 set m8_width 0.08
 set m8_pitch 10.8
 
-# Stop macro halos at the core's edge, so that the ring keeps its corners beside a macro there. Off in
-# releases 1.0 and 1.0.1, whose ring the ECO stage mends; for the next full layout.
-set macro_grid_halo_in_core 0
+# Stop macro halos at the core's edge, so that the ring keeps its corners beside the east stack, which stands
+# flush with that edge. Off in releases 1.0 and 1.0.1, whose VSS ring lost both east corners.
+set macro_grid_halo_in_core 1
 
 # Scan
 set plain_flop_pattern DFFHQN*
