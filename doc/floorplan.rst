@@ -300,45 +300,44 @@ These traps of ASAP7 above M6 are handled in the scripts.
 The ring's east corners
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.0 the inner ring (``VSS``) has no east corners. Its M8 sides
-run from x = 1.160 um to 484.560 um and stop 13.9 um short of its M9 east
-side, which stands at x = 498.248 um, so that side joins the grid only
-through the M8 straps. The cause is the halo of the macro grid. The two
-coordinate SRAMs of the east stack stand flush with the core's east edge
-(x = 497.448 um), one on its south edge and one 0.03 um below its north
-edge, and the macro grid gives every macro a halo of 1.08 um on each side.
-Beside these two SRAMs the halo reaches x = 498.528 um and y = 1.08 um and
-113.64 um, and so covers both east corners of the ``VSS`` ring (its M9 side
-from x = 498.048 to 498.448 um, its M8 sides 0.4 um wide at y = 1.36 and
-113.39 um). The grid generator made no via at a corner under the halo and
-trimmed each M8 side back to its last via, on the ``VSS`` core strap at
-x = 484.160 um, whose east edge is 484.560 um. The ``VDD`` ring lies 0.9 um
-further out, beyond the halo, and is whole.
+The two coordinate SRAMs of the east stack stand flush with the core's east
+edge (x = 497.448 um), one on its south edge and one 0.03 um below its north
+edge. The macro grid gives every macro a halo of 1.08 um, which beside these
+two SRAMs would reach x = 498.528 um and y = 1.08 and 113.64 um, over both
+east corners of the ``VSS`` ring (its M9 side from x = 498.048 to
+498.448 um, its M8 sides 0.4 um wide at y = 1.36 and 113.39 um). The grid
+generator makes no via at a corner under a halo and trims the M8 side back
+to its last via.
 
-This was found by running the power grid stage again on release 1.0's
-floorplan with one change at a time. With the halo at 1.08 um the ``VSS``
-sides ended at 484.560 um, as in the release. With no halo, or with a halo
-of 0 on the east side alone, both sides reached 498.448 um with both corner
-vias, and the ``VSS`` strap over the east stack (x = 494.758 um) got its
-vias to them too.
+The grid is therefore built with ``macro_grid_halo_in_core`` on. Each
+macro's halo stops at the core's edge, and the macros are split into one
+macro grid for each set of halos (four on this floorplan), so no halo
+reaches the ring. Both rings are then whole from the power grid stage.
 
-Release 1.0.1 mends the ring by a metal-only ECO (stage ``12_ring_eco``)
-on release 1.0's finished database. The stage extends each M8 side of a
-ring to the far edge of both M9 sides where it stops short, and adds the
-missing corner via of the same 3 by 4 cuts as the other corners. On this
-layout that is the two ``VSS`` sides from x = 484.560 to 498.448 um and
-their two corner vias, and nothing else. The new M8 passes under the
-``VDD`` strap at x = 490.978 um and the ``VSS`` strap at x = 494.758 um
-without a via, so the ECO gives the ring its corners but not the two strap
-vias that a new grid would have. No cell, signal wire or layer below M8
-changes. ``make check-eco`` holds the ECO's layout to release 1.0's, and
-``make LAYOUT=1.0`` still builds release 1.0.
+==================================== ============================= =============================
+Supply shape                         Release 1.0.1 (ring ECO)      Release 1.1 flow
+==================================== ============================= =============================
+``VSS`` ring, M8 sides               x 1.160 to 484.560 um, and    x 1.160 to 498.448 um, one
+                                     484.560 to 498.448 um added   shape each
+                                     by the ECO
+``VSS`` ring, corner vias            4 (2 added by the ECO)        4
+``VSS`` strap at x = 494.758 um      no via to the ring            a via to each M8 side
+``VDD`` ring                         whole, 4 corner vias          the same
+Every other shape of both nets       (reference)                   the same in layer, place, size
+==================================== ============================= =============================
 
-For the next full layout, the setting ``macro_grid_halo_in_core`` stops
-each macro's halo at the core's edge (one macro grid for each set of
-halos). On release 1.0's floorplan it gave the whole ring and the two strap
-vias, and changed no other supply shape. It is off in releases 1.0 and
-1.0.1, whose grid the stage must rebuild as it was.
+The new vias to the strap over the east stack are of the same kind as those
+of every other strap (3 by 7 cuts). The comparison covers every special
+shape and via of both nets in the two finished databases (run
+repair-extraction-1). The power grid stage's own check finds every shape of both nets connected.
+Release 1.0.1 mended the same corners by a metal-only ECO on release 1.0's
+finished database (ring ECO run record). That stage and its comparison
+belong to commit cd76692, from which release 1.0.1 is still built.
+
+The drop check feeds each net at its M9 pin shapes, whose count (45 on
+``VDD``, 44 on ``VSS``) and places are unchanged, so the drop figures of
+release 1.0.1 are expected to hold for the same power. Sign-off's ``ir``
+and ``grid`` checks were not run on the release 1.1 layout.
 
 Clock tree
 ----------
@@ -422,11 +421,20 @@ at FF                                   time of 50 ps at every corner, so 20% of
 Setup at SS                   5 ps      the same flat-timing allowance as for hold
 ============================= ========= =================================================
 
-The flow repairs to these margins in its own extraction. An SRAM clock pin
-gets a hold uncertainty of 18 ps while timing is repaired (8 ps plus the
-10 ps that the SRAM keeps beyond the register margin), and the repair adds
-5 ps everywhere. Sign-off reads the block with the constraints alone, so
-its slack should show at least these margins.
+The flow repairs to these margins on the extraction that sign-off reads.
+After detailed routing the repair stage writes the layout as a DEF, has
+OpenROAD extract it with the kit's rules (``flow/extract.tcl``, the same
+commands as sign-off's extraction), and reads the SPEF once for each
+scene, so that each corner reduces the wires with its own libraries. An
+SRAM clock pin gets a hold uncertainty of 18 ps while timing is repaired
+(8 ps plus the 10 ps that the SRAM keeps beyond the register margin), and
+the repair adds 5 ps everywhere. The repair's changes are then routed and
+the whole layout is extracted again, because the nets that the repair
+touched are timed on estimates until they are. The finish stage extracts
+``build/flow/final.def`` into ``build/flow/final.spef``, which its own
+report, ``make check-flow``, ``make flow-reports`` and ``make views``
+read. Sign-off reads the block with the constraints alone, so its slack
+should show at least these margins.
 
 The SRAM clocks were checked before the margin was set. At FF the SRAM
 clock pins arrive within 10 ps of the mean of the registers that launch into
@@ -437,26 +445,29 @@ arrived 34 ps later with derates, so the tree is balanced and the SRAM's own
 50 ps hold time is what the data path must cover. Hold buffers on the data
 pins are therefore the repair, not a change to the tree.
 
-The flow's own setup figure is pessimistic against sign-off's. On route-4
-(release-1) the worst setup slack at SS in ``func`` is +5.1 ps in the
-flow's final report and +14.5 ps at sign-off. The cause is the extraction.
-From the same rules file, the router's extractor reads 9.8% more wire
-capacitance than OpenRCX, which sign-off runs (182.3 against 166.0 pF over
-all nets), and the data-path cells are slower for it. Timed in OpenSTA, the
-block reads +5.1 ps on the router's parasitics and +14.5 ps on sign-off's.
-Both extractions count the via resistance. The router's timer also adds
-delay to gates whose inputs switch together, up to 6 ps on a few encoder
-paths. The clock arrivals, reconvergence credit, derates and sign-off's
-library copies move no register path by more than 1.6 ps. You should trust
-sign-off's figure, because it is the one that signs the block off, and the
-flow's extraction commands give it exactly when OpenROAD runs them. A
-register path that the post-route repair leaves at its 5 ps margin stands
-at 8 to 16 ps at sign-off, so the repair works on paths that sign-off
-already passes. Port paths are the exception. The flow picks the register
-that port budgets count from before it extracts, and reads the
-``bb_req_id`` paths up to 2 ps better than sign-off, which the margin
-covers. The setup correlation run record (setup-correlation-1) gives every
-endpoint.
+Up to release 1.0.1 the flow extracted in the router, whose extractor reads
+9.8% more wire capacitance than OpenRCX from the same rules. Its final
+report read +5.1 ps of setup at SS where sign-off read +14.5 ps, so a
+register path left at the 5 ps margin stood at 8 to 16 ps at sign-off
+(setup correlation run record). The router's timer also adds delay where
+several inputs of one gate switch together, which OpenSTA does not, and the
+flow turns that off wherever it times a routed layout (``tools/``). On
+release 1.0.1's repaired database the flow's finish stage now gives the
+figures below, and its SPEF equals sign-off's below the header (run
+repair-extraction-1).
+
+================================ ============ ============
+Worst slack (ps)                 Flow         Sign-off
+================================ ============ ============
+Setup, ``func``, SS              +14.472      +14.502
+Hold, ``func``, FF               +8.093       +8.090
+Setup, ``shift``, SS             +2200.363    +2200.048
+Hold, ``shift``, FF              +8.093       +8.090
+================================ ============ ============
+
+The margins stay as derived above. They now count on sign-off's figures,
+so a path that the repair leaves at its margin stands at that margin at
+sign-off.
 
 Scan
 ----
