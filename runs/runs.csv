@@ -28,3 +28,5 @@ drc-draws-3,2026-12-25,93ca241,sign-off,,,,,0,,,"--only drc on release 1.0.1's G
 signoff-3,2026-12-25,93ca241,sign-off,+14.5,0,+8.1,0,0,24015,152900,"make signoff RECORD=1 SIGNOFF_JOBS=8 on a clean clone (release 1.0.1), 1 h 59 min: SIGNOFF PASS, 28 checks pass, lock N/A outside the project folder; frozen 24 of 24, goals 8 of 8; drop 1.47% VSS, 1.40% VDD as before the ECO; record unchanged"
 ci-8,2026-12-25,60bad31,GDS,+5.1,0,+8.1,0,0,,124673,"make ci on a clean clone, 33.4 min beside release-2, passed; flow's own extraction; cells are synthesized cells"
 release-2,2026-12-25,cd76692,sign-off,+14.5,0,+8.1,0,0,24015,152900,"release 1.0.1: make signoff RELEASE=1 SIGNOFF_JOBS=8 on a clean clone beside the project, 1 h 57 min: SIGNOFF PASS with the release bars, 30 checks pass (lock, frozen 24 of 24, goals 8 of 8, record 17 of 17); release 1.0 GDS byte for byte, 1.0.1 GDS sha1 e403f383; views built and checked with the shift models"
+repair-extraction-1,2026-12-25,0f475dd,finish,+14.5,0,+8.1,,0,24015,152900,"finish stage on release 1.0.1's repaired database with OpenROAD's extraction: final.spef equals signoff-3's SPEF; setup +14.472 ps at SS against sign-off's +14.502, hold +8.093 at FF against +8.090; the repair on 1.0.1's routed database added 3930 hold buffers, 229.21 um2 (release 3929, 229.17 um2)"
+repair-extraction-1-flow,2026-12-25,99229a3,GDS,+14.2,0,+8.1,0,0,24015,152901,"make flow-final flow-reports check-flow check-floorplan at FLOW_THREADS=4 from the floorplan on the 1.0.1 netlist, macro_grid_halo_in_core on: 15 min, every check passes; setup +14.2 in check-flow, +14.5 in the finish stage; repair 3930 hold buffers; both rings whole, VSS strap at x 494.758 joined to the ring; views built and checked; sign-off not run"
