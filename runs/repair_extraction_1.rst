@@ -64,6 +64,28 @@ sign-off does, gives the same +14.472 ps. Without the timing hook the
 four-scene session read +13.083 ps, because the router then adds delay
 where the inputs of one gate switch together. TT was not compared.
 
+``make setup-correlation`` now takes the flow's side from the finish
+stage's SPEF and times the router's sessions with the hook. Run on the same
+finished database and signoff-3's output, its two lists of the 20 worst
+setup endpoints are the same 20, and every endpoint's worst path agrees
+with sign-off's within 0.1 ps. Its table, in part:
+
+.. code-block:: text
+
+   Worst setup slack: flow 14.5 ps, sign-off 14.5 ps, difference 0.0 ps
+     flow: 14.47 ps
+     router_flow_rc: 14.47 ps
+     opensta_flow_rc: 14.50 ps
+     opensta_signoff_rc: 14.50 ps
+     signoff: 14.50 ps
+     router_signoff_rc: 14.47 ps
+     opensta_extraction: 14.50 ps
+   every net (157785): capacitance 166.0 pF in the flow's, 166.0 pF in sign-off's (+0.0%), per net median +0.0%; resistance 51.45 and 51.45 Mohm (+0.0%)
+
+The last 0.03 ps on the worst path is the router's timer against OpenSTA on
+the same SPEF. The port budgets still count from different registers in the
+router and in OpenSTA, which moves the ``bb_*`` paths by 0.1 ps or less.
+
 The repair on release 1.0.1's routed database
 ---------------------------------------------
 

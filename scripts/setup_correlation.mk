@@ -8,7 +8,7 @@ CORRELATION_LAYOUT_DB := $(FLOW_DIR)/11_finish.odb
 CORRELATION_LAYOUT_DEF := $(FLOW_DIR)/final.def
 CORRELATION_SIGNOFF_SPEF := $(CORRELATION_SIGNOFF)/parasitics/SS.spef
 CORRELATION_SIGNOFF_LIBERTY := $(CORRELATION_SIGNOFF)/liberty
-CORRELATION_FLOW_SPEF := $(CORRELATION_DIR)/flow.spef
+CORRELATION_FLOW_SPEF := $(FLOW_DIR)/final.spef
 
 # Run one timing session: label, timer, loading order (flow or signoff), layout, parasitics, library copies
 # (or none), pairs (or none) and, for an extraction, where its SPEF goes
@@ -17,16 +17,17 @@ define correlation_session
 @echo "Timing session $(1)"
 @CORRELATION_LABEL=$(1) CORRELATION_ORDER=$(3) CORRELATION_LAYOUT=$(4) CORRELATION_PARASITICS=$(5) \
   CORRELATION_LIBERTY=$(6) CORRELATION_PAIRS=$(7) CORRELATION_SPEF_OUT=$(8) CORRELATION_OUT=$@ \
+  CORRELATION_HOOK=$(if $(filter $(PNR),$(2)),$(FLOW_TIMING_HOOK),none) \
   $(2) -exit -no_splash -threads $(CORRELATION_THREADS) $(CORRELATION_SCRIPT) > $@.log 2>&1 \
   || { tail -20 $@.log; exit 1; }
 @grep -E "^(Taking|Tracing|Wrote)" $@.log
 endef
 
-# The worst endpoints of both sides, from the flow's own extraction and from sign-off's parasitics and libraries
+# The worst endpoints of both sides, from the finish stage's extraction and from sign-off's parasitics and libraries
 # The sessions read the final layout and sign-off's output as they stand and never rebuild them, so that a
 # stamp of the flow cannot start the layout again. A missing file stops the session.
 $(CORRELATION_DIR)/flow_worst.tsv: $(CORRELATION_SCRIPT)
-	$(call correlation_session,flow,$(PNR),flow,$(CORRELATION_LAYOUT_DB),extraction,none,none,$(CORRELATION_FLOW_SPEF))
+	$(call correlation_session,flow,$(PNR),flow,$(CORRELATION_LAYOUT_DB),$(CORRELATION_FLOW_SPEF),none,none)
 
 $(CORRELATION_DIR)/signoff_worst.tsv: $(CORRELATION_SCRIPT)
 	$(call correlation_session,signoff,$(OPENROAD),signoff,$(CORRELATION_LAYOUT_DEF),$(CORRELATION_SIGNOFF_SPEF),$(CORRELATION_SIGNOFF_LIBERTY),none)
@@ -37,8 +38,6 @@ $(CORRELATION_DIR)/pairs.txt: $(CORRELATION_DIR)/flow_worst.tsv $(CORRELATION_DI
 	  --signoff-report $(CORRELATION_SIGNOFF)/timing/func/SS/setup.rpt --out $@
 
 # Each endpoint in seven sessions, one input swapped at a time between neighbours of the chain
-# The flow's session reads the SPEF that the first session extracted, which the flow's own extraction
-# reproduces exactly.
 CORRELATION_PAIRS := $(CORRELATION_DIR)/pairs.txt
 
 $(CORRELATION_DIR)/flow.tsv: $(CORRELATION_PAIRS)
@@ -59,7 +58,7 @@ $(CORRELATION_DIR)/opensta_signoff_rc.tsv: $(CORRELATION_PAIRS)
 $(CORRELATION_DIR)/signoff.tsv: $(CORRELATION_PAIRS)
 	$(call correlation_session,signoff,$(OPENROAD),signoff,$(CORRELATION_LAYOUT_DEF),$(CORRELATION_SIGNOFF_SPEF),$(CORRELATION_SIGNOFF_LIBERTY),$(CORRELATION_PAIRS))
 
-# The flow's own extraction commands in OpenROAD
+# The flow's extraction commands run again in OpenROAD
 $(CORRELATION_DIR)/opensta_extraction.tsv: $(CORRELATION_PAIRS)
 	$(call correlation_session,opensta_extraction,$(OPENROAD),signoff,$(CORRELATION_LAYOUT_DEF),extraction,none,$(CORRELATION_PAIRS),$@.spef)
 

@@ -250,7 +250,13 @@ if {[catch {
     }
   }
 
-  # Extract the routed wires the way the flow does
+  # Time as the flow does where the session runs in the router
+  set hook [setting CORRELATION_HOOK none]
+  if {$hook ne "none"} {
+    source [need_file $hook]
+  }
+
+  # Extract the routed wires in the session's own tool
   if {$parasitics eq "extraction"} {
     source $rc_script
     set spef_file [setting CORRELATION_SPEF_OUT $out_file.spef]
@@ -263,11 +269,14 @@ if {[catch {
 
   # Read the constraints and the wires in the order of each side
   # The port budgets pick their reference register from the wires that are loaded when the constraints are
-  # read. The flow reads the constraints before it extracts, and sign-off reads its parasitics before and
-  # after the constraints, so the two can count the ports from different registers.
+  # read. The flow reads the wires for each scene and then the constraints, and so picks the register nearest
+  # the mean at both corners. Sign-off reads its parasitics before and after the constraints at one corner, so
+  # the two can count the ports from different registers.
   if {$order eq "flow"} {
+    foreach {scene mode corner} $timing_scenes {
+      read_spef -corner $scene $spef_file
+    }
     reread_constraints
-    read_spef $spef_file
   } else {
     set ::clock_tree_built 1
     read_spef $spef_file
