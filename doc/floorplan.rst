@@ -467,7 +467,12 @@ Hold, ``shift``, FF              +8.093       +8.090
 
 The margins stay as derived above. They now count on sign-off's figures,
 so a path that the repair leaves at its margin stands at that margin at
-sign-off.
+sign-off. Port paths are the exception. The repair and the finish stage
+load both corners in one session, so their port budgets count from the
+register nearest the mean clock arrival at both corners, and on the first
+release 1.1 layout they read a ``bb_*`` path 0.9 ps better than a session
+at SS alone. ``make check-flow`` loads one corner at a time, as sign-off
+does, and its setup figure is the one to compare with sign-off's.
 
 Scan
 ----
