@@ -467,12 +467,12 @@ Hold, ``shift``, FF              +8.093       +8.090
 
 The margins stay as derived above. They now count on sign-off's figures,
 so a path that the repair leaves at its margin stands at that margin at
-sign-off. Port paths are the exception. The repair and the finish stage
-load both corners in one session, so their port budgets count from the
-register nearest the mean clock arrival at both corners, and on the first
-release 1.1 layout they read a ``bb_*`` path 0.9 ps better than a session
-at SS alone. ``make check-flow`` loads one corner at a time, as sign-off
-does, and its setup figure is the one to compare with sign-off's.
+sign-off. Port paths are the exception. Their budgets count from the
+register nearest the mean clock arrival, which each timing session picks
+for itself. The repair and the finish stage load both corners together,
+and ``make check-flow`` loads one at a time, so on the first release 1.1
+layout the worst ``bb_*`` path read 0.6 ps better in the repair and 0.3 ps
+worse in ``make check-flow`` than in OpenSTA loaded as sign-off loads.
 
 Scan
 ----

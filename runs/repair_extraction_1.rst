@@ -138,18 +138,30 @@ SLVT share                          15.3%          15.3%
 ``clk`` skew at SS                  29.3 ps        29.1 ps
 =================================== ============== ================
 
-The two setup figures of this run differ on one port path. ``make
-check-flow`` loads one corner at a time, as sign-off does, and its port
-budgets count from the register nearest the mean clock arrival at SS. The
-repair and finish stages load SS and FF together, and then count from the
-register nearest the mean at both. On this layout the two references
-differ by 0.9 ps of clock latency (393.350 against 392.471 ps at SS). The
-worst path of check-flow is then ``bb_rsp_ready`` to
-``u_bb_port.read_pointer[2]`` at +14.173 ps, which the finish stage reads
-as +15.052 ps, and the finish stage's worst is +14.469 ps on
-``u_encoder.partials[142]``. The check-flow figure is the one to compare
-with sign-off, and the repair can see port paths up to about 1 ps better
-than sign-off will, which the 5 ps margin covers.
+The two setup figures of this run differ on one port path, because the
+port budgets count from the register nearest the mean clock arrival, and
+each session picks its own. ``make check-flow`` loads one corner at a time
+and reads the SPEF before the constraints, as sign-off does, but the
+router still picks another register than OpenSTA. The repair and finish
+stages load SS and FF together and pick the register nearest the mean at
+both. OpenSTA in OpenROAD, loaded as sign-off loads and reading the flow's
+``final.spef`` (the correlation script's sign-off order, with the kit's
+libraries), stands in for sign-off on this layout:
+
+=============================== ============== ==================================
+Session                         Worst (ps)     Worst path
+=============================== ============== ==================================
+``make check-flow``             +14.173        ``bb_rsp_ready`` to
+                                               ``u_bb_port.read_pointer[2]``
+Finish stage                    +14.469        ``u_encoder.partials[142]``
+                                               (+15.052 on the port path)
+OpenSTA as sign-off loads       +14.480        the port path (+14.499 on
+                                               ``u_encoder.partials[142]``)
+=============================== ============== ==================================
+
+Both flow figures lie within 0.4 ps of OpenSTA's. The port path reads
+0.3 ps worse in check-flow and 0.6 ps better in the repair's own loading,
+which the 5 ps margin covers.
 
 The clock figures are those of ``make flow-reports``, on the router's
 extraction in release 1.0.1 and on OpenROAD's now. The tree is the same,
