@@ -187,8 +187,8 @@ Both lists hold 169,399 shapes and vias. They differ only here:
 Both rings are closed with four corner vias each, and the ``VSS`` strap over
 the east stack meets both M8 sides of its ring through a via of the same
 kind as every other strap. By layer the two nets carry the same number of
-shapes and the same area on M1, M2, M5, M6, M8 and M9, but for the two
-fewer ``VSS`` M8 shapes. The power grid stage's own check found every shape
+shapes and the same area on M1, M2, M5, M6, M8 and M9, and the same vias,
+but for the two fewer ``VSS`` M8 shapes and the two more ``VSS`` V8 vias. The power grid stage's own check found every shape
 of both nets connected, and the flow summary counts no unconnected supply
 pin and no failed net.
 
@@ -209,8 +209,8 @@ DRC figures for release 1.1 are not known. The drop check feeds each net at
 its M9 pins, which are unchanged, so its figures should stay at release
 1.0.1's (1.40% on ``VDD``, 1.47% on ``VSS`` at 54.1 mW). Its ``VSS`` report
 near the east stack (x above 484 um, y = 1.36 and 113.39 um) is where the
-change lies. The new power goal (``power_mw`` at most
-48.7) was not judged, and release 1.0.1's netlist reads 54.13 mW, so it
+change lies. The new power goal (``power_mw`` at most 48.7) was not
+judged, and release 1.0.1's netlist reads 54.13 mW, so it
 will fail until the power work of release 1.1 lands. The figures of the
 router's repair on SPEF parasitics come from scratch sessions that were not
 kept.
