@@ -7,7 +7,7 @@ FLOW_SHIFT_SDC ?= constraints/vfe_shift.sdc
 FLOW_THREADS ?= 8
 OPENROAD ?= openroad
 
-export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC
+export FLOW_DIR FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC OPENROAD
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 FLOW_SDC_SOURCES := $(FLOW_SDC) $(wildcard constraints/vfe_common.sdc)
@@ -17,10 +17,10 @@ FLOW_PICTURE := runs/layout_placed.png
 .PHONY: flow-floorplan flow-place flow-picture flow-walls check-floorplan check-floorplan-selftest FORCE
 .PHONY: flow-cts flow-route flow-eco flow-final flow-gds flow-reports flow-picture-routed
 
-# Rewrite a stamp only when the content of its inputs or the router's version has changed
+# Rewrite a stamp only when the content of its inputs, the router's version or the extractor's has changed
 define flow_stamp
 @mkdir -p $(@D)/logs
-@{ sha256sum $(filter-out FORCE,$^); $(PNR) -version; } > $@.new
+@{ sha256sum $(filter-out FORCE,$^); $(PNR) -version; $(OPENROAD) -version; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(@F)) changed"; fi
 endef
 
@@ -54,8 +54,11 @@ $(eval $(call flow_stage,6_detail_place,5_scan_stitch))
 $(eval $(call flow_stage,7_clock_tree,6_detail_place,$(FLOW_SHIFT_SDC)))
 $(eval $(call flow_stage,8_global_route,7_clock_tree,$(FLOW_SHIFT_SDC)))
 $(eval $(call flow_stage,9_detail_route,8_global_route,$(FLOW_SHIFT_SDC)))
-$(eval $(call flow_stage,10_eco,9_detail_route,$(FLOW_SHIFT_SDC)))
-$(eval $(call flow_stage,11_finish,10_eco,$(FLOW_SHIFT_SDC)))
+# The post-route stages time the layout on OpenROAD's extraction
+FLOW_EXTRACTION := flow/parasitics.tcl flow/extract.tcl $(PNR_TIMING_HOOK)
+
+$(eval $(call flow_stage,10_eco,9_detail_route,$(FLOW_SHIFT_SDC) $(FLOW_EXTRACTION)))
+$(eval $(call flow_stage,11_finish,10_eco,$(FLOW_SHIFT_SDC) $(FLOW_EXTRACTION)))
 
 $(FLOW_PLACED_DEF): $(FLOW_DIR)/6_detail_place.odb ;
 
@@ -69,31 +72,17 @@ flow-route: $(FLOW_DIR)/9_detail_route.odb
 
 flow-eco: $(FLOW_DIR)/10_eco.odb
 
-# Ring ECO: release 1.0's finished database with the missing corners of the VSS ring, in metal alone
-$(eval $(call flow_stage,12_ring_eco,11_finish))
-
-# Layout of each release: 1.0 ends at the finish stage, and 1.0.1 adds the ring ECO on that database
-LAYOUT ?= 1.0.1
-FINISH_DIR := $(FLOW_DIR)
-ECO_DIR := $(FLOW_DIR)/eco
-
-$(FINISH_DIR)/final.def $(FINISH_DIR)/final.v: $(FLOW_DIR)/11_finish.odb ;
-$(ECO_DIR)/final.def $(ECO_DIR)/final.v: $(FLOW_DIR)/12_ring_eco.odb ;
-
-ifeq ($(LAYOUT),1.0)
+# Final layout, its netlist and its extraction
 FLOW_FINAL_DB := $(FLOW_DIR)/11_finish.odb
-FLOW_LAYOUT_DIR := $(FINISH_DIR)
-else ifeq ($(LAYOUT),1.0.1)
-FLOW_FINAL_DB := $(FLOW_DIR)/12_ring_eco.odb
-FLOW_LAYOUT_DIR := $(ECO_DIR)
-else
-$(error LAYOUT must be 1.0 or 1.0.1)
-endif
-FLOW_FINAL_DEF := $(FLOW_LAYOUT_DIR)/final.def
-FLOW_FINAL_NETLIST := $(FLOW_LAYOUT_DIR)/final.v
-FLOW_GDS := $(FLOW_LAYOUT_DIR)/final.gds
+FLOW_LAYOUT_DIR := $(FLOW_DIR)
+FLOW_FINAL_DEF := $(FLOW_DIR)/final.def
+FLOW_FINAL_NETLIST := $(FLOW_DIR)/final.v
+FLOW_FINAL_SPEF := $(FLOW_DIR)/final.spef
+FLOW_GDS := $(FLOW_DIR)/final.gds
 
-flow-final: $(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST)
+$(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST) $(FLOW_FINAL_SPEF): $(FLOW_FINAL_DB) ;
+
+flow-final: $(FLOW_FINAL_DEF) $(FLOW_FINAL_NETLIST) $(FLOW_FINAL_SPEF)
 
 # GDS: the routed DEF with the kit's cell layouts, the SRAMs as black boxes
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
@@ -114,48 +103,15 @@ $(1)/final.gds: $(1)/gds.stamp
 	  --black-box 'fakeram.*' --out $$@ > $(1)/merge_gds.log 2>&1 || { tail -20 $(1)/merge_gds.log; exit 1; }
 	@tail -1 $(1)/merge_gds.log
 endef
-$(eval $(call gds_merge,$(FINISH_DIR)))
-$(eval $(call gds_merge,$(ECO_DIR)))
+$(eval $(call gds_merge,$(FLOW_DIR)))
 
 flow-gds: $(FLOW_GDS)
 
-# The ECO changes metal alone: the same netlist, instances, signal wires and cell layers as release 1.0, with
-# only the supply layers M8, V8 and M9 changed
-ECO_LAYERS := M8,V8,M9
-ECO_COMPARE = $(PYTHON) scripts/compare_metal_only.py --before $(FINISH_DIR)/final.gds --before-def $(FINISH_DIR)/final.def \
-  --top $(TOP) --tech $(KIT_DIR)/KLayout/asap7.lyt --allow $(ECO_LAYERS)
-
-.PHONY: check-eco check-eco-selftest
-check-eco: $(FINISH_DIR)/final.gds $(ECO_DIR)/final.gds $(FINISH_DIR)/final.v $(ECO_DIR)/final.v
-	@cmp $(FINISH_DIR)/final.v $(ECO_DIR)/final.v && echo "PASS: the ECO's netlist is release 1.0's" \
-	  || { echo "FAIL: the ECO's netlist differs from release 1.0's"; exit 1; }
-	$(ECO_COMPARE) --after $(ECO_DIR)/final.gds --after-def $(ECO_DIR)/final.def > $(ECO_DIR)/compare.log 2>&1; \
-	  status=$$?; cat $(ECO_DIR)/compare.log; exit $$status
-
-# Move one cell by a site, and draw one M1 box, so the comparison must fail on each for its own reason
-ECO_SPOILED := moved_cell:DEF_instances moved_cell:top_instances m1_shape:top_shapes
-check-eco-selftest: $(FINISH_DIR)/final.gds $(ECO_DIR)/final.gds
-	@mkdir -p $(ECO_DIR)/selftest
-	@for spoil in moved_cell m1_shape; do \
-	  $(PYTHON) scripts/spoil_layout.py --gds $(ECO_DIR)/final.gds --def $(ECO_DIR)/final.def --top $(TOP) --spoil $$spoil \
-	    --out-gds $(ECO_DIR)/selftest/$$spoil.gds --out-def $(ECO_DIR)/selftest/$$spoil.def || exit 1; \
-	  if $(ECO_COMPARE) --after $(ECO_DIR)/selftest/$$spoil.gds --after-def $(ECO_DIR)/selftest/$$spoil.def \
-	    > $(ECO_DIR)/selftest/$$spoil.log 2>&1; then \
-	    echo "check-eco-selftest: FAIL (the $$spoil layout passed)"; exit 1; \
-	  fi; \
-	done
-	@for case in $(ECO_SPOILED); do \
-	  spoil=$${case%%:*}; check=$$(echo $${case##*:} | tr _ ' '); \
-	  grep "^FAIL $$check" $(ECO_DIR)/selftest/$$spoil.log \
-	    || { echo "check-eco-selftest: FAIL (the $$spoil layout did not fail on $$check)"; exit 1; }; \
-	done
-	@echo "check-eco-selftest: PASS (the moved cell and the M1 box were caught)"
-
 # Clock trees at each corner, cell mix and utilization, all on the extracted final layout
-flow-reports: $(FLOW_FINAL_DB)
+flow-reports: $(FLOW_FINAL_DB) $(FLOW_FINAL_SPEF)
 	@status=0; for corner in slow fast typical; do \
 	  echo "Clock report at the $$corner corner"; \
-	  REPORT_DB=$(FLOW_FINAL_DB) REPORT_CORNER=$$corner REPORT_PARASITICS=extraction \
+	  REPORT_DB=$(FLOW_FINAL_DB) REPORT_CORNER=$$corner REPORT_PARASITICS=$(FLOW_FINAL_SPEF) \
 	    REPORT_OUT=$(FLOW_DIR)/reports/clock_$$corner.txt \
 	    $(PNR) -exit -no_splash -threads $(FLOW_THREADS) scripts/clock_report.tcl \
 	    > $(FLOW_DIR)/logs/clock_$$corner.log 2>&1 || status=1; \
