@@ -81,6 +81,7 @@ module hash_insert #(
   ) valid_bits (
     .clk         (clk),
     .rst         (rst),
+    .scan_en     (scan_en),
     .clear       (clear_copies[7:0]),
     .set_valid   (set_valid),
     .set_slot    (set_slot),

@@ -4,6 +4,7 @@ module hash_valid_bits #(
 ) (
   input  wire                clk,
   input  wire                rst,
+  input  wire                scan_en,
   input  wire [7:0]          clear,
   input  wire [LANES-1:0]    set_valid,
   input  wire [10*LANES-1:0] set_slot,
@@ -11,10 +12,17 @@ module hash_valid_bits #(
   output wire [LANES-1:0]    lookup_bit
 );
 
-  reg     [1023:0] valid;
-  reg     [1023:0] set_mask;
-  integer          lane;
-  integer          slot;
+  localparam GROUPS = 32;
+  localparam GROUP_BITS = 1024 / GROUPS;
+
+  // Each group writes its own slice of the bits on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
+  reg     [1023:0]     valid;
+  /* verilator lint_on MULTIDRIVEN */
+  reg     [1023:0]     set_mask;
+  reg     [GROUPS-1:0] group_set;
+  integer              lane;
+  integer              group_index;
 
   // Decode the inserts of the previous cycle
   always @(*) begin
@@ -26,16 +34,42 @@ module hash_valid_bits #(
     end
   end
 
-  // Each clear copy drives one eighth of the bits
-  always @(posedge clk) begin
-    if (rst) begin
-      valid <= 1024'd0;
-    end else begin
-      for (slot = 0; slot < 1024; slot = slot + 1) begin
-        valid[slot] <= ~clear[slot / 128] & (valid[slot] | set_mask[slot]);
+  // Decode the groups from the upper slot bits alone, to keep the enables short
+  always @(*) begin
+    group_set = {GROUPS{1'b0}};
+    for (group_index = 0; group_index < GROUPS; group_index = group_index + 1) begin
+      for (lane = 0; lane < LANES; lane = lane + 1) begin
+        if (set_valid[lane] && set_slot[10*lane+5 +: 5] == group_index[4:0]) begin
+          group_set[group_index] = 1'b1;
+        end
       end
     end
   end
+
+  // Clock each group of 32 bits only for an insert, its clear copy or the reset.
+  // Each clear copy drives four groups, one eighth of the bits.
+  genvar group;
+  generate
+    for (group = 0; group < GROUPS; group = group + 1) begin : bit_group
+      wire group_clk;
+
+      clock_gate gate (
+        .clk         (clk),
+        .enable      (group_set[group] | clear[group / 4] | rst),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk)
+      );
+
+      always @(posedge group_clk) begin
+        if (rst) begin
+          valid[GROUP_BITS*group +: GROUP_BITS] <= {GROUP_BITS{1'b0}};
+        end else begin
+          valid[GROUP_BITS*group +: GROUP_BITS] <= {GROUP_BITS{~clear[group / 4]}} &
+                                                   (valid[GROUP_BITS*group +: GROUP_BITS] | set_mask[GROUP_BITS*group +: GROUP_BITS]);
+        end
+      end
+    end
+  endgenerate
 
   genvar port;
   generate
