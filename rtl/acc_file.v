@@ -425,7 +425,10 @@ module acc_file #(
 
   wire [1:0] fill_issue_sram = {fill_issue_set, fill_issue_id[0]};
 
+  // Each group of flags writes its own slice on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   reg  [1023:0]          written;
+  /* verilator lint_on MULTIDRIVEN */
   reg  [SLOTS-1:0]       buffer_set;
   reg  [9*SLOTS-1:0]     buffer_id;
   reg                    write_valid;
@@ -786,6 +789,7 @@ module acc_file #(
   // Written-back flags, set when the write is issued and cleared when a sector takes the set
   wire [1:0]    flag_clear = {rst | (sector_start & sector_start_set), rst | (sector_start & ~sector_start_set)};
   reg  [1023:0] flag_set;
+  reg  [31:0]   flag_group_set;
   integer       flag;
 
   always @* begin
@@ -794,10 +798,33 @@ module acc_file #(
     end
   end
 
-  always @(posedge clk) begin
-    written[511:0] <= (written[511:0] | flag_set[511:0]) & {512{~flag_clear[0]}};
-    written[1023:512] <= (written[1023:512] | flag_set[1023:512]) & {512{~flag_clear[1]}};
+  // Decode the group of 32 flags from the upper bits of the write alone, to keep the enables short
+  always @* begin
+    for (flag = 0; flag < 32; flag = flag + 1) begin
+      flag_group_set[flag] = write_valid & ({write_sram[1], write_id[8:5]} == flag[4:0]);
+    end
   end
+
+  // Clock each group only for a write into it or its set's clear, which carries the reset.
+  // Groups 0 to 15 hold set 0 and groups 16 to 31 set 1.
+  genvar flag_group;
+  generate
+    for (flag_group = 0; flag_group < 32; flag_group = flag_group + 1) begin : written_group
+      wire group_clk;
+
+      clock_gate gate (
+        .clk         (clk),
+        .enable      (flag_group_set[flag_group] | flag_clear[flag_group / 16]),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk)
+      );
+
+      always @(posedge group_clk) begin
+        written[32*flag_group +: 32] <= (written[32*flag_group +: 32] | flag_set[32*flag_group +: 32]) &
+                                        {32{~flag_clear[flag_group / 16]}};
+      end
+    end
+  endgenerate
 
   // Record SRAMs, set s even IDs at 2s and odd IDs at 2s+1
   wire [95:0] write_record = buffer_data[96*write_slot +: 96];
