@@ -76,8 +76,11 @@ module acc_file #(
   // Entry tags and state
   reg  [ENTRIES-1:0]     entry_valid;
   reg  [ENTRIES-1:0]     fill_pending;
+  // Each entry writes its own tag on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   reg  [ENTRIES-1:0]     tag_set;
   reg  [9*ENTRIES-1:0]   tag_id;
+  /* verilator lint_on MULTIDRIVEN */
   wire [96*ENTRIES-1:0]  entry_data;
   reg  [1:0]             flushing;
 
@@ -699,13 +702,27 @@ module acc_file #(
         end
       end
     end
-    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
-      if (allocate && victim[entry]) begin
-        tag_set[entry] <= head_set;
-        tag_id[9*entry +: 9] <= miss_id;
+  end
+
+  // Clock each entry's tag only when the entry is allocated. Tags take no reset, since entry_valid covers them.
+  genvar tag_entry;
+  generate
+    for (tag_entry = 0; tag_entry < ENTRIES; tag_entry = tag_entry + 1) begin : entry_tag
+      wire tag_clk;
+
+      clock_gate gate (
+        .clk         (clk),
+        .enable      (allocate & victim[tag_entry]),
+        .test_enable (scan_en),
+        .gated_clk   (tag_clk)
+      );
+
+      always @(posedge tag_clk) begin
+        tag_set[tag_entry] <= head_set;
+        tag_id[9*tag_entry +: 9] <= miss_id;
       end
     end
-  end
+  endgenerate
 
   // Write-back buffer, written to the SRAMs in order
   reg  [SLOTS-1:0]       buffer_ready;
