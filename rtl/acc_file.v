@@ -376,14 +376,15 @@ module acc_file #(
   // Fill requests, one for every allocation
   wire                   fill_issue_done;
   reg                    fill_issue_valid;
+  /* verilator lint_off MULTIDRIVEN */
   reg  [4*ENTRIES-1:0]   request_entry;
+  /* verilator lint_on MULTIDRIVEN */
   reg  [4:0]             request_head;
   reg  [4:0]             request_tail;
 
   wire request_waiting = request_head != request_tail;
   wire request_pop = request_waiting & (~fill_issue_valid | fill_issue_done);
   wire [3:0] request_index = request_entry[4*request_head[3:0] +: 4];
-  integer    request_slot;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -397,16 +398,34 @@ module acc_file #(
         request_head <= request_head + 5'd1;
       end
     end
+  end
 
-    // Decode the tail into a write enable per slot. Yosys turns an indexed
-    // part-select write into a shift by a negative amount, which Verilator
-    // evaluates wrongly in the mutants check.
-    for (request_slot = 0; request_slot < ENTRIES; request_slot = request_slot + 1) begin
-      if (allocate && request_tail[3:0] == request_slot[3:0]) begin
-        request_entry[4*request_slot +: 4] <= entry_index(victim);
+  // Clock the request queue in four groups of four slots, each only when an allocation writes into it
+  genvar request_group;
+  generate
+    for (request_group = 0; request_group < 4; request_group = request_group + 1) begin : request_quarter
+      wire    quarter_clk;
+      integer slot_index;
+
+      clock_gate gate (
+        .clk         (clk),
+        .enable      (allocate & (request_tail[3:2] == request_group)),
+        .test_enable (scan_en),
+        .gated_clk   (quarter_clk)
+      );
+
+      // Decode the tail into a write enable per slot. Yosys turns an indexed
+      // part-select write into a shift by a negative amount, which Verilator
+      // evaluates wrongly in the mutants check.
+      always @(posedge quarter_clk) begin
+        for (slot_index = 4 * request_group; slot_index < 4 * request_group + 4; slot_index = slot_index + 1) begin
+          if (request_tail[3:0] == slot_index[3:0]) begin
+            request_entry[4*slot_index +: 4] <= entry_index(victim);
+          end
+        end
       end
     end
-  end
+  endgenerate
 
   // Look up the fill source of the oldest request
   reg  [3:0]             fill_issue_entry;
@@ -432,8 +451,10 @@ module acc_file #(
   /* verilator lint_off MULTIDRIVEN */
   reg  [1023:0]          written;
   /* verilator lint_on MULTIDRIVEN */
+  /* verilator lint_off MULTIDRIVEN */
   reg  [SLOTS-1:0]       buffer_set;
   reg  [9*SLOTS-1:0]     buffer_id;
+  /* verilator lint_on MULTIDRIVEN */
   reg                    write_valid;
   reg  [1:0]             write_slot;
 
@@ -464,7 +485,9 @@ module acc_file #(
 
   reg  [FILLS-1:0]       fill_busy;
   reg  [FILLS-1:0]       fill_ready;
+  /* verilator lint_off MULTIDRIVEN */
   reg  [ENTRIES*FILLS-1:0] fill_target;
+  /* verilator lint_on MULTIDRIVEN */
 
   // Every request takes a fill slot, so the issue does not wait for the source lookup
   wire [FILLS-1:0] fill_free = lowest_fill(~fill_busy);
@@ -594,12 +617,26 @@ module acc_file #(
       fill_busy <= (fill_busy | (fill_free & {FILLS{fill_reserve}})) & ~merge_finished & ~(copy_fill & {FILLS{drop_valid}});
       fill_ready <= (fill_ready | fill_from_copy | fill_from_capture) & ~merge_finished;
     end
-    for (slot = 0; slot < FILLS; slot = slot + 1) begin
-      if (fill_reserve && fill_free[slot]) begin
-        fill_target[ENTRIES*slot +: ENTRIES] <= {{(ENTRIES-1){1'b0}}, 1'b1} << fill_issue_entry;
+  end
+
+  // Clock each fill slot's target only when the slot is reserved
+  genvar target_slot;
+  generate
+    for (target_slot = 0; target_slot < FILLS; target_slot = target_slot + 1) begin : fill_target_slot
+      wire target_clk;
+
+      clock_gate gate (
+        .clk         (clk),
+        .enable      (fill_reserve & fill_free[target_slot]),
+        .test_enable (scan_en),
+        .gated_clk   (target_clk)
+      );
+
+      always @(posedge target_clk) begin
+        fill_target[ENTRIES*target_slot +: ENTRIES] <= {{(ENTRIES-1){1'b0}}, 1'b1} << fill_issue_entry;
       end
     end
-  end
+  endgenerate
 
   // Accumulate, a read select, a saturating add or maximum and a write select in one cycle
   reg  [96*PORTS-1:0]    read_data;
@@ -761,16 +798,30 @@ module acc_file #(
       end
       write_valid <= drain;
     end
-    for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-      if (evict && buffer_tail == slot[1:0]) begin
-        buffer_set[slot] <= evict_tag_set;
-        buffer_id[9*slot +: 9] <= evict_tag_id;
-      end
-    end
     write_slot <= buffer_head;
     write_sram <= head_sram;
     write_id <= buffer_id[9*buffer_head +: 9];
   end
+
+  // Clock each buffer slot's tag only when a record is evicted into it
+  genvar tag_slot;
+  generate
+    for (tag_slot = 0; tag_slot < SLOTS; tag_slot = tag_slot + 1) begin : buffer_tag
+      wire tag_clk;
+
+      clock_gate gate (
+        .clk         (clk),
+        .enable      (evict & (buffer_tail == tag_slot)),
+        .test_enable (scan_en),
+        .gated_clk   (tag_clk)
+      );
+
+      always @(posedge tag_clk) begin
+        buffer_set[tag_slot] <= evict_tag_set;
+        buffer_id[9*tag_slot +: 9] <= evict_tag_id;
+      end
+    end
+  endgenerate
 
   reg  [95:0]            evict_data;
 
