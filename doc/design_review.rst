@@ -5,8 +5,13 @@ The plan was reviewed before any design work by reading and arithmetic. Each
 row gives a failing case that the review showed, its severity, the fix that
 the design carries (or the reason for none) and the test or run that covers
 it. Rows DR-16 to DR-20 come from a second reading of the plan against the
-requirements. Test names are the testbench's runs (``test=NAME``), the unit
-testbenches under ``tb/unit`` and the flow's reports.
+requirements. Rows PR-1 to PR-3 and RG-1 to RG-6 come from the review of
+the register gating of release 1.1 (specification, *Register gating*). Test
+names are the testbench's runs (``test=NAME``), the unit testbenches under
+``tb/unit`` and the flow's reports. Where a row says that a test was seen to
+fail, a copy of the RTL with the named fault was built outside the repository
+and run through the test's own script, which takes another RTL file
+(``VALID_BITS_RTL``, ``ACC_FILE_RTL``) or folder (``RESET_SWEEP_RTL``).
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +222,120 @@ testbenches under ``tb/unit`` and the flow's reports.
        correct starting value. They are inverted back in the encoder.
      - ``test=config`` (a voxel whose minimum height offset is well above
        zero), ``sort_segment_tb``, ``encoder_tb``.
+   * - PR-1
+     - serious
+     - The reset pipeline (12 copies of the core reset) reads as an idle
+       register group worth a gate. Gated by the early reset, it closes one
+       edge before the copies release and the core never leaves reset. Gated
+       by the late reset, the copies never assert again. The ring handshake's
+       synchronizers change only when the other clock moves, so no enable of
+       this clock opens their gate, and the core misses a request. Registers
+       that the early reset resets (the ready outputs) miss the fourth edge
+       while idle and stay high in reset.
+     - Reset synchronizers and pipelines, the handshake's synchronizers,
+       registers that the early reset resets, and state machines stay
+       ungated. A gate's enable includes the reset that its own registers
+       see.
+     - The four-state reset check (``make reset-x``) and ``reset_sweep_tb``,
+       which resets the block in each of 14 cycles of an idle ring period and
+       in each cycle from a busy sector's first beat to one cycle after its
+       release (215 resets), holds the ready and valid
+       outputs low from the fourth edge, and then needs a ring update taken
+       and a sector of eight voxels offered. It was seen to fail with the copies
+       gated by the early reset (watchdog), with the request synchronizer gated
+       by ``group_valid`` (one voxel instead of eight, ``ring_busy`` stuck) and
+       with ``s_axis_tready`` behind a gate opened by port activity alone (high
+       from the fourth edge).
+   * - PR-2
+     - serious
+     - Gating inside a unit whose locked unit build compiles only its own file
+       (the status counters, the sector controller) needs the clock gate module
+       and ``scan_en``, so the locked unit scripts no longer build and CI fails.
+     - Gates only inside units whose locked unit builds already compile the
+       clock gate and its model (here ``hash_insert`` and ``acc_file``), or at
+       the parent with the unit's ports unchanged.
+     - ``make unit`` on a clean clone with the locked testbench. ``make ci``
+       on a clean clone has not been run on the gated RTL.
+   * - PR-3
+     - serious
+     - A valid-bit gate whose enable misses its copy of the sector clear leaves
+       sector k's bits set in sector k+1. IDs and features stay right and only
+       probes and bank reads rise, so the locked testbench, which cannot grow,
+       catches it only by chance.
+     - A unit testbench of the valid bits beside the locked one, in ``make
+       unit`` and CI: random fills, sector close with all 1,024 bits clear,
+       reset in mid-sector. A survivor in new enable logic gets such a test
+       and a review row.
+     - ``valid_bits_tb``, seen to fail on an enable without the clear (26 bits
+       still set after the first close). Sign-off's mutants check
+       (``make function-checks``).
+   * - RG-1
+     - serious
+     - The valid bits are gated in 32 groups of 32. A group decoded to the
+       wrong clear copy keeps another eighth's bits across the clear, and a
+       group whose insert decode is registered once more opens a cycle late
+       and loses the insert.
+     - Each group's enable is its decode of ``set_slot[9:5]`` from registers,
+       the clear copy of its own eighth and ``rst``.
+     - ``valid_bits_tb``, which clears each copy alone after a full fill and
+       compares every bit in every cycle. It was seen to fail with the groups
+       on copy ``group / 8`` and with a registered insert decode.
+       ``hash_insert_tb`` and the testbench's runs.
+   * - RG-2
+     - serious
+     - The written-back flags are gated in 32 groups of 32. A group without
+       its set's clear keeps sector k's flags, so the next sector on that set
+       fills its new voxels from old records in the SRAM.
+     - Each group's enable is its decode of ``{write_sram[1], write_id[8:5]}``
+       from registers and the clear of its set, which carries ``rst``.
+     - ``written_flags_tb``, which runs sectors on alternate sets that reuse
+       IDs, checks a set's flags right after its sector starts and reads every
+       voxel back. It was seen to fail with the enable lacking the clear (271
+       flags of set 0 still set) and lacking ``rst``. ``acc_file_tb``,
+       ``test=boundary`` and ``test=thrash``.
+   * - RG-3
+     - minor
+     - The file's entry tags, fill targets, request queue and buffer tags are
+       gated. A gate opened by the wrong condition loads a tag or target that
+       a later hit, fill or write-back reads.
+     - Each gate opens exactly where the ungated register loaded: the entry's
+       allocation, the fill slot's reservation, an allocation into the queue's
+       quarter, an eviction into the buffer slot. None of these registers has
+       a reset, because their valid bits qualify them.
+     - ``acc_file_tb``, which was seen to fail with the tag gate opened by
+       ``miss_valid`` instead of the allocation, and with the fill target,
+       queue and buffer gates each opened for the next slot instead of their
+       own. ``written_flags_tb`` and the testbench's runs.
+   * - RG-4
+     - serious
+     - A clock gate sits above its registers in the clock tree, so an enable
+       from a long path arrives after the gate's own clock edge and the gate
+       opens a cycle late.
+     - Every new enable is a short decode of registers of its own unit. The
+       clear of the written-back flags comes from ``hash_insert``'s registered
+       ``sector_start``.
+     - Timing of the synthesized netlist at the gates' enable pins without a
+       layout (worst slack: valid bits 81 ps, from a reset copy; written-back
+       flags 212 ps; entry tags 112 ps). The layout flow's clock-gating checks
+       on the gated RTL have not been run.
+   * - RG-5
+     - serious
+     - A gated register with a reset whose gate's enable lacks that reset
+       keeps its power-up value, which a synchronous reset can no longer
+       clear.
+     - The valid bits' enable includes ``rst`` and the flags' enable their
+       set's clear, which includes ``rst``.
+     - ``valid_bits_tb`` and ``written_flags_tb`` start from random register
+       values, and both were seen to fail with ``rst`` left out of the enable.
+       The four-state reset check (``make reset-x``) on the RTL and the
+       synthesized netlist.
+   * - RG-6
+     - minor
+     - An enable of ``s_axis_tready`` and ``s_axis_tvalid`` on the input port
+       register would open its gate in about a third of the cycles it opens
+       now. The point_in unit testbench changes ``s_axis_tvalid`` at the edge
+       that samples it, so the register loaded one beat late there and the
+       test failed with 9,173 errors.
+     - None. The port register keeps ``s_axis_tready`` as its enable, and the
+       locked testbench stays as it is.
+     - ``point_in_tb``.

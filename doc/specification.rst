@@ -30,7 +30,7 @@ planned size of 88,000 cells.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands in commit ce30a34 at ``LANES`` = 2. Its
+The RTL was frozen as it stood in commit ce30a34 at ``LANES`` = 2. Its
 synthesis at the SS corner gives 124,689 cells (33,918 flops) and
 19,766.6 um2 of cell area, and with the 14,140.6 um2 of the SRAMs that fixes
 the outline:
@@ -46,6 +46,34 @@ Start utilization   62.0%
 
 A later change to the RTL needs a reason from a report, a review finding or
 a failing test, and keeps this outline.
+
+Release 1.1 lifts the freeze for the register gating of *Register gating*
+alone. The reason is sign-off's power report of release 1.0.1 (TT corner,
+``func``, the workload run), which gives 54.13 mW against the 48.7 mW that
+release 1.1 must reach, with 2,048 registers that hold their value in almost
+every cycle drawing 3.27 mW on the free-running clock. The RTL is frozen
+again at the merge commit of the register gating. Its synthesis keeps the
+outline. The table compares ``make synth`` at the SS corner on commit
+1f6ebb9 (release 1.0.1's RTL) and on commit 459b59b.
+
+=========================== ============= =============
+Figure                      Release 1.0.1 Gated
+=========================== ============= =============
+Cells                       124,673       125,824
+Flops                       33,918        33,918
+Clock gates                 255           347
+SLVT cells                  12,781        18,723
+Cell area                   19,766.6 um2  19,897.0 um2
+Estimated setup slack       +1.7 ps       -3.7 ps
+=========================== ============= =============
+
+The 92 new gates add 114 cells of enable logic that serve the enables alone,
+and the rest of their enables reuse existing signals. The further cells and
+the SLVT cells come from the build that synthesis chose (its effort 2 rather
+than 3), not from the gated units, and the latest paths run from the
+quantizer copy into the lanes and inside the encoder, as on release 1.0.1
+(within 3.7 ps). Both estimates lie within the 3% by which synthesis expects
+layouts to differ.
 
 Function
 --------
@@ -483,6 +511,79 @@ A reset of one domain during an update has these outcomes.
   Because the ring keeps its contents, you restore the configuration after a
   core reset by pulsing ``ring_update`` once more.
 
+Register gating
+~~~~~~~~~~~~~~~
+
+Large register groups that hold their value in most cycles are clocked
+through a ``clock_gate`` whose enable is high only in a cycle that loads
+them. Every gate takes ``scan_en`` as its test enable, so scan shift sees
+every register. The gate sits above its registers in the clock tree and
+needs its enable earlier than a register needs its data, so each enable is a
+short decode of registers of its own unit. The gates added for release 1.1
+are these:
+
+======================== ============ ====== ====================== ==================================================
+Registers                Unit         Bits   Gates                  Enable of one gate
+======================== ============ ====== ====================== ==================================================
+valid bits               hash_insert  1024   32, of 32 slots        an insert into one of its slots (``set_slot[9:5]``),
+                                                                    the clear copy of its eighth, or ``rst``
+written-back flags       acc_file     1024   32, of 32 flags        a write-back issued into one of its flags
+                                                                    (``{set, id[8:5]}``), or the clear of its set,
+                                                                    which includes ``rst``
+entry tags               acc_file     160    16, one per entry      the entry's allocation
+fill targets             acc_file     64     4, one per fill slot   the slot's reservation
+fill request queue       acc_file     64     4, of 4 slots          an allocation queued into one of its slots
+write-back buffer tags   acc_file     40     4, one per slot        an eviction into the slot
+======================== ============ ====== ====================== ==================================================
+
+The expected saving comes from sign-off's power table and workload activity
+of release 1.0.1 (run signoff-3, TT corner, ``func``). It charges a gated
+register 1.6 uW for each cycle that its gate is open and 0.01 uW otherwise,
+and each gate 3 uW with its share of the clock tree. It is an estimate, and
+the power check on a layout of the gated RTL gives the measured figure.
+
+======================== ============= ================================ ===========
+Registers                Release 1.0.1 Gate open in the workload         Saving
+======================== ============= ================================ ===========
+valid bits               1.654 mW      0.15% of cycles per group        1.55 mW
+written-back flags       1.619 mW      1.4% of cycles per group         1.50 mW
+entry tags               0.266 mW      0.7% of cycles per entry         0.22 mW
+fill targets             0.108 mW      at most 11.5% of cycles per slot 0.08 mW
+fill request queue       0.102 mW      2.9% of cycles per quarter       0.09 mW
+write-back buffer tags   0.065 mW      2.9% of cycles per slot          0.05 mW
+All                      3.814 mW                                       3.49 mW
+======================== ============= ================================ ===========
+
+Entry tags (``tag_set``, ``tag_id``), fill targets, the request queue
+(``request_entry``) and the buffer tags (``buffer_set``, ``buffer_id``) take
+no reset, because ``entry_valid``, ``fill_busy``, the queue pointers and
+``buffer_valid`` say which of them hold data. Their gates open only for a
+load. A valid bit's group is decoded from the upper slot bits alone, so a
+group of 32 bits is clocked for an insert into any of its slots and keeps the
+other bits by their own feedback.
+
+These registers stay on the free-running clock:
+
+* The reset synchronizers and the 10 + L copies of the core reset. A gate
+  opened by the early reset would close one edge before the copies release,
+  and one opened by the copies could never assert them again.
+* The handshake synchronizers of ``cfg_core`` and ``cfg_ring``, whose inputs
+  change with the other clock, so no enable of their own clock could open
+  their gate in time.
+* Registers that the synchronizer's output resets (``s_axis_tready``,
+  ``bb_sector_valid``, ``bb_req_ready`` and ``bb_rsp_valid``), which must
+  fall at the fourth edge even while the block is idle.
+* State machines, counters and the valid bits of queues and entries.
+* The accumulate's one-hot selects (``read_select_*``, ``write_select_*``,
+  ``update_write``), which launch the one-cycle accumulate path, the block's
+  latest. Their enable would be the tag match itself.
+
+The status counters and the sector controller have no gates, because their
+unit testbenches compile their own files alone. The input port register keeps
+``s_axis_tready`` as its enable (high in 71% of the workload's cycles). An
+enable that also needs ``s_axis_tvalid`` would open late in the point_in unit
+testbench, which changes its inputs at the clock edge.
+
 Clocks and resets
 -----------------
 
@@ -542,10 +643,14 @@ core has seen the request fall (3 ring cycles and 3 core cycles after the pin
 falls) and the ring has seen the acknowledge low again, so the first update
 after the reset never meets an old acknowledge.
 
-Clock gates take the synchronized reset ORed into their enable, so every
-gated register sees a clock edge during reset. Tags, valid bits and state
-machines are on ungated clocks. Each SRAM wrapper gates the macro's clock
-with its chip enable.
+A clock gate takes the reset that its own registers see ORed into its
+enable, so every gated register with a reset sees a clock edge during reset.
+Gated registers without a reset hold tags and targets that a valid bit on the
+free-running clock qualifies. The reset synchronizers and the copies of the
+core reset, the handshake synchronizers, the registers that the
+synchronizer's output resets and the state machines are never gated (see
+*Register gating*). Each SRAM wrapper gates the macro's clock with its chip
+enable.
 
 Sustained workload
 ------------------

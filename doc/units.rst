@@ -168,6 +168,27 @@ sector, in order, and a sector's ``sector_end`` comes before the next
 sector's ``sector_start``. The marker on ``point_end`` follows the sector's
 last point.
 
+The slot valid bits are a submodule of their own, ``hash_valid_bits``, which
+its unit testbench drives directly:
+
+============================ === ==================================================
+Signal                       Dir Meaning
+============================ === ==================================================
+``scan_en``                  in  test enable of its 32 clock gates
+``clear[7:0]``               in  clear copy c clears slots 128c to 128c+127
+``set_valid[L-1:0]``         in  set lane i's slot
+``set_slot[10L-1:0]``        in
+``lookup_slot[10L-1:0]``     in
+``lookup_bit[L-1:0]``        out the valid bit of lane i's lookup slot, at once
+============================ === ==================================================
+
+A slot is set at the edge that samples its insert, and cleared at the edge
+that samples its clear copy, which wins over an insert in the same cycle. An
+edge with ``rst`` high clears every slot. The hash unit raises all eight
+copies in the cycle after a sector's first point enters, and drives
+``set_valid`` and ``set_slot`` from registers, which keeps the gates'
+enables short.
+
 sort_window and segment_reduce
 ------------------------------
 
@@ -218,6 +239,12 @@ Signal                       Dir Meaning
 
 The encoder reads only a set that has been flushed and not yet taken by a new
 sector, so its reads never meet the file's own accesses.
+
+A set's 512 written-back flags are clear after the edge that samples its
+``sector_start``, and every flag is clear after an edge with ``rst`` high. A
+flag is set only for a voxel that was written back since its set was last
+taken. ``sector_start`` and ``sector_start_set`` reach the flags' clock gates
+directly, so they must come from registers.
 
 sector_ctrl
 -----------

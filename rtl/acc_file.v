@@ -76,7 +76,7 @@ module acc_file #(
   // Entry tags and state
   reg  [ENTRIES-1:0]     entry_valid;
   reg  [ENTRIES-1:0]     fill_pending;
-  // Each entry writes its own tag on its own gated clock
+  // Write each entry's tag on its own gated clock
   /* verilator lint_off MULTIDRIVEN */
   reg  [ENTRIES-1:0]     tag_set;
   reg  [9*ENTRIES-1:0]   tag_id;
@@ -447,7 +447,7 @@ module acc_file #(
 
   wire [1:0] fill_issue_sram = {fill_issue_set, fill_issue_id[0]};
 
-  // Each group of flags writes its own slice on its own gated clock
+  // Split the flags into groups, each written on its own gated clock
   /* verilator lint_off MULTIDRIVEN */
   reg  [1023:0]          written;
   /* verilator lint_on MULTIDRIVEN */

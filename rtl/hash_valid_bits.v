@@ -15,7 +15,7 @@ module hash_valid_bits #(
   localparam GROUPS = 32;
   localparam GROUP_BITS = 1024 / GROUPS;
 
-  // Each group writes its own slice of the bits on its own gated clock
+  // Split the bits into groups, each written on its own gated clock
   /* verilator lint_off MULTIDRIVEN */
   reg     [1023:0]     valid;
   /* verilator lint_on MULTIDRIVEN */
