@@ -400,7 +400,9 @@ module acc_file #(
     end
   end
 
-  // Clock the request queue in four groups of four slots, each only when an allocation writes into it
+  // Clock the request queue in four groups of four slots, each only while a miss waits to be queued
+  // into it. As for the tags, the gate opens on the registered miss alone and the load waits for the
+  // allocation.
   genvar request_group;
   generate
     for (request_group = 0; request_group < 4; request_group = request_group + 1) begin : request_quarter
@@ -409,7 +411,7 @@ module acc_file #(
 
       clock_gate gate (
         .clk         (clk),
-        .enable      (allocate & (request_tail[3:2] == request_group)),
+        .enable      (miss_valid & (request_tail[3:2] == request_group)),
         .test_enable (scan_en),
         .gated_clk   (quarter_clk)
       );
@@ -419,7 +421,7 @@ module acc_file #(
       // evaluates wrongly in the mutants check.
       always @(posedge quarter_clk) begin
         for (slot_index = 4 * request_group; slot_index < 4 * request_group + 4; slot_index = slot_index + 1) begin
-          if (request_tail[3:0] == slot_index[3:0]) begin
+          if (allocate && request_tail[3:0] == slot_index[3:0]) begin
             request_entry[4*slot_index +: 4] <= entry_index(victim);
           end
         end
@@ -741,7 +743,10 @@ module acc_file #(
     end
   end
 
-  // Clock each entry's tag only when the entry is allocated. Tags take no reset, since entry_valid covers them.
+  // Clock each entry's tag only while a miss has chosen the entry as its victim. The gate opens on the
+  // registered miss and candidate alone, because the whole allocate condition arrives too late for a
+  // gate above the tag registers, and the load itself still waits for the allocation. Tags take no
+  // reset, since entry_valid covers them.
   genvar tag_entry;
   generate
     for (tag_entry = 0; tag_entry < ENTRIES; tag_entry = tag_entry + 1) begin : entry_tag
@@ -749,14 +754,16 @@ module acc_file #(
 
       clock_gate gate (
         .clk         (clk),
-        .enable      (allocate & victim[tag_entry]),
+        .enable      (miss_valid & victim[tag_entry]),
         .test_enable (scan_en),
         .gated_clk   (tag_clk)
       );
 
       always @(posedge tag_clk) begin
-        tag_set[tag_entry] <= head_set;
-        tag_id[9*tag_entry +: 9] <= miss_id;
+        if (allocate) begin
+          tag_set[tag_entry] <= head_set;
+          tag_id[9*tag_entry +: 9] <= miss_id;
+        end
       end
     end
   endgenerate
