@@ -296,28 +296,37 @@ and run through the test's own script, which takes another RTL file
    * - RG-3
      - minor
      - The file's entry tags, fill targets, request queue and buffer tags are
-       gated. A gate opened by the wrong condition loads a tag or target that
-       a later hit, fill or write-back reads.
-     - Each gate opens exactly where the ungated register loaded: the entry's
-       allocation, the fill slot's reservation, an allocation into the queue's
-       quarter, an eviction into the buffer slot. None of these registers has
-       a reset, because their valid bits qualify them.
-     - ``acc_file_tb``, which was seen to fail with the tag gate opened by
-       ``miss_valid`` instead of the allocation, and with the fill target,
-       queue and buffer gates each opened for the next slot instead of their
-       own. ``written_flags_tb`` and the testbench's runs.
+       gated. A gate opened by the wrong condition, or a load that no longer
+       waits for the allocation, writes a tag or target that a later hit, fill
+       or write-back reads.
+     - The fill target and buffer gates open where the ungated registers
+       loaded (the slot's reservation, an eviction into the slot). The tag and
+       queue gates open on the registered miss, and their registers still load
+       only at the allocation. None of these registers has a reset, because
+       their valid bits qualify them.
+     - ``acc_file_tb``, which was seen to fail with the tags loaded on
+       ``miss_valid`` instead of the allocation, and with the queue written,
+       and the fill target and buffer gates opened, one slot off.
+       ``written_flags_tb`` and the testbench's runs.
    * - RG-4
      - serious
      - A clock gate sits above its registers in the clock tree, so an enable
        from a long path arrives after the gate's own clock edge and the gate
-       opens a cycle late.
+       opens a cycle late. The entry tags' first enable, the whole allocate
+       condition, missed the gate's check by about 69 ps in synthesis timing
+       without a layout.
      - Every new enable is a short decode of registers of its own unit. The
-       clear of the written-back flags comes from ``hash_insert``'s registered
-       ``sector_start``.
-     - Timing of the synthesized netlist at the gates' enable pins without a
-       layout (worst slack: valid bits 81 ps, from a reset copy; written-back
-       flags 212 ps; entry tags 112 ps). The layout flow's clock-gating checks
-       on the gated RTL have not been run.
+       tag and queue gates open on ``miss_valid`` rather than the allocation.
+       The clear of the written-back flags comes from ``hash_insert``'s
+       registered ``sector_start``.
+     - Timing of the synthesized netlist of commit 19c969b at the gates'
+       enable pins, without a layout or clock tree. Worst slack: valid bits
+       256 ps, written-back flags 103 ps, entry tags 216 ps, fill targets
+       337 ps, request queue 377 ps, buffer tags 49 ps. This timing is
+       pessimistic (it gives -217 ps at ``hash_insert``'s record gate, which
+       release 1.0.1 closed), so it ranks the enables rather than passing
+       them. The layout flow's clock-gating checks on the gated RTL have not
+       been run.
    * - RG-5
      - serious
      - A gated register with a reset whose gate's enable lacks that reset

@@ -52,28 +52,31 @@ alone. The reason is sign-off's power report of release 1.0.1 (TT corner,
 ``func``, the workload run), which gives 54.13 mW against the 48.7 mW that
 release 1.1 must reach, with 2,048 registers that hold their value in almost
 every cycle drawing 3.27 mW on the free-running clock. The RTL is frozen
-again at the merge commit of the register gating. Its synthesis keeps the
-outline. The table compares ``make synth`` at the SS corner on commit
-1f6ebb9 (release 1.0.1's RTL) and on commit 459b59b.
+again at the merge commit of the register gating. Its cell area is 0.5%
+above release 1.0.1's, so the outline stays as it is. The table compares ``make synth`` at the SS corner on commit
+1f6ebb9 (release 1.0.1's RTL) and on commit 19c969b.
 
 =========================== ============= =============
 Figure                      Release 1.0.1 Gated
 =========================== ============= =============
-Cells                       124,673       125,824
+Cells                       124,673       125,223
 Flops                       33,918        33,918
 Clock gates                 255           347
-SLVT cells                  12,781        18,723
-Cell area                   19,766.6 um2  19,897.0 um2
-Estimated setup slack       +1.7 ps       -3.7 ps
+SLVT cells                  12,781        15,848
+Cell area                   19,766.6 um2  19,864.2 um2
+Estimated setup slack       +1.7 ps       -42.7 ps
+Estimated port slack        +103.2 ps     +113.9 ps
 =========================== ============= =============
 
-The 92 new gates add 114 cells of enable logic that serve the enables alone,
-and the rest of their enables reuse existing signals. The further cells and
-the SLVT cells come from the build that synthesis chose (its effort 2 rather
-than 3), not from the gated units, and the latest paths run from the
-quantizer copy into the lanes and inside the encoder, as on release 1.0.1
-(within 3.7 ps). Both estimates lie within the 3% by which synthesis expects
-layouts to differ.
+The 92 new gates add 123 cells that serve their enables alone, and the rest
+of their enables reuse existing signals. Synthesis chose a different build
+for the gated RTL (its effort 2, where it chose effort 3 for release 1.0.1),
+and the estimate's latest paths run inside ``segment_reduce`` and from the
+quantizer copy into the lanes, which the gating does not touch. Earlier
+states of the gating, which differed from this one in the accumulator file
+alone, were estimated at -6.6 ps and -3.7 ps. The estimate therefore moves by
+tens of picoseconds with changes away from its latest path, and the layout
+of the gated RTL decides its timing.
 
 Function
 --------
@@ -530,9 +533,11 @@ valid bits               hash_insert  1024   32, of 32 slots        an insert in
 written-back flags       acc_file     1024   32, of 32 flags        a write-back issued into one of its flags
                                                                     (``{set, id[8:5]}``), or the clear of its set,
                                                                     which includes ``rst``
-entry tags               acc_file     160    16, one per entry      the entry's allocation
+entry tags               acc_file     160    16, one per entry      a miss that has the entry as its victim
+                                                                    (``miss_valid``), which loads only if allocated
 fill targets             acc_file     64     4, one per fill slot   the slot's reservation
-fill request queue       acc_file     64     4, of 4 slots          an allocation queued into one of its slots
+fill request queue       acc_file     64     4, of 4 slots          a miss while the queue's tail lies in the group,
+                                                                    which loads only if allocated
 write-back buffer tags   acc_file     40     4, one per slot        an eviction into the slot
 ======================== ============ ====== ====================== ==================================================
 
