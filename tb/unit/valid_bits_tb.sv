@@ -157,13 +157,13 @@ module valid_bits_tb;
 
     // Fill every slot, then clear one copy at a time
     for (int copy = 0; copy < 8; copy++) begin
-      for (int step = 0; step < 1024 / LANES; step++) begin
+      for (int step = 0; step < (1024 + LANES - 1) / LANES; step++) begin
         @(negedge clk);
         #0.01;
         clear = 8'd0;
         for (int lane = 0; lane < LANES; lane++) begin
           set_valid[lane] = 1'b1;
-          set_slot[10*lane +: 10] = 10'(LANES * step + lane);
+          set_slot[10*lane +: 10] = 10'((LANES * step + lane) % 1024);
         end
       end
       idle_cycle();
