@@ -267,8 +267,10 @@ and run through the test's own script, which takes another RTL file
        reset in mid-sector. A survivor in new enable logic gets such a test
        and a review row.
      - ``valid_bits_tb``, seen to fail on an enable without the clear (26 bits
-       still set after the first close). Sign-off's mutants check
-       (``make function-checks``).
+       still set after the first close). With every group's clear removed
+       the testbench's runs failed as well (all but ``test=outside``, by lost
+       voxels and probe drops), but a fault in one group's clear is what they
+       can miss. Sign-off's mutants check (``make function-checks``).
    * - RG-1
      - serious
      - The valid bits are gated in 32 groups of 32. A group decoded to the
