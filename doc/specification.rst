@@ -543,8 +543,8 @@ write-back buffer tags   acc_file     40     4, one per slot        an eviction 
 
 The expected saving comes from sign-off's power table and workload activity
 of release 1.0.1 (run signoff-3, TT corner, ``func``). It charges a gated
-register 1.6 uW for each cycle that its gate is open and 0.01 uW otherwise,
-and each gate 3 uW with its share of the clock tree. It is an estimate, and
+register 1.6 uW while its gate is open and 0.01 uW while it is closed, and
+each gate 3 uW with its share of the clock tree. It is an estimate, and
 the power check on a layout of the gated RTL gives the measured figure.
 
 ======================== ============= ================================ ===========
@@ -562,8 +562,8 @@ All                      3.814 mW                                       3.49 mW
 Entry tags (``tag_set``, ``tag_id``), fill targets, the request queue
 (``request_entry``) and the buffer tags (``buffer_set``, ``buffer_id``) take
 no reset, because ``entry_valid``, ``fill_busy``, the queue pointers and
-``buffer_valid`` say which of them hold data. Their gates open only for a
-load. A valid bit's group is decoded from the upper slot bits alone, so a
+``buffer_valid`` say which of them hold data. Their gates open for a load, or
+for a miss that may load, and never for the reset. A valid bit's group is decoded from the upper slot bits alone, so a
 group of 32 bits is clocked for an insert into any of its slots and keeps the
 other bits by their own feedback.
 
@@ -580,8 +580,8 @@ These registers stay on the free-running clock:
   fall at the fourth edge even while the block is idle.
 * State machines, counters and the valid bits of queues and entries.
 * The accumulate's one-hot selects (``read_select_*``, ``write_select_*``,
-  ``update_write``), which launch the one-cycle accumulate path, the block's
-  latest. Their enable would be the tag match itself.
+  ``update_write``), which launch the one-cycle accumulate path. Their enable
+  would be the tag match itself.
 
 The status counters and the sector controller have no gates, because their
 unit testbenches compile their own files alone. The input port register keeps
