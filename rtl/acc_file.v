@@ -76,8 +76,11 @@ module acc_file #(
   // Entry tags and state
   reg  [ENTRIES-1:0]     entry_valid;
   reg  [ENTRIES-1:0]     fill_pending;
+  // Write each entry's tag on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   reg  [ENTRIES-1:0]     tag_set;
   reg  [9*ENTRIES-1:0]   tag_id;
+  /* verilator lint_on MULTIDRIVEN */
   wire [96*ENTRIES-1:0]  entry_data;
   reg  [1:0]             flushing;
 
@@ -373,14 +376,15 @@ module acc_file #(
   // Fill requests, one for every allocation
   wire                   fill_issue_done;
   reg                    fill_issue_valid;
+  /* verilator lint_off MULTIDRIVEN */
   reg  [4*ENTRIES-1:0]   request_entry;
+  /* verilator lint_on MULTIDRIVEN */
   reg  [4:0]             request_head;
   reg  [4:0]             request_tail;
 
   wire request_waiting = request_head != request_tail;
   wire request_pop = request_waiting & (~fill_issue_valid | fill_issue_done);
   wire [3:0] request_index = request_entry[4*request_head[3:0] +: 4];
-  integer    request_slot;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -394,16 +398,36 @@ module acc_file #(
         request_head <= request_head + 5'd1;
       end
     end
+  end
 
-    // Decode the tail into a write enable per slot. Yosys turns an indexed
-    // part-select write into a shift by a negative amount, which Verilator
-    // evaluates wrongly in the mutants check.
-    for (request_slot = 0; request_slot < ENTRIES; request_slot = request_slot + 1) begin
-      if (allocate && request_tail[3:0] == request_slot[3:0]) begin
-        request_entry[4*request_slot +: 4] <= entry_index(victim);
+  // Clock the request queue in four groups of four slots, each only while a miss waits to be queued
+  // into it. As for the tags, the gate opens on the registered miss alone and the load waits for the
+  // allocation.
+  genvar request_group;
+  generate
+    for (request_group = 0; request_group < 4; request_group = request_group + 1) begin : request_quarter
+      wire    quarter_clk;
+      integer slot_index;
+
+      clock_gate gate (
+        .clk         (clk),
+        .enable      (miss_valid & (request_tail[3:2] == request_group)),
+        .test_enable (scan_en),
+        .gated_clk   (quarter_clk)
+      );
+
+      // Decode the tail into a write enable per slot. Yosys turns an indexed
+      // part-select write into a shift by a negative amount, which Verilator
+      // evaluates wrongly in the mutants check.
+      always @(posedge quarter_clk) begin
+        for (slot_index = 4 * request_group; slot_index < 4 * request_group + 4; slot_index = slot_index + 1) begin
+          if (allocate && request_tail[3:0] == slot_index[3:0]) begin
+            request_entry[4*slot_index +: 4] <= entry_index(victim);
+          end
+        end
       end
     end
-  end
+  endgenerate
 
   // Look up the fill source of the oldest request
   reg  [3:0]             fill_issue_entry;
@@ -425,9 +449,14 @@ module acc_file #(
 
   wire [1:0] fill_issue_sram = {fill_issue_set, fill_issue_id[0]};
 
+  // Split the flags into groups, each written on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   reg  [1023:0]          written;
+  /* verilator lint_on MULTIDRIVEN */
+  /* verilator lint_off MULTIDRIVEN */
   reg  [SLOTS-1:0]       buffer_set;
   reg  [9*SLOTS-1:0]     buffer_id;
+  /* verilator lint_on MULTIDRIVEN */
   reg                    write_valid;
   reg  [1:0]             write_slot;
 
@@ -458,7 +487,9 @@ module acc_file #(
 
   reg  [FILLS-1:0]       fill_busy;
   reg  [FILLS-1:0]       fill_ready;
+  /* verilator lint_off MULTIDRIVEN */
   reg  [ENTRIES*FILLS-1:0] fill_target;
+  /* verilator lint_on MULTIDRIVEN */
 
   // Every request takes a fill slot, so the issue does not wait for the source lookup
   wire [FILLS-1:0] fill_free = lowest_fill(~fill_busy);
@@ -588,12 +619,26 @@ module acc_file #(
       fill_busy <= (fill_busy | (fill_free & {FILLS{fill_reserve}})) & ~merge_finished & ~(copy_fill & {FILLS{drop_valid}});
       fill_ready <= (fill_ready | fill_from_copy | fill_from_capture) & ~merge_finished;
     end
-    for (slot = 0; slot < FILLS; slot = slot + 1) begin
-      if (fill_reserve && fill_free[slot]) begin
-        fill_target[ENTRIES*slot +: ENTRIES] <= {{(ENTRIES-1){1'b0}}, 1'b1} << fill_issue_entry;
+  end
+
+  // Clock each fill slot's target only when the slot is reserved
+  genvar target_slot;
+  generate
+    for (target_slot = 0; target_slot < FILLS; target_slot = target_slot + 1) begin : fill_target_slot
+      wire target_clk;
+
+      clock_gate gate (
+        .clk         (clk),
+        .enable      (fill_reserve & fill_free[target_slot]),
+        .test_enable (scan_en),
+        .gated_clk   (target_clk)
+      );
+
+      always @(posedge target_clk) begin
+        fill_target[ENTRIES*target_slot +: ENTRIES] <= {{(ENTRIES-1){1'b0}}, 1'b1} << fill_issue_entry;
       end
     end
-  end
+  endgenerate
 
   // Accumulate, a read select, a saturating add or maximum and a write select in one cycle
   reg  [96*PORTS-1:0]    read_data;
@@ -696,13 +741,32 @@ module acc_file #(
         end
       end
     end
-    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin
-      if (allocate && victim[entry]) begin
-        tag_set[entry] <= head_set;
-        tag_id[9*entry +: 9] <= miss_id;
+  end
+
+  // Clock each entry's tag only while a miss has chosen the entry as its victim. The gate opens on the
+  // registered miss and candidate alone, because the whole allocate condition arrives too late for a
+  // gate above the tag registers, and the load itself still waits for the allocation. Tags take no
+  // reset, since entry_valid covers them.
+  genvar tag_entry;
+  generate
+    for (tag_entry = 0; tag_entry < ENTRIES; tag_entry = tag_entry + 1) begin : entry_tag
+      wire tag_clk;
+
+      clock_gate gate (
+        .clk         (clk),
+        .enable      (miss_valid & victim[tag_entry]),
+        .test_enable (scan_en),
+        .gated_clk   (tag_clk)
+      );
+
+      always @(posedge tag_clk) begin
+        if (allocate) begin
+          tag_set[tag_entry] <= head_set;
+          tag_id[9*tag_entry +: 9] <= miss_id;
+        end
       end
     end
-  end
+  endgenerate
 
   // Write-back buffer, written to the SRAMs in order
   reg  [SLOTS-1:0]       buffer_ready;
@@ -741,16 +805,30 @@ module acc_file #(
       end
       write_valid <= drain;
     end
-    for (slot = 0; slot < SLOTS; slot = slot + 1) begin
-      if (evict && buffer_tail == slot[1:0]) begin
-        buffer_set[slot] <= evict_tag_set;
-        buffer_id[9*slot +: 9] <= evict_tag_id;
-      end
-    end
     write_slot <= buffer_head;
     write_sram <= head_sram;
     write_id <= buffer_id[9*buffer_head +: 9];
   end
+
+  // Clock each buffer slot's tag only when a record is evicted into it
+  genvar tag_slot;
+  generate
+    for (tag_slot = 0; tag_slot < SLOTS; tag_slot = tag_slot + 1) begin : buffer_tag
+      wire tag_clk;
+
+      clock_gate gate (
+        .clk         (clk),
+        .enable      (evict & (buffer_tail == tag_slot)),
+        .test_enable (scan_en),
+        .gated_clk   (tag_clk)
+      );
+
+      always @(posedge tag_clk) begin
+        buffer_set[tag_slot] <= evict_tag_set;
+        buffer_id[9*tag_slot +: 9] <= evict_tag_id;
+      end
+    end
+  endgenerate
 
   reg  [95:0]            evict_data;
 
@@ -786,6 +864,7 @@ module acc_file #(
   // Written-back flags, set when the write is issued and cleared when a sector takes the set
   wire [1:0]    flag_clear = {rst | (sector_start & sector_start_set), rst | (sector_start & ~sector_start_set)};
   reg  [1023:0] flag_set;
+  reg  [31:0]   flag_group_set;
   integer       flag;
 
   always @* begin
@@ -794,10 +873,33 @@ module acc_file #(
     end
   end
 
-  always @(posedge clk) begin
-    written[511:0] <= (written[511:0] | flag_set[511:0]) & {512{~flag_clear[0]}};
-    written[1023:512] <= (written[1023:512] | flag_set[1023:512]) & {512{~flag_clear[1]}};
+  // Decode the group of 32 flags from the upper bits of the write alone, to keep the enables short
+  always @* begin
+    for (flag = 0; flag < 32; flag = flag + 1) begin
+      flag_group_set[flag] = write_valid & ({write_sram[1], write_id[8:5]} == flag[4:0]);
+    end
   end
+
+  // Clock each group only for a write into it or its set's clear, which carries the reset.
+  // Groups 0 to 15 hold set 0 and groups 16 to 31 set 1.
+  genvar flag_group;
+  generate
+    for (flag_group = 0; flag_group < 32; flag_group = flag_group + 1) begin : written_group
+      wire group_clk;
+
+      clock_gate gate (
+        .clk         (clk),
+        .enable      (flag_group_set[flag_group] | flag_clear[flag_group / 16]),
+        .test_enable (scan_en),
+        .gated_clk   (group_clk)
+      );
+
+      always @(posedge group_clk) begin
+        written[32*flag_group +: 32] <= (written[32*flag_group +: 32] | flag_set[32*flag_group +: 32]) &
+                                        {32{~flag_clear[flag_group / 16]}};
+      end
+    end
+  endgenerate
 
   // Record SRAMs, set s even IDs at 2s and odd IDs at 2s+1
   wire [95:0] write_record = buffer_data[96*write_slot +: 96];
