@@ -178,8 +178,20 @@ set setup_margin 0.0
 
 # Clock tree
 set clock_wire_layer M5
-set clock_buffers {BUFx12f_ASAP7_75t_SL}
+set clock_gate_pattern ICG*
+set clock_trunk_taps 4
+set clock_trunk_repeaters 0
 set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_tap_buffer BUFx12f_ASAP7_75t_SL
+set clock_trunk_width {M6:M7 *2}
+set clock_trunk_spacing {M6:M7 *2}
+# The builder takes SLVT and LVT buffers below the taps. With SLVT alone it left free registers up to 30 ps
+# ahead of gated ones, and with LVT alone the insertion at SS rose 10 ps over release 1.0.1's.
+set clock_buffers [concat [lmap size {2 3 4 4f 6f 8 12} {string cat BUFx${size}_ASAP7_75t_SL}] [lmap size {2 3 4 4f 6f 8} {string cat BUFx${size}_ASAP7_75t_L}]]
+set ring_clock_buffers [lmap size {2 3 4 4f 6f 8 12} {string cat BUFx${size}_ASAP7_75t_SL}]
+set clock_leaf_root_buffer BUFx12_ASAP7_75t_SL
+set clock_leaf_fanout 32
 set clock_max_skew 30
 set clock_max_slew 70
 
