@@ -261,6 +261,78 @@ if {$corner eq "fast"} {
     $pin_count $worst $failing]
 }
 
+# Count the cells of each tree by master
+set tree_cells [dict create]
+foreach {clock_port lists} $tree_pins {
+  set masters [dict create]
+  foreach pin [lindex $lists 1] {
+    set inst [$pin instance]
+    dict set tree_cells [string map {\\ {}} [get_full_name $inst]] $inst
+    dict incr masters [get_property $inst ref_name]
+  }
+  foreach master [lsort -dictionary [dict keys $masters]] {
+    puts $report [format "cells of %s: %-24s %5d" $clock_port $master [dict get $masters $master]]
+  }
+}
+
+# Estimate the power of the clock network under the workload's activity
+# The activity file sets ::so::activity(PIN) to a rate per second and a duty, and ends by handing each
+# pin whose name matches to a setter, which is defined here. Pins without a value take theirs from the
+# timer's propagation, so a buffer behind a clock gate follows the gate's output.
+if {[info exists ::env(REPORT_ACTIVITY)]} {
+  set period_s [expr {[get_property [get_clocks $core_clock_port] period] * 1e-12}]
+  set ::annotated 0
+  proc sta::set_power_pin_activity {pin rate duty} {
+    set_power_activity -pins $pin -activity [expr {$rate * $::period_s}] -duty $duty
+    incr ::annotated
+  }
+  proc sta::set_power_input_port_activity {port rate duty} {
+    set_power_activity -input_ports $port -activity [expr {$rate * $::period_s}] -duty $duty
+    incr ::annotated
+  }
+  namespace eval so {}
+  source $::env(REPORT_ACTIVITY)
+  puts "Applied the activity of $::annotated pins and ports"
+  puts $report "activity applied to $::annotated pins and ports from [file tail $::env(REPORT_ACTIVITY)]"
+
+  with_output_to_variable text {report_power -scene func -digits 4}
+  puts $report $text
+  with_output_to_variable text {report_power -scene func -instances [dict values $tree_cells] -digits 4}
+  set groups [dict create]
+  set total 0.0
+  set counted 0
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> internal switching leakage cell_total name]
+        || ![dict exists $tree_cells [string map {\\ {}} $name]]} {
+      continue
+    }
+    set master [get_property [dict get $tree_cells [string map {\\ {}} $name]] ref_name]
+    set group [expr {[string match $clock_gate_pattern $master] ? "clock gates" : $master}]
+    if {![dict exists $groups $group]} {
+      dict set groups $group {count 0 internal 0.0 switching 0.0 leakage 0.0 cell_total 0.0}
+    }
+    foreach field {internal switching leakage cell_total} {
+      dict set groups $group $field [expr {[dict get $groups $group $field] + [set $field]}]
+    }
+    dict set groups $group count [expr {[dict get $groups $group count] + 1}]
+    set total [expr {$total + $cell_total}]
+    incr counted
+  }
+  if {$counted != [dict size $tree_cells]} {
+    puts "Error: the power report gave $counted of [dict size $tree_cells] clock cells"
+    exit 1
+  }
+  foreach group [lsort -dictionary [dict keys $groups]] {
+    puts $report [format "clock power %-24s %5d cells, internal %7.3f, switching %7.3f, leakage %6.3f, total %7.3f mW" \
+      $group [dict get $groups $group count] [expr {[dict get $groups $group internal] * 1e3}] \
+      [expr {[dict get $groups $group switching] * 1e3}] [expr {[dict get $groups $group leakage] * 1e3}] \
+      [expr {[dict get $groups $group cell_total] * 1e3}]]
+  }
+  set text [format "clock network power at %s: %.3f mW over %d cells" $corner [expr {$total * 1e3}] [dict size $tree_cells]]
+  puts $report $text
+  puts $text
+}
+
 close $report
 puts "Wrote $::env(REPORT_OUT)"
 if {$failures > 0} {
