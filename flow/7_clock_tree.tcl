@@ -108,8 +108,6 @@ foreach inst [$block getInsts] {
 }
 
 # Move every clock gate to the middle of its registers
-set gate_nets {}
-set port_gates {}
 foreach port [list $core_clock_port $ring_clock_port] {
   set gates [clock_gates $port]
   foreach gate $gates {
@@ -123,9 +121,7 @@ foreach port [list $core_clock_port $ring_clock_port] {
       incr sum_y $y
     }
     place_centre $gate [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
-    dict lappend gate_nets $port [$net getName]
   }
-  dict set port_gates $port $gates
   puts "Moved [llength $gates] clock gates of $port to the middle of their registers"
 }
 detailed_placement
@@ -159,6 +155,15 @@ for {set index 1} {$index <= $clock_trunk_repeaters} {incr index} {
   lappend trunk_buffers $buffer
   [$buffer findITerm A] connect $feed
   set feed [drive $buffer clock_trunk_net_repeater_$index]
+  lappend trunk_nets $feed
+}
+
+# Add buffers in series at the middle of the strip, which set the insertion
+for {set index 1} {$index <= $clock_trunk_centre_buffers} {incr index} {
+  set buffer [add_buffer $clock_trunk_buffer clock_trunk_centre_$index $centre_x $middle_y]
+  lappend trunk_buffers $buffer
+  [$buffer findITerm A] connect $feed
+  set feed [drive $buffer clock_trunk_net_centre_$index]
   lappend trunk_nets $feed
 }
 
@@ -218,21 +223,39 @@ set trunk_cells [concat [list $root] $trunk_buffers $trunk_taps]
 set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
 set_dont_touch [get_nets [concat [list [$clock_net getName]] [lmap net $trunk_nets {$net getName}]]]
 
-# Build the trees behind the gates of ring_clk, then its own tree, balanced against them
-# The ring is built first and held, so that the builder's run on clk leaves it as it is.
-set ring_gates [dict get $port_gates $ring_clock_port]
-hold_cells $ring_gates
-clock_tree_synthesis -clk_nets [dict get $gate_nets $ring_clock_port] -buf_list $ring_clock_buffers \
-  -sink_clustering_size $clock_leaf_fanout -max_skew $clock_max_skew -max_slew $clock_max_slew
-foreach gate $ring_gates {
-  hold_cells [tree_cells [[$gate findITerm GCLK] getNet]]
+# Lead ring_clk through buffers in series at its pin, which set its insertion
+set ring_bterm [$block findBTerm $ring_clock_port]
+set ring_net [$ring_bterm getNet]
+set ring_sinks [sink_iterms $ring_net]
+set box [$ring_bterm getBBox]
+set feed $ring_net
+set ring_lead_nets [list [$ring_net getName]]
+set ring_lead_cells {}
+for {set index 1} {$index <= $ring_clock_lead_buffers} {incr index} {
+  set buffer [add_buffer $ring_clock_lead_buffer ring_clock_lead_$index $strip_x0 [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lappend ring_lead_cells [$buffer getName]
+  [$buffer findITerm A] connect $feed
+  set feed [drive $buffer ring_clock_lead_net_$index]
+  lappend ring_lead_nets [$feed getName]
 }
-set ring_net [[$block findBTerm $ring_clock_port] getNet]
-clock_tree_synthesis -clk_nets [list [$ring_net getName]] -buf_list $ring_clock_buffers \
-  -sink_clustering_size $clock_leaf_fanout -max_skew $clock_max_skew -max_slew $clock_max_slew
-hold_cells [tree_cells $ring_net]
+foreach iterm $ring_sinks {
+  $iterm disconnect
+  $iterm connect $feed
+}
+connect_supplies
+detailed_placement
+set_dont_touch [get_cells $ring_lead_cells]
+set_dont_touch [get_nets [lrange $ring_lead_nets 0 end-1]]
+
+# Build the tree of ring_clk with release 1.0.1's buffers, and hold it
+# Smaller buffers took 16 ps off the ring's insertion at FF once routed, and the ring runs at 100 MHz,
+# so they saved little. This run builds clk as well, and the run below replaces that tree.
+clock_tree_synthesis -buf_list $ring_clock_buffers -root_buf $ring_clock_root_buffer \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+set ring_cells [tree_cells $ring_net]
+hold_cells $ring_cells
 set ring_nets [list [$ring_net getName]]
-foreach inst [tree_cells $ring_net] {
+foreach inst $ring_cells {
   foreach iterm [$inst getITerms] {
     if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
       lappend ring_nets [[$iterm getNet] getName]

@@ -180,16 +180,21 @@ set setup_margin 0.0
 set clock_wire_layer M5
 set clock_gate_pattern ICG*
 set clock_trunk_taps 4
-set clock_trunk_repeaters 0
+set clock_trunk_repeaters 1
+set clock_trunk_centre_buffers 1
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
 set clock_tap_buffer BUFx12f_ASAP7_75t_SL
 set clock_trunk_width {M6:M7 *2}
 set clock_trunk_spacing {M6:M7 *2}
-# The builder takes SLVT and LVT buffers below the taps. With SLVT alone it left free registers up to 30 ps
-# ahead of gated ones, and with LVT alone the insertion at SS rose 10 ps over release 1.0.1's.
-set clock_buffers [concat [lmap size {2 3 4 4f 6f 8 12} {string cat BUFx${size}_ASAP7_75t_SL}] [lmap size {2 3 4 4f 6f 8} {string cat BUFx${size}_ASAP7_75t_L}]]
-set ring_clock_buffers [lmap size {2 3 4 4f 6f 8 12} {string cat BUFx${size}_ASAP7_75t_SL}]
+# Below the taps the builder takes SLVT buffers, and LVT ones of the two smallest sizes as delays that
+# balance free registers against gated ones. SLVT alone left free registers up to 30 ps early.
+set clock_buffers [concat [lmap size {2 3 4 4f 6f 8 12} {string cat BUFx${size}_ASAP7_75t_SL}] \
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L]
+set ring_clock_buffers {BUFx12f_ASAP7_75t_SL}
+set ring_clock_root_buffer BUFx24_ASAP7_75t_SL
+set ring_clock_lead_buffers 3
+set ring_clock_lead_buffer BUFx6f_ASAP7_75t_L
 set clock_leaf_root_buffer BUFx12_ASAP7_75t_SL
 set clock_leaf_fanout 32
 set clock_max_skew 30
