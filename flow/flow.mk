@@ -183,6 +183,20 @@ flow-picture-routed: $(FLOW_FINAL_DEF) $(FLOW_FLOORPLAN_REPORT) scripts/routed_p
 	convert $(FLOW_DIR)/routed_full.png -colors 64 $(FLOW_ROUTED_PICTURE)
 	@echo "Wrote $(FLOW_ROUTED_PICTURE)"
 
+# Clock tree picture: the trunk, the taps, the clock gates and the branches below them, from the clock tree stage
+CLOCK_PICTURE := runs/clock_tree.png
+CLOCK_PICTURE_WIDTH := 2400
+
+.PHONY: flow-picture-clock
+flow-picture-clock: $(FLOW_DIR)/7_clock_tree.odb scripts/clock_picture.tcl flow/settings.tcl
+	@mkdir -p $(FLOW_DIR)/logs
+	PICTURE_DB=$< PICTURE_DRAW=$(FLOW_DIR)/clock_tree.mvg PICTURE_WIDTH=$(CLOCK_PICTURE_WIDTH) \
+	  $(PNR) -exit -no_splash -threads $(FLOW_THREADS) scripts/clock_picture.tcl > $(FLOW_DIR)/logs/clock_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/clock_picture.log; exit 1; }
+	@grep -E "taps|Wrote" $(FLOW_DIR)/logs/clock_picture.log
+	convert mvg:$(FLOW_DIR)/clock_tree.mvg -resize 1600x -colors 64 -set comment "Drawn by make flow-picture-clock" $(CLOCK_PICTURE)
+	@echo "Wrote $(CLOCK_PICTURE)"
+
 # M6 use over the macro walls, from a trial global route of the placed design
 flow-walls: $(FLOW_DIR)/6_detail_place.odb
 	$(call flow_run,wall_usage)
