@@ -197,6 +197,19 @@ flow-picture-clock: $(FLOW_DIR)/7_clock_tree.odb scripts/clock_picture.tcl flow/
 	convert mvg:$(FLOW_DIR)/clock_tree.mvg -resize 1600x -colors 64 -set comment "Drawn by make flow-picture-clock" $(CLOCK_PICTURE)
 	@echo "Wrote $(CLOCK_PICTURE)"
 
+# Clock network power at the clock tree stage, under the workload's activity from sign-off's power check
+CLOCK_ACTIVITY ?= build/signoff/$(TOP)/activity/activity.tcl
+
+.PHONY: flow-clock-power
+flow-clock-power: $(FLOW_DIR)/7_clock_tree.odb
+	@test -s $(CLOCK_ACTIVITY) || { echo "FAIL: no activity in $(CLOCK_ACTIVITY)"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/logs
+	REPORT_DB=$< REPORT_CORNER=typical REPORT_PARASITICS=estimate REPORT_ACTIVITY=$(CLOCK_ACTIVITY) \
+	  REPORT_OUT=$(FLOW_DIR)/reports/clock_power.txt \
+	  $(PNR) -exit -no_splash -threads $(FLOW_THREADS) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_power.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/clock_power.log; exit 1; }
+	@grep -E "^(PASS|FAIL|Applied)|clock network power" $(FLOW_DIR)/logs/clock_power.log
+
 # M6 use over the macro walls, from a trial global route of the placed design
 flow-walls: $(FLOW_DIR)/6_detail_place.odb
 	$(call flow_run,wall_usage)

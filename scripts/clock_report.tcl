@@ -293,6 +293,10 @@ if {[info exists ::env(REPORT_ACTIVITY)]} {
   namespace eval so {}
   source $::env(REPORT_ACTIVITY)
   puts "Applied the activity of $::annotated pins and ports"
+  if {$::annotated == 0} {
+    puts "Error: no pin of the layout has a value in $::env(REPORT_ACTIVITY)"
+    exit 1
+  }
   puts $report "activity applied to $::annotated pins and ports from [file tail $::env(REPORT_ACTIVITY)]"
 
   with_output_to_variable text {report_power -scene func -digits 4}
