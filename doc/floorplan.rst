@@ -343,65 +343,201 @@ vias, and changed no other supply shape. It is off in releases 1.0 and
 Clock tree
 ----------
 
-``clk`` enters at the middle of the west edge. The tree builder drives it
-from a ``BUFx24`` at the pin along a trunk of ``BUFx12f`` buffers, about
-130 um and 290 um from the west edge, to the middle of the strip, where it
-splits into branches for each group of regions. Below them, 9 to 11 levels
-in all, leaf buffers drive clusters of up to 64 clock pins. The builder
-balances every branch, those behind clock gates included, to a skew of
-30 ps, and aims at 70 ps of slew at the registers at SS, which keeps
-sign-off's limit of 60 ps at the typical corner. Clock wires are priced as
-M5 while the tree is built.
+``clk`` enters at the middle of the west edge and drives a trunk that the
+clock tree stage (``flow/7_clock_tree.tcl``) lays out itself. The trunk runs
+east along the middle of the strip to its centre and splits twice, so that
+four taps stand at the middles of four equal parts of the strip. Below each
+tap the tree builder grows a tree of small buffers to the clock gates and
+the registers of that part. The picture ``runs/clock_tree.png`` shows the
+trunk in black, each tap with its tree in its own colour, and the clock
+gates as circles. ``make flow-picture-clock`` draws it from the clock tree
+stage.
 
-The tree uses SLVT buffers. With LVT buffers the same tree reached 464 to
-496 ps of insertion at SS on the placed design, and with SLVT buffers 347
-to 369 ps. The clock buffers are 1 to 2% of the cells and count towards
-the SLVT share.
+.. image:: ../runs/clock_tree.png
+
+The stage places the trunk from the core's outline and the macros, so no
+coordinate is written into it. A point that falls on a macro or its halo
+moves to the nearest rows above or below it. The east tap lands on the
+feature SRAM of set 1 with odd IDs, which stands flush south, so the tap
+stands 31 um above the middle line, north of it.
+
+============= ============================== ============================ =====================
+Trunk level   Cells (SLVT)                   Place                        Drives
+============= ============================== ============================ =====================
+Root          ``BUFx24``                     west core edge, at the pin   123 um to the repeater
+Repeater      ``BUFx16f``                    a quarter of the way east    124 um to the middle
+Middle        two ``BUFx16f`` in series      middle of the strip          124 um to each branch
+Branch        ``BUFx16f``                    x = 126 um and 373 um        62 um to each tap
+Tap           ``BUFx12f``                    x = 63, 188, 311 and 435 um  the tree of its part
+============= ============================== ============================ =====================
+
+The trunk's nets carry the non-default rule ``clock_trunk``, with double
+width and double spacing on M6 and M7. The router puts most of each trunk
+net on M6 and M7 and reaches the buffer pins through short stubs below.
+The number of repeaters and of buffers at the middle sets the insertion
+(``clock_trunk_repeaters`` and ``clock_trunk_centre_buffers`` in the clock
+tree group of ``flow/settings.tcl``).
+
+The stage holds the trunk's cells and nets with ``dont_touch`` and then
+runs the builder on the whole clock. Given the tap nets with ``-clk_nets``
+instead, the builder balanced each tap on its own, and the taps ended up
+tens of picoseconds apart. On the whole clock it balances the branches
+behind the clock gates against the free registers of every tap.
+
+Each tap drives the clock gates and the free registers of its part of the
+strip. The figures are those of clock-tree-2.
+
+===== ========== ===== ============== ================ ===== ======= ===========
+Tap   x (um)     Gates Free registers Gated registers  SRAMs Buffers Cells deep
+===== ========== ===== ============== ================ ===== ======= ===========
+0     63         112   1,337          7,433            5     814     4 to 5
+1     188        34    116            8,582            2     529     4 to 7
+2     311        39    2,167          5,261            3     553     4 to 5
+3     435        54    137            6,909            6     416     3 to 5
+===== ========== ===== ============== ================ ===== ======= ===========
+
+"Cells deep" counts the buffers and the gate between the tap and a clock
+pin. A leaf drives at most 32 clock pins and aims at 70 ps of slew at SS,
+which keeps sign-off's limit of 60 ps at the typical corner. The builder
+sizes each buffer for its load from SLVT ``BUFx2`` to ``BUFx12``, and uses
+LVT ``BUFx2`` and ``BUFx3`` as delays that bring the free registers level
+with the gated ones. With SLVT cells alone it left free registers up to
+30 ps early. Most leaves are ``BUFx2`` to ``BUFx6f``.
+
+Before the tree is built, the stage moves every clock gate to the centroid
+of the clock pins that it drives and legalizes the placement. The gates
+and their registers are found from the clock port's net by the gate master
+(``clock_gate_pattern``), so a netlist with more gates needs no change to
+the stage. The builder then sizes each gate and balances its branch, which
+hangs the gates of the deepest branches close below their tap. Their enable
+paths still meet setup with margin. On the routed design of clock-tree-2
+the worst enable slack at SS is +29.4 ps, at
+``u_hash_insert.record_gate`` (extracted in the router, ``func``).
 
 The SRAM clock pins hang on the register tree behind their wrapper's clock
-gate. The tree builder treats each gate as a branch of the register tree,
-with the macro's clock pin as its only leaf, so the SRAMs arrive with the
-registers and need no tree of their own. Every clock gate takes
-``scan_en`` as its test enable, and in ``shift`` every register is clocked
-through its gate.
+gate, as before, and arrive with the registers.
 
-``ring_clk`` enters on the west edge too and has a small tree of its own
-(1,976 registers and about 400 buffers). The ring registers stand next to
-their consumers, so the ring runs along the strip.
+``ring_clk`` enters on the west edge as well. Three LVT ``BUFx6f`` in
+series at its pin set its insertion, and below them the builder builds the
+ring's tree from release 1.0.1's cells (``BUFx12f``, with a ``BUFx24`` at
+the root). With the smaller buffers of the core tree, its insertion at FF
+fell by 16 ps once routed, and the ring runs at 100 MHz, so the smaller
+cells would have saved little. The stage builds the ring first and holds
+it with ``dont_touch``, so that the builder's run on ``clk`` leaves it
+alone.
 
-Once the tree is built, the flow reads the constraints of both modes again,
-so that the port budgets count from the mean arrival of the tree, and
+Once the trees are built, the flow reads the constraints of both modes
+again, so that the port budgets count from the mean arrival of the tree, and
 repairs setup at SS and hold at FF in both modes. The margins of the next
 section are repaired at the tree, again at global route, and a last time on
 the extracted wires after detailed routing. The SRAM inputs, which need
 50 ps of hold, and the scan paths between neighbouring flops take most of
 the hold buffers.
 
-Every stage runs the router with eight threads (``FLOW_THREADS``), so a
-stage repeats exactly from the same inputs. The clock tree stage was built
-twice from one placed database to show it (see the run records).
+Every stage runs the router with a fixed thread count (``FLOW_THREADS``),
+so a stage repeats exactly from the same inputs. You can check it by
+building the clock tree stage twice from one placed database and comparing
+the two databases. At four threads, three builds of the current stage from
+release 1.0.1's placed database gave the same database byte for byte (see
+the clock tree run record). The committed flow runs at eight threads.
 
-The figures below come from ``make flow-reports`` on the routed and
-extracted design of route-4, with one corner loaded at a time. Latency is
-the mean of the early and the late arrival at a register's clock pin.
+Results
+~~~~~~~
 
-============================== ========== ========== ==========
-``clk``                        SS         TT         FF
-============================== ========== ========== ==========
-Mean latency                   362.1 ps   290.9 ps   254.6 ps
-Largest latency                377.2 ps   304.1 ps   266.6 ps
-Skew                           29.3 ps    25.3 ps    26.1 ps
-Port registers from the mean   -7.3 ps    -7.3 ps    -7.4 ps
-SRAM clock pins from the mean  -11.8 ps   -8.6 ps    -8.9 ps
-                               to +7.3    to +4.3    to +7.1
-Worst register clock-pin slew  43.5 ps    36.9 ps    34.5 ps
-============================== ========== ========== ==========
+The figures below come from ``make flow-final flow-reports`` with
+``FLOW_THREADS=4`` on commit b3e1c1f (clock-tree-2), with one corner loaded
+at a time. Latency is the mean of the early and the late arrival at a
+register's clock pin, on the router's extraction. Release 1.0.1's figures
+are those of route-4.
+
+=================================== =============== ===============
+``clk``                             Release 1.0.1   clock-tree-2
+=================================== =============== ===============
+Mean latency at SS                  362.1 ps        364.9 ps
+Mean latency at FF                  254.6 ps        244.4 ps
+Mean latency at TT                  290.9 ps        286.2 ps
+Largest latency at SS               377.2 ps        391.2 ps
+Skew at SS, FF, TT                  29.3, 26.1,     42.1, 32.9,
+                                    25.3 ps         32.9 ps
+Port registers from the mean, SS    -7.3 ps         -10.3 ps
+Worst clock-pin slew at TT          36.9 ps         49.7 ps
+Worst clock-pin slew at SS          43.5 ps         70.1 ps
+Worst SRAM input hold at FF         +22.7 ps        +17.8 ps
+=================================== =============== ===============
+
+=================================== =============== ===============
+``ring_clk``                        Release 1.0.1   clock-tree-2
+=================================== =============== ===============
+Mean latency at SS                  333.2 ps        336.5 ps
+Mean latency at FF                  233.4 ps        230.6 ps
+Skew at SS                          21.8 ps         25.0 ps
+Port registers from the mean, SS    -15.5 ps        -9.7 ps
+=================================== =============== ===============
 
 The limits are 400 ps of insertion at SS, 30 ps between a register on a
 port path and the mean at every corner, and 60 ps of clock-pin slew at the
-typical corner. ``ring_clk`` has 21.8 ps of skew at SS and its port
-registers lie within 15.5 ps of its mean. The figures are the same in both
-modes.
+typical corner. The mean insertion must also stay within 5 ps of release
+1.0.1's at SS and at FF, because the chip's tree is balanced to it. The
+mean of ``clk`` at FF is 10.2 ps early, so that rule is missed there. The
+tree below the taps slows by 1.65 times from FF to SS, against 1.42 for
+release 1.0.1's tree of ``BUFx12f`` cells and long wires, and no change to
+the trunk alone brings both corners within 5 ps. The figures are the same
+in both modes.
+
+The clock network's power was estimated at the clock tree stage with
+OpenROAD's ``report_power`` on placement parasitics, clock wires priced
+as M5, the typical corner and the workload's activity where pin names
+match. It is an estimate, and release 1.0.1's figure was taken the same
+way from its own clock tree stage. ``make flow-clock-power`` gives it from
+the clock tree stage, with the activity that sign-off's power check writes
+(``CLOCK_ACTIVITY``, by default ``build/signoff/vfe/activity/activity.tcl``).
+It fails when the file is missing or names no pin of the layout.
+
+==================================== =============== ===============
+Clock network at the clock tree      Release 1.0.1   clock-tree-2
+stage (TT, ``func``, workload)
+==================================== =============== ===============
+Buffers                              3,202           2,608
+Clock gates                          255             255
+Power of buffers and gates           11.38 mW        8.30 mW
+Power of the whole block, SRAM       36.23 mW        33.18 mW
+estimates left out
+==================================== =============== ===============
+
+The tree of ``clk`` below the taps uses these cells. The trunk adds one
+``BUFx24`` and five ``BUFx16f``, and the taps four ``BUFx12f``. Release
+1.0.1 built both trees from ``BUFx12f`` cells with ``BUFx24`` cells near
+the roots, all SLVT.
+
+============================= =============== ===============
+Clock buffers                 Release 1.0.1   clock-tree-2
+============================= =============== ===============
+``BUFx2``, SLVT and LVT       0               336 and 135
+``BUFx3``, SLVT and LVT       0               726 and 124
+``BUFx4`` and ``BUFx4f``      0               37 and 336
+``BUFx6f``                    0               479
+``BUFx8``                     0               40
+``BUFx12``                    0               99
+``BUFx12f``                   2,619           4
+``BUFx16f``                   0               5
+``BUFx24``                    163             1
+``ring_clk``: ``BUFx12f``     407             267
+``ring_clk``: ``BUFx24``      13              16
+``ring_clk``: LVT ``BUFx6f``  0               3
+Total                         3,202           2,608
+============================= =============== ===============
+
+The hold repair after the tree added these buffers, as each stage's log
+counts them.
+
+============================= =============== ===============
+Hold buffers added            Release 1.0.1   clock-tree-2
+============================= =============== ===============
+Clock tree stage              7,541           6,344
+Global route                  4,206           4,200
+Post-route repair             3,929           3,893
+Total                         15,676          14,437
+============================= =============== ===============
 
 Timing margins
 --------------

@@ -28,3 +28,5 @@ drc-draws-3,2026-12-25,93ca241,sign-off,,,,,0,,,"--only drc on release 1.0.1's G
 signoff-3,2026-12-25,93ca241,sign-off,+14.5,0,+8.1,0,0,24015,152900,"make signoff RECORD=1 SIGNOFF_JOBS=8 on a clean clone (release 1.0.1), 1 h 59 min: SIGNOFF PASS, 28 checks pass, lock N/A outside the project folder; frozen 24 of 24, goals 8 of 8; drop 1.47% VSS, 1.40% VDD as before the ECO; record unchanged"
 ci-8,2026-12-25,60bad31,GDS,+5.1,0,+8.1,0,0,,124673,"make ci on a clean clone, 33.4 min beside release-2, passed; flow's own extraction; cells are synthesized cells"
 release-2,2026-12-25,cd76692,sign-off,+14.5,0,+8.1,0,0,24015,152900,"release 1.0.1: make signoff RELEASE=1 SIGNOFF_JOBS=8 on a clean clone beside the project, 1 h 57 min: SIGNOFF PASS with the release bars, 30 checks pass (lock, frozen 24 of 24, goals 8 of 8, record 17 of 17); release 1.0 GDS byte for byte, 1.0.1 GDS sha1 e403f383; views built and checked with the shift models"
+clock-tree-1,2026-12-25,6119e5f,final DEF,+10.9,0,+8.2,0,0,23710,155360,"designed clock tree, make flow-final flow-reports at FLOW_THREADS=4; flow's own extraction; clk mean insertion 376.7 ps SS (+14.7 on release 1.0.1), ring_clk 217.7 ps FF (-15.7); clock network 8.23 mW by the tree stage's estimate"
+clock-tree-2,2026-12-25,b3e1c1f,final DEF,+5.0,0,+8.2,0,0,23441,151332,"trunk repeater and second middle buffer, ring_clk on release 1.0.1's cells behind three LVT buffers; FLOW_THREADS=4; clk mean 364.9 ps SS (+2.9), 244.4 ps FF (-10.2, misses the 5 ps rule); ring_clk 336.5 and 230.6 ps; clock network 8.30 mW by the tree stage's estimate against 11.38; sign-off not run"
