@@ -181,7 +181,7 @@ set clock_wire_layer M5
 set clock_gate_pattern ICG*
 set clock_trunk_taps 4
 set clock_trunk_repeaters 1
-set clock_trunk_centre_buffers 1
+set clock_trunk_centre_buffers 0
 set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
 set clock_tap_buffer BUFx12f_ASAP7_75t_SL
@@ -193,7 +193,7 @@ set clock_buffers [concat [lmap size {2 3 4 4f 6f 8 12} {string cat BUFx${size}_
   BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L]
 set ring_clock_buffers {BUFx12f_ASAP7_75t_SL}
 set ring_clock_root_buffer BUFx24_ASAP7_75t_SL
-set ring_clock_lead_buffers 3
+set ring_clock_lead_buffers 1
 set ring_clock_lead_buffer BUFx6f_ASAP7_75t_L
 set clock_leaf_root_buffer BUFx12_ASAP7_75t_SL
 set clock_leaf_fanout 32
