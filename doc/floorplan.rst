@@ -474,6 +474,63 @@ and ``make check-flow`` loads one at a time, so on the first release 1.1
 layout the worst ``bb_*`` path read 0.6 ps better in the repair and 0.3 ps
 worse in ``make check-flow`` than in OpenSTA loaded as sign-off loads.
 
+Power
+-----
+
+The block draws 54.13 mW in sign-off's power check of release 1.0.1, at the
+TT corner in ``func`` under the workload's activity (``make power-table``,
+run power-table-1). Of that, 18.40 mW are the SRAM estimates of the
+specification and 5.29 mW the SRAMs' Liberty models, which the layout does
+not change. The remaining 30.4 mW are the layout's to recover, and release
+1.1 must recover 5.4 mW of them (48.7 mW or less).
+
+==================================== ======== ================================================
+Class, release 1.0.1                 Power    What decides it
+==================================== ======== ================================================
+Clock tree of ``clk``                10.29 mW 2,782 buffers, all ``BUFx12f`` or ``BUFx24`` in SLVT
+Registers on a free-running clock    6.52 mW  3,757 registers at 1.73 uW each
+Registers behind a clock gate        7.07 mW  30,153 registers at 0.23 uW each
+Clock gates                          0.45 mW  255 gates
+Logic and repair buffers             5.84 mW  the function and timing repair
+Clock tree of ``ring_clk``           0.28 mW  420 buffers
+==================================== ======== ================================================
+
+The 263 tree cells ahead of the gates draw 6.27 mW, because they switch in
+every cycle and drive the free-running registers, the gates' clock pins and
+the longest wires. The 2,519 behind the gates draw 4.02 mW. Half of the
+tree's power is the buffers' own (5.0 mW internal) and half the wires and
+clock pins that they drive (5.1 mW switching). Leakage is 0.51 mW in all
+standard cells, so a Vt swap recovers little at this corner and stays a
+timing tool.
+
+The plan for release 1.1 takes three levers, each judged at the stage that
+shows it:
+
+================================== ============ ==================================================
+Lever                              Expected     Judged at
+================================== ============ ==================================================
+Register gating of the valid bits, 3.5 mW       synthesis (gate and register counts) and the clock
+written-back flags and the                      tree stage (the power of the gated registers)
+accumulator file's tags                          
+A designed tree: right-sized leaf  2 to 3 mW    the clock tree stage, with the flow's power report
+buffers and a trunk, gates at the               under the workload's activity
+middle of their registers
+Fewer free-running clock pins      about 1 mW   the clock tree stage: 2,048 fewer registers on the
+ahead of the gates                              tree's every-cycle part
+================================== ============ ==================================================
+
+The gating figure comes from the registers' own power in the table and the
+enables' duty in the workload (specification, *Register gating*). The tree's
+figure assumes that leaf buffers sized for their load draw about half the
+internal power of ``BUFx12f`` and that the wires and pins stay. The three
+together give about 6.5 to 7.5 mW, so the goal holds if each lever gives
+most of its estimate.
+
+The registers beside the SRAMs read 2 to 6 uW a register when they are
+grouped by hierarchy, because each group holds its wrapper's SRAMs, whose
+Liberty power falls into it. The flops alone draw 0.01 to 0.24 uW each and
+are already gated (run power-table-1), so no lever is aimed at them.
+
 Scan
 ----
 
