@@ -30,6 +30,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/views.mk
 -include scripts/setup_correlation.mk
+-include scripts/power_table.mk
 
 FORCE:
 
