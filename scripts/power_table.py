@@ -116,7 +116,7 @@ def plain(name):
 def expand_port(declaration):
     match = re.match(r"^(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(.+)$", declaration, re.S)
     if not match:
-        return None
+        fail(f"cannot read this port declaration: {declaration[:120]}")
     direction, high, low, names = match.groups()
     result = []
     for name in names.split(","):
@@ -464,10 +464,10 @@ def build(args):
     by_unit = defaultdict(Sum)
     by_vt = defaultdict(Sum)
     tree_parts = defaultdict(Sum)
-    unit_registers = defaultdict(lambda: defaultdict(int))
+    unit_registers = defaultdict(lambda: defaultdict(Sum))
     gates = {name: {"registers": Sum(), "srams": 0, "tree": Sum(), "cell": None}
              for name, kind in kinds.items() if kind == "gate"}
-    scopes = defaultdict(lambda: {"registers": Sum(), "srams": Sum()})
+    scopes = defaultdict(lambda: {"registers": Sum(), "srams": Sum(), "gated": 0})
     scope_of_sram = {}
     for name, (master, _) in rows.items():
         if master in sram_masters:
@@ -496,7 +496,7 @@ def build(args):
             elif kind == "register":
                 clock, gate = clocked[name]
                 category = "gated registers" if gate else "free-running registers"
-                unit_registers[unit]["gated" if gate else f"free {clock}"] += 1
+                unit_registers[unit]["gated" if gate else f"free {clock}"].add(values, register=True)
                 if gate:
                     gates[gate]["registers"].add(values, register=True)
             elif kind == "sram":
@@ -519,6 +519,7 @@ def build(args):
             for scope in scope_names:
                 if folded.startswith(scope + "."):
                     scopes[scope]["srams" if sram else "registers"].add(values, register, sram)
+                    scopes[scope]["gated"] += int(category == "gated registers")
 
     estimate_mw = sum(count * value for count, value in estimates.values())
     return {
@@ -616,8 +617,9 @@ def write_outputs(result, figures, args):
     rows = []
     for unit, total in sorted(result["units"].items(), key=lambda item: -item[1].total):
         counts = result["unit_registers"].get(unit, {})
-        free = sum(count for key, count in counts.items() if key.startswith("free"))
-        rows.append([unit, total.cells, total.registers, counts.get("gated", 0), free, total.srams,
+        free = sum(count.registers for key, count in counts.items() if key.startswith("free"))
+        gated = counts["gated"].registers if "gated" in counts else 0
+        rows.append([unit, total.cells, total.registers, gated, free, total.srams,
                      *[mw(value) for value in total.power]])
         add_csv("unit", unit, total, unit=unit)
     text.append(table_text("Power by unit, SRAM estimates left out (mW)",
@@ -626,17 +628,20 @@ def write_outputs(result, figures, args):
 
     # Free-running registers
     rows = []
+    free_total = Sum()
     for unit, counts in sorted(result["unit_registers"].items()):
-        for key, count in sorted(counts.items()):
+        for key, total in sorted(counts.items()):
             if key.startswith("free"):
                 clock = key.split(" ", 1)[1]
-                rows.append([unit, clock, count])
-                total = Sum()
-                total.registers = count
+                each = total.total * 1e3 / total.registers
+                rows.append([unit, clock, total.registers, mw(total.total), f"{each:.2f}"])
+                free_total.merge(total)
                 add_csv("free-running", unit, total, clock=clock, unit=unit)
     rows.sort(key=lambda row: -row[2])
-    rows.append(["total", "", sum(row[2] for row in rows)])
-    text.append(table_text("Registers on a free-running clock by unit", ["unit", "clock", "registers"], rows))
+    rows.append(["total", "", free_total.registers, mw(free_total.total),
+                 f"{free_total.total * 1e3 / free_total.registers:.2f}"])
+    text.append(table_text("Registers on a free-running clock by unit",
+                           ["unit", "clock", "registers", "mW", "uW each"], rows))
 
     # Clock gates
     rows = []
@@ -689,15 +694,15 @@ def write_outputs(result, figures, args):
     for scope, parts in sorted(result["scopes"].items()):
         registers, srams = parts["registers"], parts["srams"]
         per_register = registers.total * 1e3 / registers.registers if registers.registers else 0.0
-        rows.append([scope, registers.registers, srams.srams, mw(registers.total), f"{per_register:.2f}",
-                     mw(srams.total), mw(srams.power[2]), mw(registers.total + srams.total)])
+        rows.append([scope, registers.registers, parts["gated"], srams.srams, mw(registers.total),
+                     f"{per_register:.2f}", mw(srams.total), mw(srams.power[2]), mw(registers.total + srams.total)])
         both = Sum()
         both.merge(registers)
         both.merge(srams)
         add_csv("sram scope", scope, both)
     text.append(table_text("Registers and SRAMs under each SRAM wrapper (mW)",
-                           ["scope", "registers", "SRAMs", "registers mW", "uW each", "SRAM mW", "SRAM leakage",
-                            "together"], rows))
+                           ["scope", "registers", "gated", "SRAMs", "registers mW", "uW each", "SRAM mW",
+                            "SRAM leakage", "together"], rows))
 
     report = "".join(text)
     with open(f"{args.out}.txt", "w") as handle:
