@@ -10,6 +10,7 @@ import tomllib
 from collections import defaultdict
 
 TOLERANCE_MW = 0.01
+FREE_GROUPS_SHOWN = 25
 PHYSICAL_CELLS = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 ADDED_BUFFERS = re.compile(r"^(rebuffer|hold|load_slew|input|output|split|wire|max_cap|max_length|fanout)\d+$"
                            r"|^scan_enable_\d+_\d+_buffer$")
@@ -465,6 +466,7 @@ def build(args):
     by_vt = defaultdict(Sum)
     tree_parts = defaultdict(Sum)
     unit_registers = defaultdict(lambda: defaultdict(Sum))
+    free_groups = defaultdict(Sum)
     gates = {name: {"registers": Sum(), "srams": 0, "tree": Sum(), "cell": None}
              for name, kind in kinds.items() if kind == "gate"}
     scopes = defaultdict(lambda: {"registers": Sum(), "srams": Sum(), "gated": 0})
@@ -497,6 +499,8 @@ def build(args):
                 clock, gate = clocked[name]
                 category = "gated registers" if gate else "free-running registers"
                 unit_registers[unit]["gated" if gate else f"free {clock}"].add(values, register=True)
+                if not gate:
+                    free_groups[(fold(name).split("$")[0], clock)].add(values, register=True)
                 if gate:
                     gates[gate]["registers"].add(values, register=True)
             elif kind == "sram":
@@ -524,7 +528,7 @@ def build(args):
     estimate_mw = sum(count * value for count, value in estimates.values())
     return {
         "classes": classes, "units": by_unit, "vt": by_vt, "tree": tree_parts, "gates": gates,
-        "duties": duties, "unit_registers": unit_registers, "scopes": scopes, "estimates": estimates,
+        "duties": duties, "unit_registers": unit_registers, "free_groups": free_groups, "scopes": scopes, "estimates": estimates,
         "estimate_mw": estimate_mw, "totals": totals, "clocked": clocked, "units_of": units,
     }
 
@@ -642,6 +646,17 @@ def write_outputs(result, figures, args):
                  f"{free_total.total * 1e3 / free_total.registers:.2f}"])
     text.append(table_text("Registers on a free-running clock by unit",
                            ["unit", "clock", "registers", "mW", "uW each"], rows))
+
+    # Free-running register groups, indices folded
+    rows = []
+    for (group, clock), total in sorted(result["free_groups"].items(), key=lambda item: -item[1].total):
+        add_csv("free-running group", group, total, clock=clock)
+        if len(rows) < FREE_GROUPS_SHOWN:
+            rows.append([group, clock, total.registers, mw(total.total),
+                         f"{total.total * 1e3 / total.registers:.2f}"])
+    text.append(table_text(f"Largest free-running register groups, {FREE_GROUPS_SHOWN} of "
+                           f"{len(result['free_groups'])} (all in the CSV)",
+                           ["group", "clock", "registers", "mW", "uW each"], rows))
 
     # Clock gates
     rows = []
