@@ -516,8 +516,11 @@ def build(args):
         sram = category == "SRAM Liberty models"
         classes[(category, clock)].add(values, register, sram)
         by_unit[unit].add(values, register, sram)
-        vt = "SRAM" if sram else (VT_SUFFIX.search(master).group(1) if VT_SUFFIX.search(master) else "other")
-        by_vt[vt].add(values)
+        suffix = VT_SUFFIX.search(master)
+        if sram:
+            by_vt["SRAM"].add(values)
+        elif category != "physical cells":
+            by_vt[suffix.group(1) if suffix else "other"].add(values)
         if register or sram:
             folded = fold(name)
             for scope in scope_names:
