@@ -11,7 +11,8 @@ The table was made by::
 
   make power-table POWER_RUN=RUN POWER_LABEL=release-2 POWER_CSV=runs/power_table_1.csv
 
-on the output of run release-2, the release run of commit cd76692.
+with ``RUN`` the sign-off output folder of run release-2, the release run
+of commit cd76692.
 ``runs/power_table_1.csv`` is that command's CSV, and the full text table
 goes to ``build/power/table.txt``. It takes 12 seconds.
 
@@ -63,7 +64,7 @@ output it printed::
 
   FAIL totals disagree with sign-off's figures: power_mw, sequential_power_mw
   FAIL instance core_reset.pin_sync.first_stage$_DFF_P_ of the netlist has no power row
-  FAIL no enable duty in build/power/selftest/duty.tcl for 1 clock gates, the first quantizer[0].u_quant_lane.partial_gate.gate_cell
+  FAIL no enable duty in build/power/selftest/duty.tcl for clock gate quantizer[0].u_quant_lane.partial_gate.gate_cell
   power-table-selftest: PASS (each spoiled input was caught)
 
 The first case raises one register's total by 0.02 mW, the second drops a
@@ -99,24 +100,24 @@ leakage_power_mw       2.5755   2.5755   +0.0000
 By class
 --------
 
-================================ ======= ======== ========= ======= ======
-Class (mW)                       Cells   Internal Switching Leakage Total
-================================ ======= ======== ========= ======= ======
-clock tree, ``clk``              2,782   5.003    5.074     0.212   10.288
-clock tree, ``ring_clk``         420     0.168    0.090     0.022   0.280
-clock gates, ``clk``             239     0.335    0.100     0.008   0.443
-clock gates, ``ring_clk``        16      0.005    0.003     0.001   0.009
-gated registers, ``clk``         28,185  6.222    0.630     0.062   6.914
-gated registers, ``ring_clk``    1,968   0.138    0.017     0.001   0.155
-free-running registers, ``clk``  3,757   6.424    0.084     0.013   6.521
-free-running, ``ring_clk``       8       0.001    0.000     0.000   0.001
-logic                            88,834  1.733    2.362     0.137   4.231
-added buffers                    26,691  0.302    1.246     0.058   1.605
-SRAM Liberty models              16      3.180    0.045     2.062   5.287
-SRAM estimates                   16                                 18.400
-physical cells                   506,707 0        0         0       0
-total                                    23.508   9.650     2.575   54.134
-================================ ======= ======== ========= ======= ======
+==================================== ======= ======== ========= ======= ======
+Class (mW)                           Cells   Internal Switching Leakage Total
+==================================== ======= ======== ========= ======= ======
+clock tree, ``clk``                  2,782   5.003    5.074     0.212   10.288
+clock tree, ``ring_clk``             420     0.168    0.090     0.022   0.280
+clock gates, ``clk``                 239     0.335    0.100     0.008   0.443
+clock gates, ``ring_clk``            16      0.005    0.003     0.001   0.009
+gated registers, ``clk``             28,185  6.222    0.630     0.062   6.914
+gated registers, ``ring_clk``        1,968   0.138    0.017     0.001   0.155
+free-running registers, ``clk``      3,757   6.424    0.084     0.013   6.521
+free-running registers, ``ring_clk`` 8       0.001    0.000     0.000   0.001
+logic                                88,834  1.733    2.362     0.137   4.231
+added buffers                        26,691  0.302    1.246     0.058   1.605
+SRAM Liberty models                  16      3.180    0.045     2.062   5.287
+SRAM estimates                       16                                 18.400
+physical cells                       506,707 0        0         0       0
+total                                        23.508   9.650     2.575   54.134
+==================================== ======= ======== ========= ======= ======
 
 A register on a free-running clock draws 1.73 uW on average, and a gated
 register 0.23 uW. The clock tree's buffers are all SLVT (``BUFx12f`` and

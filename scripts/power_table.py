@@ -344,7 +344,8 @@ def read_duties(path, gates):
         fail(f"{path} holds no activity")
     missing = sorted(set(gates) - set(duties))
     if missing:
-        fail(f"no enable duty in {path} for {len(missing)} clock gates, the first {missing[0]}")
+        more = f" and {len(missing) - 1} more" if len(missing) > 1 else ""
+        fail(f"no enable duty in {path} for clock gate {missing[0]}{more}")
     return duties
 
 
