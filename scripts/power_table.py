@@ -666,9 +666,8 @@ def write_outputs(result, figures, args):
     rows = []
     gate_rows = []
     for name, gate in result["gates"].items():
-        density, duty = result["duties"][name]
+        duty = result["duties"][name][1]
         registers = gate["registers"]
-        cell = gate["cell"] or [0.0] * 4
         gate_rows.append((name, gate, duty, registers))
         total = Sum()
         total.cells = 1
@@ -682,7 +681,7 @@ def write_outputs(result, figures, args):
         per_register = registers.total * 1e3 / registers.registers if registers.registers else 0.0
         rows.append([name.removesuffix(".gate_cell"), result["clocked"][name][0], registers.registers, gate["srams"],
                      f"{duty:.4f}", mw(registers.total), f"{per_register:.2f}",
-                     mw(gate["tree"].total), mw((gate["cell"] or [0, 0, 0, 0])[3] * 1e3)])
+                     mw(gate["tree"].total), mw(gate["cell"][3] * 1e3)])
     text.append(table_text("Clock gates by the power of their registers",
                            ["gate", "clock", "registers", "SRAMs", "enable duty", "registers mW",
                             "uW each", "tree mW", "gate mW"], rows))
