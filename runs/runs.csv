@@ -32,3 +32,7 @@ repair-extraction-1,2026-12-25,0f475dd,finish,+14.5,0,+8.1,,0,24015,152900,"fini
 repair-extraction-1-flow,2026-12-25,99229a3,GDS,+14.2,0,+8.1,0,0,24015,152901,"make flow-final flow-reports check-flow check-floorplan at FLOW_THREADS=4 from the floorplan on the 1.0.1 netlist, macro_grid_halo_in_core on: 15 min, every check passes; setup +14.2 in check-flow, +14.5 in the finish stage; repair 3930 hold buffers; both rings whole, VSS strap at x 494.758 joined to the ring; views built and checked; sign-off not run"
 clock-tree-1,2026-12-25,6119e5f,final DEF,+10.9,0,+8.2,0,0,23710,155360,"designed clock tree, make flow-final flow-reports at FLOW_THREADS=4; flow's own extraction; clk mean insertion 376.7 ps SS (+14.7 on release 1.0.1), ring_clk 217.7 ps FF (-15.7); clock network 8.23 mW by the tree stage's estimate"
 clock-tree-2,2026-12-25,b3e1c1f,final DEF,+5.0,0,+8.2,0,0,23441,151332,"trunk repeater and second middle buffer, ring_clk on release 1.0.1's cells behind three LVT buffers; FLOW_THREADS=4; clk mean 364.9 ps SS (+2.9), 244.4 ps FF (-10.2, misses the 5 ps rule); ring_clk 336.5 and 230.6 ps; clock network 8.30 mW by the tree stage's estimate against 11.38; sign-off not run"
+power-table-1,2026-12-25,1256c2e,sign-off,,,,,,,,"make power-table on release-2's sign-off output (release 1.0.1): 54.134 mW, every class and sign-off figure reconciled within 0.0001 mW; clock tree of clk 10.29 mW, free-running registers 6.52 mW (3757)"
+layout-1.1-1,2026-12-25,a9edc22,final DEF,+6.3,0,+8.3,0,0,23686,153384,"gated RTL, clock-tree-2's tree, repair on OpenROAD's extraction, grid whole; FLOW_THREADS=8; flow-reports FAIL: clk insertion 406.5 ps at SS (limit 400); clk mean 388.9 SS, 261.7 FF; ring_clk 368.0 SS"
+layout-1.1-2,2026-12-25,da65853,final DEF,+17.2,0,+5.3,0,0,23515,150750,"trunk middle buffer and two ring lead buffers dropped; FLOW_THREADS=8; every flow check, equiv-final, scan-shift, reset-x and the views' checks pass; clk mean 343.4 SS (-18.6), 231.4 FF (-23.2), skew 61.9; ring_clk 330.8 / 233.9; sign-off not run whole"
+power-table-2,2026-12-25,da65853,sign-off,,,,,,,,"signoff run --only power,goals on layout-1.1-2 and make power-table: 45.737 mW (goal 48.7); clock tree of clk 5.29 mW, free-running registers 2.69 mW (1381); goals check failed for want of the other runs' figures"
