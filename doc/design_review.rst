@@ -5,8 +5,9 @@ The plan was reviewed before any design work by reading and arithmetic. Each
 row gives a failing case that the review showed, its severity, the fix that
 the design carries (or the reason for none) and the test or run that covers
 it. Rows DR-16 to DR-20 come from a second reading of the plan against the
-requirements. Rows PR-1 to PR-3 and RG-1 to RG-6 come from the review of
-the register gating of release 1.1 (specification, *Register gating*). Test
+requirements. Rows PR-1 to PR-5 come from the review of the power recovery
+plan of release 1.1, and rows RG-1 to RG-6 from that of its register gating
+(specification, *Register gating*). Test
 names are the testbench's runs (``test=NAME``), the unit testbenches under
 ``tb/unit`` and the flow's reports. Where a row says that a test was seen to
 fail, a copy of the RTL with the named fault was built outside the repository
@@ -271,6 +272,38 @@ and run through the test's own script, which takes another RTL file
        the testbench's runs failed as well (all but ``test=outside``, by lost
        voxels and probe drops), but a fault in one group's clear is what they
        can miss. Sign-off's mutants check (``make function-checks``).
+   * - PR-4
+     - serious
+     - A new tree whose mean insertion moves by more than the port slack
+       (9.4 ps of setup at SS on ``bb_rsp_ready``, about 18 ps of hold at FF
+       on the point stream and ``scan_in``) fails in a chip balanced to
+       release 1.0.1, while ``make port-budgets``, which counts from the new
+       mean, shows nothing.
+     - The mean insertion of ``clk`` and ``ring_clk`` stays within 5 ps of
+       release 1.0.1's at SS and FF, set by the trunk. Otherwise the release
+       states the interface change at each corner and gives the port table
+       against both means.
+     - The means at the clock tree stage and in ``make check-views``
+       (flat timing of the views). On layout-1.1-2 ``ring_clk`` is within
+       2.5 ps, and ``clk`` is 18.6 ps early at SS and 23.2 ps early at FF,
+       which the trunk alone could not correct (runs clock-tree-1 and
+       layout-1.1-2). The integration guide, *Changes in release 1.1*,
+       states the change and gives the port slack against both means.
+       Every port keeps positive slack against release 1.0.1's mean, the
+       least 10.3 ps of setup at SS (``bb_rsp_ready``) and 19.6 ps of hold
+       at FF (``scan_out``). Open: the rule itself is missed for ``clk``.
+   * - PR-5
+     - serious
+     - If the power goal is missed after three attempts and listed as
+       pending, the release bars (nothing open) cannot pass, and the job has
+       no end.
+     - Then the record run ends SIGNOFF OPEN with that row alone, release
+       1.1 is stated as not signed off, and release 1.0.1 stays the
+       signed-off release.
+     - Not needed so far: the first layout of release 1.1 that meets every
+       clock limit draws 45.74 mW against the goal of 48.7 mW (run
+       power-table-2), so the goal stands in ``signoff/vfe.toml`` with no
+       pending row. The record run of release 1.1 has not been made.
    * - RG-1
      - serious
      - The valid bits are gated in 32 groups of 32. A group decoded to the

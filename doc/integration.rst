@@ -19,6 +19,60 @@ timing figure of route-4 holds for it. "Views" are the hand-off views that
 release 1.0.1, built them and passed their checks. The release and the
 runs that support it are stated in the project's README.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 is not signed off yet, and the rest of this guide describes
+release 1.0.1. The first layout of release 1.1 (run layout-1.1-2, whose
+views ``make views`` built and ``make check-views`` passed) keeps the
+outline, pins, supply pins and constraints of release 1.0.1, but its clock
+tree was designed anew and ``clk`` arrives earlier at the registers. A top
+balanced to release 1.0.1 therefore sees this interface change:
+
+================================ ============ ============ ============ ============
+Mean insertion (flat timing of   SS, 1.0.1    SS, 1.1      FF, 1.0.1    FF, 1.1
+the views)
+================================ ============ ============ ============ ============
+``clk``                          362.0 ps     343.4 ps     254.6 ps     231.4 ps
+``ring_clk``                     333.2 ps     330.7 ps     233.4 ps     233.9 ps
+================================ ============ ============ ============ ============
+
+``clk`` arrives 18.6 ps earlier at SS and 23.2 ps earlier at FF, which is
+more than the 5 ps that a top balanced to release 1.0.1 allows for, and
+``ring_clk`` stays within 2.5 ps. In the 1.1 models the clock tree path of
+``clk`` at zero input slew runs from 279.9 to 360.4 ps at SS and from
+193.1 to 249.8 ps at FF, and ``minimum_period`` is 696.8 ps at SS and
+420.5 ps at FF.
+
+The port slack of layout-1.1-2 in flat timing of its views, as ``make
+port-budgets`` prints it, counts from the new mean. Against release
+1.0.1's mean, each figure moves by the difference of the means: an input
+loses it from setup and gains it in hold, and an output the other way
+round (``ring_clk`` for the ring ports, ``clk`` for the rest):
+
+=================== ========= ========= ========= ========= ========= ========= ========= =========
+Ports               Setup SS  Hold SS   Setup FF  Hold FF   Setup SS  Hold SS   Setup FF  Hold FF
+                    new mean  new mean  new mean  new mean  1.0.1     1.0.1     1.0.1     1.0.1
+=================== ========= ========= ========= ========= ========= ========= ========= =========
+point stream in     110.0     62.0      249.9     21.1      91.4      80.6      226.7     44.3
+``s_axis_tready``   174.7     166.6     312.7     67.1      193.3     148.0     335.9     43.9
+backbone in         28.9      75.2      163.7     24.5      10.3      93.8      140.5     47.7
+backbone out        79.3      139.1     209.0     64.7      97.9      120.5     232.2     41.5
+status out          107.3     136.4     231.4     55.7      125.9     117.8     254.6     32.5
+ring in             5152.4    98.8      5507.8    31.7      5149.9    101.3     5508.3    31.2
+ring out            5637.8    189.2     5822.6    93.2      5640.3    186.7     5822.1    93.7
+scan in (func)      306.9     55.4      443.8     22.4      288.3     74.0      420.6     45.6
+scan out (func)     389.8     101.9     508.1     42.8      408.4     83.3      531.3     19.6
+=================== ========= ========= ========= ========= ========= ========= ========= =========
+
+All figures are in ps. Against release 1.0.1's mean every port keeps
+positive slack. The least setup slack at SS stays at ``bb_rsp_ready``
+(10.3 ps, against 9.4 ps in release 1.0.1), and the least hold slack at FF
+moves to ``scan_out`` in ``func`` (19.6 ps, against 22.6 ps at
+``scan_in`` in release 1.0.1). The chain of ``ring_clk`` (chain 15) is
+counted with ``clk`` here. If you balance the top to release 1.1's
+insertion instead, the first four columns hold.
+
 Views
 -----
 
