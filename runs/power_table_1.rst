@@ -9,12 +9,15 @@ work of release 1.1 can be planned against it and judged by the same table.
 
 The table was made by::
 
-  make power-table POWER_RUN=RUN POWER_LABEL=release-2 POWER_CSV=runs/power_table_1.csv
+  make power-table POWER_RUN=RUN POWER_LABEL=reference-1 POWER_CSV=runs/power_table_1.csv
 
-with ``RUN`` the sign-off output folder of run release-2, the release run
-of commit cd76692.
+with ``RUN`` the sign-off output folder of run reference-1, a whole
+sign-off of commit 1f6ebb9 on a clean clone, which printed SIGNOFF PASS.
 ``runs/power_table_1.csv`` is that command's CSV, and the full text table
-goes to ``build/power/table.txt``. It takes 12 seconds.
+goes to ``build/power/table.txt``. It takes 12 seconds. The same command
+on the output of release-2, the release run of commit cd76692, gave the
+same table, because the two runs wrote the same power rows, activity and
+final netlist byte for byte.
 
 How the table is made
 ---------------------
@@ -59,8 +62,8 @@ figure is missing, a line cannot be read, a row of the power file has no
 cell in the netlist or the other way round, a clock pin cannot be traced,
 a gate has no enable activity, or its sums miss sign-off's figures by more
 than 0.01 mW. ``make power-table-selftest`` spoils one input at a time and
-passes only if each spoiled run fails for its own reason. On release-2's
-output it printed::
+passes only if each spoiled run fails for its own reason. On reference-1's
+output, as on release-2's, it printed::
 
   FAIL totals disagree with sign-off's figures: power_mw, sequential_power_mw
   FAIL instance core_reset.pin_sync.first_stage$_DFF_P_ of the netlist has no power row
@@ -263,8 +266,8 @@ Wrapper                    Flops Gated SRAMs Flops (mW)     uW each  SRAMs (mW)
 ``u_bb_port.memory``       640   640   8     0.009          0.01     1.382
 ========================== ===== ===== ===== ============== ======== ========
 
-The flops are already gated, but for the 12 enables of the hash banks, and
-together they draw 0.15 mW. The SRAMs' figure is the kit's Liberty model
+Every flop is already gated except the 12 enable flops of the hash banks,
+and together they draw 0.15 mW. The SRAMs' figure is the kit's Liberty model
 of each macro. It charges 1.345 pJ for every transition of the macro's
 clock pin, whatever its size, and a leakage of 128.9 uW for every macro.
 The record SRAMs' gated clock makes 3.16e8 transitions a second in the
@@ -297,11 +300,12 @@ same script groups. Clock ports keep the activity of their clock. The
 session prints how many pins matched, and lists the others in
 ``unmatched.txt``. It needs the flow's database (``make flow-eco``) and
 a sign-off run for the activity. No layout had been built in this run's
-own build folder, so the sessions below read the databases that run
-reference-1 (a whole sign-off of commit 1f6ebb9 on a clean clone) had built.
-They are release 1.0.1's layout, since reference-1's final DEF has the
-sha256 of release-2's input (004f1a63...). The sessions took release-2's
-activity, and each took under 40 seconds with two threads.
+own build folder, so the sessions below read the databases that
+reference-1 had built. They are release 1.0.1's layout, since
+reference-1's final DEF has the sha256 of release-2's input
+(004f1a63...). The session on the flow's extraction was run with the
+activity of both runs and gave the same figures. Each session took under
+40 seconds with two threads.
 
 The three sessions read the final database with the flow's extraction, the
 final database with sign-off's SPEF, and the clock tree stage
@@ -338,7 +342,7 @@ the later repair adds (8,018 of them for hold) are missing from it.
 The report cannot agree where names differ. A new synthesis renames the
 unnamed cells and most nets, so the activity of release 1.0.1 then reaches
 only the registers, gates and macros that keep their names, and the timer
-propagates a default activity to the other pins. Read the matched count
+works out the other pins' activity from those pins and its defaults. Read the matched count
 before you trust a figure, and take the activity of a new netlist from a
 sign-off run of it.
 
