@@ -36,3 +36,6 @@ power-table-1,2026-12-25,1256c2e,sign-off,,,,,,,,"make power-table on release-2'
 layout-1.1-1,2026-12-25,a9edc22,final DEF,+6.3,0,+8.3,0,0,23686,153384,"gated RTL, clock-tree-2's tree, repair on OpenROAD's extraction, grid whole; FLOW_THREADS=8; flow-reports FAIL: clk insertion 406.5 ps at SS (limit 400); clk mean 388.9 SS, 261.7 FF; ring_clk 368.0 SS"
 layout-1.1-2,2026-12-25,da65853,final DEF,+17.2,0,+5.3,0,0,23515,150750,"trunk middle buffer and two ring lead buffers dropped; FLOW_THREADS=8; every flow check, equiv-final, scan-shift, reset-x and the views' checks pass; clk mean 343.4 SS (-18.6), 231.4 FF (-23.2), skew 61.9; ring_clk 330.8 / 233.9; sign-off not run whole"
 power-table-2,2026-12-25,da65853,sign-off,,,,,,,,"signoff run --only power,goals on layout-1.1-2 and make power-table: 45.737 mW (goal 48.7); clock tree of clk 5.29 mW, free-running registers 2.69 mW (1381); goals check failed for want of the other runs' figures"
+reference-1-try1,2026-12-25,1f6ebb9,sign-off,,,,,,,,"make signoff RELEASE=1 SIGNOFF_JOBS=8 on a clean clone beside the project (release 1.0.1): layout built, own checks and 24 sign-off checks passed, then the sign-off process was killed for want of memory after 1 h 22 min when a second sign-off run was started beside it by mistake"
+reference-1,2026-12-25,1f6ebb9,sign-off,+14.5,0,+8.1,0,0,24015,152900,"patience = 4: make signoff RELEASE=1 SIGNOFF_JOBS=8 again in the same clean clone, layout reused by its stamps; sign-off 1 h 32 min, SIGNOFF PASS with the release bars, 30 checks (lock 3 of 3, frozen 24 of 24, record 17 of 17); timing audit of func at SS 40.3 min"
+slack-1.1-2,2026-12-25,da65853,sign-off,+17.2,0,+5.2,,,23515,150750,"signoff run --only slack on layout-1.1-2: 36 of 36 pass; setup +17.217 ps at SS against the flow's +17.2, hold +5.238 ps at FF against +5.3"
