@@ -360,8 +360,10 @@ and run through the test's own script, which takes another RTL file
        337 ps, request queue 377 ps, buffer tags 49 ps. This timing is
        pessimistic (it gives -217 ps at ``hash_insert``'s record gate, which
        release 1.0.1 closed), so it ranks the enables rather than passing
-       them. The layout flow's clock-gating checks on the gated RTL have not
-       been run.
+       them. On layout-1.1-2 the worst enable slack of every clock gate at
+       SS is +13.4 ps at the clock tree stage, and sign-off's slack check,
+       which times the gates' enable pins, passes in both modes (run
+       slack-1.1-2).
    * - RG-5
      - serious
      - A gated register with a reset whose gate's enable lacks that reset

@@ -365,7 +365,7 @@ Trunk level   Cells (SLVT)                   Place                        Drives
 ============= ============================== ============================ =====================
 Root          ``BUFx24``                     west core edge, at the pin   123 um to the repeater
 Repeater      ``BUFx16f``                    a quarter of the way east    124 um to the middle
-Middle        two ``BUFx16f`` in series      middle of the strip          124 um to each branch
+Middle        ``BUFx16f``                    middle of the strip          124 um to each branch
 Branch        ``BUFx16f``                    x = 126 um and 373 um        62 um to each tap
 Tap           ``BUFx12f``                    x = 63, 188, 311 and 435 um  the tree of its part
 ============= ============================== ============================ =====================
@@ -384,7 +384,7 @@ tens of picoseconds apart. On the whole clock it balances the branches
 behind the clock gates against the free registers of every tap.
 
 Each tap drives the clock gates and the free registers of its part of the
-strip. The figures are those of clock-tree-2.
+strip. The figures are those of clock-tree-2, on release 1.0.1's netlist.
 
 ===== ========== ===== ============== ================ ===== ======= ===========
 Tap   x (um)     Gates Free registers Gated registers  SRAMs Buffers Cells deep
@@ -416,8 +416,8 @@ the worst enable slack at SS is +29.4 ps, at
 The SRAM clock pins hang on the register tree behind their wrapper's clock
 gate, as before, and arrive with the registers.
 
-``ring_clk`` enters on the west edge as well. Three LVT ``BUFx6f`` in
-series at its pin set its insertion, and below them the builder builds the
+``ring_clk`` enters on the west edge as well. One LVT ``BUFx6f`` at its
+pin sets its insertion, and below them the builder builds the
 ring's tree from release 1.0.1's cells (``BUFx12f``, with a ``BUFx24`` at
 the root). With the smaller buffers of the core tree, its insertion at FF
 fell by 16 ps once routed, and the ring runs at 100 MHz, so the smaller
@@ -537,6 +537,46 @@ Global route                  4,206           4,200
 Post-route repair             3,929           3,893
 Total                         15,676          14,437
 ============================= =============== ===============
+
+Release 1.1 layout
+~~~~~~~~~~~~~~~~~~
+
+Clock-tree-2 was tuned on release 1.0.1's placed netlist, with two
+``BUFx16f`` at the middle of the trunk and three lead buffers on
+``ring_clk``. On the gated netlist of release 1.1 the same tree reached
+406.5 ps at SS, over the limit, with both clocks 27 to 35 ps late
+(layout-1.1-1). Layout-1.1-2 keeps one buffer at the middle and one lead
+buffer. Its figures come from ``make flow-final flow-reports`` at eight
+threads on OpenROAD's extraction, which gives sign-off's figures:
+
+=================================== =============== ===============
+Figure                              Release 1.0.1   layout-1.1-2
+=================================== =============== ===============
+``clk`` mean latency at SS, FF, TT  362.1, 254.6,   343.4, 231.4,
+                                    290.9 ps        270.3 ps
+``clk`` largest latency at SS       377.2 ps        361.6 ps
+``clk`` skew at SS, FF, TT          29.3, 26.1,     61.9, 45.5,
+                                    25.3 ps         50.0 ps
+Port registers from the mean, SS    -7.3 ps         -24.3 ps
+Worst clock-pin slew at TT, SS      36.9, 43.5 ps   49.1, 68.6 ps
+``ring_clk`` mean latency at SS, FF 333.2, 233.4 ps 330.8, 233.9 ps
+Worst SRAM input hold at FF         +22.7 ps        +24.2 ps
+Hold buffers: tree, global route,   7,541, 4,206,   6,215, 4,063,
+post-route repair                   3,929           3,888
+Clock power at sign-off (tree and   11.02 mW        6.31 mW
+gates, TT, workload)
+=================================== =============== ===============
+
+``ring_clk`` is within 2.5 ps of release 1.0.1 at both corners. Without
+the second middle buffer ``clk``'s mean fell by 45.5 ps at SS and 30.3 ps
+at FF, more than that buffer's delay (about 20 ps at SS), and its skew
+rose, because the builder balanced the tree below the taps anew. ``clk``
+is now 18.6 ps early at SS and 23.2 ps early at FF, which misses the 5 ps
+rule at both corners, and the integration guide states the change. The
+worst clock gate enable slack at SS is +13.4 ps at the clock tree stage,
+and sign-off's slack check passes on the routed layout (run slack-1.1-2).
+The tree's insertion is therefore not yet set by the trunk alone, and the
+tree below the taps still slows more from FF to SS than release 1.0.1's.
 
 Timing margins
 --------------

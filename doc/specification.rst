@@ -52,7 +52,7 @@ alone. The reason is sign-off's power report of release 1.0.1 (TT corner,
 ``func``, the workload run), which gives 54.13 mW against the 48.7 mW that
 release 1.1 must reach, with 2,048 registers that hold their value in almost
 every cycle drawing 3.27 mW on the free-running clock. The RTL is frozen
-again at the merge commit of the register gating. Its cell area is 0.5%
+again at commit 96a4110, the merge of the register gating. Its cell area is 0.5%
 above release 1.0.1's, so the outline stays as it is. The table compares ``make synth`` at the SS corner on commit
 1f6ebb9 (release 1.0.1's RTL) and on commit 19c969b.
 

@@ -79,9 +79,18 @@ extraction that gives sign-off's figure (run repair-extraction-1).
 On layout-1.1-2, ``make equiv-final``, ``make scan-shift`` and ``make
 reset-x`` passed, and ``make flow-gds views check-views port-budgets``
 built the views and passed every check of them. Sign-off's power check on
-it gave 45.74 mW (run power-table-2), under the goal of 48.7 mW.
+it gave 45.74 mW (run power-table-2), under the goal of 48.7 mW, and its
+slack check passed in both modes at SS, TT and FF (run slack-1.1-2):
 
-Not run on either layout: the whole sign-off, so its slack, clock, DRC,
-LVS, drop and electrical checks, and ``make ci`` on a clean clone. The
+.. code-block:: text
+
+   setup/func/SS pass 0.017217 ns (at least 0), quantizer[0].u_quant_lane.magnitude_z[2]$_DFF_P_/QN to quantizer[0].u_quant_lane.out_valid$_DFF_P_/D
+   hold/func/FF pass 0.005238 ns (at least 0), u_encoder.word_group[3].bytes[0]$_DFF_P_/QN to u_encoder.word_group[1].bytes[0]$_DFF_P_/SI
+
+The flow's finish stage read +17.2 ps and +5.3 ps, so the flow and sign-off
+agree within 0.1 ps on this layout.
+
+Not run on either layout: the whole sign-off, so its clock, DRC, LVS,
+drop and electrical checks among others. The
 tree repeats at a fixed thread count at four threads (run clock-tree-2),
 and layout-1.1-2 at eight threads was built once.
