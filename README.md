@@ -12,48 +12,85 @@ reads by voxel ID. It is one flat ASAP7 hard macro (level and top module
 
 ## Status
 
-**Release 1.0.1** is commit cd76692. It is release 1.0 with two
-changes. The `VSS` ring, whose M8 sides stopped 13.9 um short of its east
-side, is closed by a metal-only ECO on release 1.0's finished database
-(stage `12_ring_eco`; [runs/ring_eco.rst](runs/ring_eco.rst)), and the
-hand-off views gain Liberty models of the `shift` mode at SS and FF. Run
-release-2, a whole `make signoff RELEASE=1` on a clean clone of the release
-commit, printed SIGNOFF PASS with the release bars, with every check in
-`func` and `shift` at SS, TT and FF, the project's own checks and the views'
-checks passing, and nothing open in `signoff/pending`
-([runs/release_2.rst](runs/release_2.rst)). Its record check compared its
-figures with `runs/signoff.csv`, which run signoff-3 (`make signoff
-RECORD=1`, SIGNOFF PASS, on a clean clone of commit 93ca241 with the same
-layout and checks) wrote again byte for byte as release 1.0's
-([runs/signoff_3.rst](runs/signoff_3.rst)). `make ci` passed on a clean
-clone of commit 93ca241 in 32.9 minutes (run ci-7).
+**Release 1.0.1** (commit cd76692) is the signed-off release. Run
+release-2, a whole `make signoff RELEASE=1` on a clean clone of that commit,
+printed SIGNOFF PASS with the release bars
+([runs/release_2.rst](runs/release_2.rst)). It is release 1.0 (commit
+0265b5e, run release-1) with its `VSS` ring closed by a metal-only ECO and
+with Liberty models of the `shift` mode. Both are built from their own
+commits: check out cd76692 and run `make signoff RELEASE=1` for release
+1.0.1 (its `make LAYOUT=1.0 flow-gds` rebuilds release 1.0's GDS byte for
+byte), or check out 0265b5e for release 1.0. The integration guide
+([doc/integration.rst](doc/integration.rst)) describes release 1.0.1 and,
+in *Changes in release 1.1*, how release 1.1 differs at its interface.
 
-The ECO changes M8, V8 and M9 alone: it adds two M8 segments and two
-corner vias of 12 cuts, 11.1 um2 of M8 in all. `make check-eco` compares
-the two releases' DEF and GDS and finds the same netlist, cells, places,
-pins, signal wires and cell layers, and sign-off's frozen check keeps every
-layer below M8. Release 1.0 is still built from the same commit with
-`make LAYOUT=1.0 flow-gds`, and its GDS comes out byte for byte as released
-(sha1 a9e5bb7f...); release 1.0.1's GDS has sha1 e403f383....
+A repeat of release-2 on a clean checkout of commit 512532a, beside the
+project, rebuilt both GDS files byte for byte and gave the same figures, but
+ended SIGNOFF FAIL after 2 h 48 min: the timing audit of `func` at SS had
+not finished within sign-off's time-out of 60 minutes, so `clocks`, `sdc`,
+`constrained` and `exceptions` failed, and `record` missed their figures.
+Release-2 had passed the same audit in 43 minutes. From commit 1f6ebb9 on,
+`signoff/vfe.toml` sets `patience = 4`, which gives every tool 240
+minutes. Run reference-1, `make signoff RELEASE=1` on a clean checkout of
+1f6ebb9 beside the project with release 1.0.1's layout, printed SIGNOFF
+PASS with the release bars (30 checks, the lock compared, record 17 of 17)
+and gave release-2's figures again; its audit took 40 minutes
+([runs/reference_1.rst](runs/reference_1.rst)).
 
-**Release 1.0** is commit 0265b5e, signed off by run release-1
-([runs/release_1.rst](runs/release_1.rst)).
+**Release 1.1** is in progress on this commit and is **not signed off**.
+It aims at 10% less power on the workload than release 1.0.1 (at most
+48.7 mW, a goal in `signoff/vfe.toml`) with every other target held. Its
+first layout that meets the flow's checks, layout-1.1-2
+([runs/layout_1_1.rst](runs/layout_1_1.rst)), changes four things:
 
-Release 1.0.1 hands over the views that `make views` builds into
-`build/flow/views/` (none is committed): the GDS with fill as sign-off
-judged it, the LEF abstract, Liberty timing models at SS, FF and TT in
-`func` mode and at SS and FF in `shift` mode, the final Verilog netlist,
-SPEF at SS, TT and FF, the SDC of `func` and `shift` as the block was
-closed, and the scan chain order. Release 1.0 handed over the same views
-without the `shift` models. The integration guide is
-[doc/integration.rst](doc/integration.rst).
+- Register gating (specification, *Register gating*): 92 new clock gates
+  put 2,376 registers that hold their value in most cycles (the hash
+  unit's valid bits, the accumulator file's written-back flags, entry
+  tags, fill targets, request queue and buffer tags) behind gates, with new
+  unit testbenches beside the locked ones. The RTL freeze was lifted for
+  this alone.
+- A designed clock tree (floorplan document, *Clock tree*): a trunk on
+  M6 and M7 with a non-default rule from the west pin to four taps, clock
+  gates placed at the middle of their registers, and leaf buffers sized for
+  their load ([runs/clock_tree_1.rst](runs/clock_tree_1.rst)).
+- The post-route repair and the flow's reports time the layout on the
+  extraction that gives sign-off's figure
+  ([runs/repair_extraction_1.rst](runs/repair_extraction_1.rst)).
+- The power grid is built whole from its stage, with both rings closed
+  (setting `macro_grid_halo_in_core`), so the ring ECO stage and its frozen
+  table stay with release 1.0.1's commit.
 
-The RTL is frozen (commit ce30a34, see the specification's RTL freeze) with
-its outline, core 495.288 x 110.430 um and die 499.608 x 114.750 um. The
-figures below come from signoff-3 on release 1.0.1 unless the run column
-names another; release-2 measured them again. The ECO changes no cell and
-no signal wire, so the timing figures equal those of route-4, signoff-2 and
-release-1. See [runs/signoff_3.rst](runs/signoff_3.rst),
+Sign-off's power check on layout-1.1-2 gave 45.74 mW against 54.13 mW for
+release 1.0.1 (runs power-table-1 and power-table-2, `make power-table`):
+
+| Group (mW, TT, `func`, workload) | Release 1.0.1 | layout-1.1-2 |
+|---|---|---|
+| Clock tree of `clk` | 10.29 (2,782 buffers) | 5.29 (2,425) |
+| Clock tree of `ring_clk` | 0.28 | 0.23 |
+| Clock gates | 0.45 (255) | 0.79 (347) |
+| Registers behind a gate | 7.07 (30,153) | 7.16 (32,529) |
+| Registers on a free-running clock | 6.52 (3,765) | 2.69 (1,389) |
+| Logic and repair buffers | 5.84 | 5.90 |
+| SRAMs, Liberty models | 5.29 | 5.29 |
+| SRAMs, the specification's estimates | 18.40 | 18.40 |
+| Total | 54.13 | 45.74 |
+
+Sign-off's slack check on layout-1.1-2 passes in both modes at SS, TT and
+FF, with +17.2 ps of setup at SS and +5.2 ps of hold at FF, and the flow's
+final report reads +17.2 and +5.3 ps, so the flow and sign-off agree
+within 1 ps. The mean insertion of `clk` moved by
+more than the 5 ps that a chip balanced to release 1.0.1 allows: it is
+18.6 ps earlier at SS and 23.2 ps earlier at FF, while `ring_clk` stays
+within 2.5 ps. Release 1.1 therefore changes the interface, and the
+integration guide gives the port slack against both means (every port
+keeps positive slack against release 1.0.1's mean). A whole sign-off run of
+release 1.1, its record run and its release run have not been made.
+
+The figures in the table below are release 1.0.1's, from signoff-3 unless
+the run column names another; release-2 measured them again. The RTL of
+release 1.0.1 was frozen at commit ce30a34 with its outline, core
+495.288 x 110.430 um and die 499.608 x 114.750 um, which release 1.1 keeps.
+See [runs/signoff_3.rst](runs/signoff_3.rst),
 [runs/release_2.rst](runs/release_2.rst) and
 [runs/route_4.rst](runs/route_4.rst).
 
@@ -95,12 +132,11 @@ release-1. See [runs/signoff_3.rst](runs/signoff_3.rst),
 - The `VSS` ring's east corners: the macro grid's halo of the east
   coordinate SRAMs, which stand flush with the core's edge, covered the
   ring's corners, and the grid generator trimmed the ring's M8 sides back
-  to their last via (floorplan document, *Power grid*). Stage
-  `12_ring_eco` mends them in metal alone on release 1.0's database, and
-  `make check-eco` (with its self-test in CI) shows that only M8, V8 and M9
-  changed ([runs/ring_eco.rst](runs/ring_eco.rst)). The setting
-  `macro_grid_halo_in_core` mends the cause for the next full layout and is
-  off.
+  to their last via (floorplan document, *Power grid*). Release 1.0.1
+  mended them in metal alone ([runs/ring_eco.rst](runs/ring_eco.rst)), and
+  release 1.1 builds the grid whole from its stage with
+  `macro_grid_halo_in_core`, with the vias to the strap over the east stack
+  that the ECO left out ([runs/repair_extraction_1.rst](runs/repair_extraction_1.rst)).
 - Timing models of the `shift` mode at SS and FF: `make views` writes them
   in the session of their corner, from the closed shift constraints without
   the clock ports' drivers, and `make check-views` holds every port group to
@@ -109,13 +145,19 @@ release-1. See [runs/signoff_3.rst](runs/signoff_3.rst),
   scan flops' SE pins, because OpenSTA passes no clock through a clock gate
   whose SE pin is held at 1, and fails if a register has no clock or a port
   group is untimed.
-- Setup correlation of the flow and sign-off: the flow's final report reads
-  +5.1 ps at SS and sign-off +14.5 ps because the router's extractor gives
-  9.8% more wire capacitance than OpenRCX from the same rules; the flow's
-  extraction commands in OpenROAD give sign-off's figure exactly. The
-  post-route repair should trust sign-off's figure; no margin was changed
-  ([runs/setup_correlation.rst](runs/setup_correlation.rst), floorplan
-  document, *Timing margins*).
+- Setup correlation of the flow and sign-off: the router's extractor gave
+  9.8% more wire capacitance than OpenRCX, so the flow read +5.1 ps where
+  sign-off read +14.5 ps ([runs/setup_correlation.rst](runs/setup_correlation.rst)).
+  The post-route repair and the flow's reports now extract in OpenROAD,
+  whose SPEF equals sign-off's, and read +14.47 ps on release 1.0.1's
+  layout, with hold and the `shift` mode within 0.4 ps
+  ([runs/repair_extraction_1.rst](runs/repair_extraction_1.rst)).
+- The power table (`make power-table`, with its self-test): sign-off's
+  power check grouped by class, unit and clock gate, totalled to
+  sign-off's figure ([runs/power_table_1.rst](runs/power_table_1.rst)).
+  The floorplan document's *Power* section plans release 1.1 from it.
+- The sign-off time-out: `patience = 4` from commit 1f6ebb9, and `make
+  signoff-times` gives each tool's and check's time of a run.
 - Release 1.0: SIGNOFF PASS with the release bars in release-1, on a clean
   clone of commit 0265b5e, with the flow rebuilt byte for byte, the views
   built and checked, and every figure equal to signoff-2's.
@@ -149,22 +191,33 @@ release-1. See [runs/signoff_3.rst](runs/signoff_3.rst),
 
 ### Open
 
-- DRC has not judged the two windows at the ring's new east corners
-  (columns 49, rows 0 and 11 of the 50 by 12 grid), which hold 8.8 um of
-  each new M8 side and both corner vias. The draws favour windows with
-  signal wires, and these lie over the east SRAMs; the windows holding the
-  rest of the new metal were judged by seeds 2 and 11 on release 1.0.1.
-  Over both releases, 73 of the 600 windows have not been judged by any
-  of 27 draws: 38 lie wholly over an SRAM, 34 partly over one, and 1 is
-  clear of them ([runs/drc_windows.rst](runs/drc_windows.rst)).
+- Release 1.1 is not signed off. Its first layout (layout-1.1-2) has had
+  sign-off's power and slack checks, and the flow's own checks,
+  the equivalence of its final netlist, the scan shift simulation, the
+  four-state reset check and the views' checks. The whole sign-off run, the
+  record run (`make signoff RECORD=1`) and the release run (`make signoff
+  RELEASE=1`) on clean checkouts are still to come, and so are the layout
+  picture of release 1.1 and its DRC, LVS, drop and electrical checks.
+- The mean insertion of `clk` in release 1.1 is 18.6 ps earlier at SS and
+  23.2 ps earlier at FF than release 1.0.1's, beyond the 5 ps that a chip
+  balanced to release 1.0.1 allows. Removing the trunk's middle buffer
+  moved it by more than that buffer's delay, because the tree builder
+  rebalanced below the taps, and its skew rose to 61.9 ps at SS. No change
+  to the trunk alone brings both corners within 5 ps, since the tree below
+  the taps slows about 1.65 times from FF to SS against 1.42 times for
+  release 1.0.1's. The interface change is stated in the integration guide.
+- Release 1.1's tree was tuned on release 1.0.1's placement and moved by 27
+  to 35 ps on the gated netlist (layout-1.1-1), so its insertion is not yet
+  set by the trunk alone. Layout-1.1-2 was built once at eight threads; the
+  tree's repeatability was shown at four threads on release 1.0.1's
+  placement.
+- Release 1.1's flow gate reads 5.3 ps of hold at FF on layout-1.1-2, just
+  above the 5 ps register margin, with a skew of 45.5 ps at FF.
+- DRC has not judged 73 of the 600 windows of release 1.0.1 in 27 draws,
+  among them the two at the ring's new east corners
+  ([runs/drc_windows.rst](runs/drc_windows.rst)).
 - The SRAM figures (timing, power, drop) rest on typical-only views and are
   estimates.
-- The ECO gives the ring its corners but no via to the `VSS` strap over the
-  east stack (x = 494.758 um) where the new M8 crosses it; a grid built with
-  `macro_grid_halo_in_core` would have both.
-- The flow's extraction reads 9.8% more capacitance than sign-off's, so the
-  post-route repair works to a figure about 9 ps below sign-off's. Hold at
-  FF and the `shift` mode were not correlated.
 - The views' make rules are remade by file dates, not by content, so a new
   checkout rebuilds them (about a minute).
 
@@ -179,9 +232,9 @@ were rewritten as decoded writes so that both readings agree.
 | [doc/specification.rst](doc/specification.rst) | function, formats, microarchitecture, clocks and resets, workload |
 | [doc/interface.rst](doc/interface.rst) | ports, protocols, resets, and where requests meet |
 | [doc/units.rst](doc/units.rst) | signals between the units |
-| [doc/floorplan.rst](doc/floorplan.rst) | outline, regions, macros, pins, power grid, clock tree, margins, budgets |
+| [doc/floorplan.rst](doc/floorplan.rst) | outline, regions, macros, pins, power grid, clock tree, margins, power, budgets |
 | [doc/integration.rst](doc/integration.rst) | placing the block in the chip: outline, pins, supply, clocks, resets, budgets, scan, views |
-| [doc/design_review.rst](doc/design_review.rst) | review findings DR-1 to DR-20 with fixes and tests |
+| [doc/design_review.rst](doc/design_review.rst) | review findings DR-1 to DR-20, PR-1 to PR-5 and RG-1 to RG-6 with fixes and tests |
 | [runs/](runs/) | table of runs (runs.csv) and a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | the synthesis, place-and-route, simulation and equivalence tools, their versions and the steps they run |
 
@@ -192,22 +245,25 @@ team's tools listed in [tools/README.rst](tools/README.rst), Verilator,
 Yosys, OpenROAD, KLayout and Python 3. Sign-off needs the `signoff` command,
 which is a required tool: only its verdict SIGNOFF PASS counts as signed off.
 
-The test command is `make ci`. It runs lint, the unit testbenches,
-sign-off's lock, design, bench, coverage and mutants checks on four cores
-beside synthesis and the whole flow to the GDS of both releases, the floorplan check and its self-test, the early sign-off
-run on the placed design, the flow gate (setup, hold, router DRC, unrouted
-nets, placement, supplies) and its self-test, the metal-only comparison of
-the ring ECO and its self-test, and the equivalence check of
-the routed netlist against the RTL, the scan shift simulation and the
-four-state reset check, each of the project's own checks with its
-self-test.
+The test command is `make ci`. It runs lint, the unit testbenches (the
+valid-bit and written-back flag benches and the core reset sweep among
+them), sign-off's lock, design, bench, coverage and mutants checks on four
+cores beside synthesis and the whole flow to the GDS, the floorplan check
+and its self-test, the early sign-off run on the placed design, the flow
+gate (setup, hold, router DRC, unrouted nets, placement, supplies) and its
+self-test, and the equivalence check of the routed netlist against the
+RTL, the scan shift simulation and the four-state reset check, each of the
+project's own checks with its self-test.
 
 | Command | What it does |
 |---|---|
 | `make signoff` | the layout from the sources to the GDS, the project's own checks, the hand-off views and their checks, then the whole `signoff run` into `build/signoff/vfe/` (`RECORD=1` records it, `RELEASE=1` adds the release bars and compares with the record, so the two go in separate runs; `SIGNOFF_JOBS` sets its cores) |
 | `make synth` | synthesis at the SS corner into `build/synth/` |
-| `make flow-place`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the layout flow into `build/flow/`, a database after each stage, to release 1.0.1's ring ECO (`build/flow/eco/`); `LAYOUT=1.0` stops at release 1.0's finished layout (`build/flow/final.gds`) |
-| `make check-eco`, `check-eco-selftest` | release 1.0.1's layout against release 1.0's: the same netlist, cells, pins and signal wires, with M8, V8 and M9 alone changed |
+| `make flow-place`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the layout flow into `build/flow/`, a database after each stage, to the finished layout (`final.def`, `final.v`, `final.spef`, `final.gds`) |
+| `make flow-picture-clock`, `flow-clock-power` | the picture of the clock tree (`runs/clock_tree.png`) and its power at the tree stage under the workload's activity |
+| `make power-table`, `power-table-selftest` | sign-off's power check grouped by class, unit and clock gate (`POWER_RUN` names the run's folder), and its self-test |
+| `make power-flow`, `power-flow-compare` | the flow's quick power figure of a database under a sign-off run's activity, and its comparison with the table |
+| `make signoff-times` | each tool's and check's time in a sign-off run (`SIGNOFF_RUN`) |
 | `make views`, `check-views` | the hand-off views into `build/flow/views/` (Liberty of `func` at SS, FF and TT and of `shift` at SS and FF), and their checks |
 | `make port-budgets` | the slack of each port group in flat timing of the views, for the integration guide |
 | `make drc-windows DRC_RUNS=...` | the DRC windows that sign-off draws judged, added to the list of those judged before (`runs/drc_windows.csv`; `DRC_LIST` writes the new list) |
@@ -218,10 +274,15 @@ self-test.
 | `make scan-shift`, `reset-x` | the scan shift simulation and the four-state reset check |
 
 A whole `make signoff` took 2 h 39 min with the command on four cores
-(signoff-2), 2 h 9 min on six (release-1, with `make ci` beside it) and
-1 h 57 min on eight (release-2, with signoff-3 and then `make ci` beside
-it). Its longest check, the routing check, runs on one core for about an
-hour and a half. The machine's memory in use peaked near 36 GB with other runs beside
-it, so run one at a time. Build results go to `build/`,
+(signoff-2), 2 h 9 min on six (release-1) and 1 h 57 min on eight
+(release-2), and a repeat of release-2 stopped at the time-out after 2 h
+48 min. Reference-1's sign-off run took 1 h 32 min on eight cores once
+its layout was built. In release-2 the longest tools were the timing
+audits of `func` and `shift` at SS (43 and 40 minutes, one core each), the
+gate-level simulation build for the activity (28 minutes) and flat timing
+at FF (23 minutes), and the routing check finished last, 92 minutes in
+(`make signoff-times`). The machine's memory in use peaked near 36 GB, and a
+second sign-off run beside it was stopped by the kernel for want of
+memory, so run one at a time. Build results go to `build/`,
 which is never committed. A stage is redone
 when the content of its inputs changes.
