@@ -270,7 +270,10 @@ and run through the test's own script, which takes another RTL file
        still set after the first close). With every group's clear removed
        the testbench's runs failed as well (all but ``test=outside``, by lost
        voxels and probe drops), but a fault in one group's clear is what they
-       can miss. Sign-off's mutants check (``make function-checks``).
+       can miss. Sign-off's mutants check (``make function-checks`` on commit
+       dfd982c) caught 30 of 30 and 20 of 20 mutants with none left, and
+       the one it drew in the new enable logic (the valid bits' group decode
+       inverted) was caught by ``test=ground``.
    * - RG-1
      - serious
      - The valid bits are gated in 32 groups of 32. A group decoded to the
