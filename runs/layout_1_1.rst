@@ -92,5 +92,6 @@ agree within 0.1 ps on this layout.
 
 Not run on either layout: the whole sign-off, so its clock, DRC, LVS,
 drop and electrical checks among others. The
-tree repeats at a fixed thread count at four threads (run clock-tree-2),
-and layout-1.1-2 at eight threads was built once.
+tree repeated at four threads (run clock-tree-2), and at eight threads
+``make ci`` on a clean clone of commit 10b5d7f (run ci-9) rebuilt
+layout-1.1-2's final DEF and GDS byte for byte.

@@ -83,8 +83,11 @@ more than the 5 ps that a chip balanced to release 1.0.1 allows: it is
 18.6 ps earlier at SS and 23.2 ps earlier at FF, while `ring_clk` stays
 within 2.5 ps. Release 1.1 therefore changes the interface, and the
 integration guide gives the port slack against both means (every port
-keeps positive slack against release 1.0.1's mean). A whole sign-off run of
-release 1.1, its record run and its release run have not been made.
+keeps positive slack against release 1.0.1's mean). `make ci` passed on a
+clean clone of commit 10b5d7f in 28.6 minutes and rebuilt layout-1.1-2 byte
+for byte (run ci-9); the commits after it change only documents and
+records. A whole sign-off run of release 1.1, its record run and its
+release run have not been made.
 
 The figures in the table below are release 1.0.1's, from signoff-3 unless
 the run column names another; release-2 measured them again. The RTL of
@@ -208,9 +211,7 @@ See [runs/signoff_3.rst](runs/signoff_3.rst),
   release 1.0.1's. The interface change is stated in the integration guide.
 - Release 1.1's tree was tuned on release 1.0.1's placement and moved by 27
   to 35 ps on the gated netlist (layout-1.1-1), so its insertion is not yet
-  set by the trunk alone. Layout-1.1-2 was built once at eight threads; the
-  tree's repeatability was shown at four threads on release 1.0.1's
-  placement.
+  set by the trunk alone.
 - Release 1.1's flow gate reads 5.3 ps of hold at FF on layout-1.1-2, just
   above the 5 ps register margin, with a skew of 45.5 ps at FF.
 - DRC has not judged 73 of the 600 windows of release 1.0.1 in 27 draws,
