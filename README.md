@@ -40,8 +40,9 @@ and gave release-2's figures again; its audit took 40 minutes
 **Release 1.1** is in progress on this commit and is **not signed off**.
 It aims at 10% less power on the workload than release 1.0.1 (at most
 48.7 mW, a goal in `signoff/vfe.toml`) with every other target held. Its
-first layout that meets the flow's checks, layout-1.1-2
-([runs/layout_1_1.rst](runs/layout_1_1.rst)), changes four things:
+first layout that meets the flow's checks, layout-1.1-2 (the flow of commit
+da65853, which later commits keep unchanged;
+[runs/layout_1_1.rst](runs/layout_1_1.rst)), changes four things:
 
 - Register gating (specification, *Register gating*): 92 new clock gates
   put 2,376 registers that hold their value in most cycles (the hash
