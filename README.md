@@ -87,8 +87,13 @@ integration guide gives the port slack against both means (every port
 keeps positive slack against release 1.0.1's mean). `make ci` passed on a
 clean clone of commit 10b5d7f in 28.6 minutes and rebuilt layout-1.1-2 byte
 for byte (run ci-9); the commits after it change only documents and
-records. A whole sign-off run of release 1.1, its record run and its
-release run have not been made.
+records. A whole `make signoff` in the build of layout-1.1-2 (run
+signoff-1.1-1, not a clean checkout) passed 28 checks, the power goal,
+DRC, LVS, drop, clocks and routing among them, and the project's own
+checks, and failed only the record check, whose committed figures are
+release 1.0.1's ([runs/signoff_1_1_1.rst](runs/signoff_1_1_1.rst)). Release
+1.1's record run and release run, each on a clean checkout, have not been
+made.
 
 The figures in the table below are release 1.0.1's, from signoff-3 unless
 the run column names another; release-2 measured them again. The RTL of
@@ -195,13 +200,12 @@ See [runs/signoff_3.rst](runs/signoff_3.rst),
 
 ### Open
 
-- Release 1.1 is not signed off. Its first layout (layout-1.1-2) has had
-  sign-off's power and slack checks, and the flow's own checks,
-  the equivalence of its final netlist, the scan shift simulation, the
-  four-state reset check and the views' checks. The whole sign-off run, the
-  record run (`make signoff RECORD=1`) and the release run (`make signoff
-  RELEASE=1`) on clean checkouts are still to come, and so are the layout
-  picture of release 1.1 and its DRC, LVS, drop and electrical checks.
+- Release 1.1 is not signed off. Its record run (`make signoff RECORD=1`)
+  and release run (`make signoff RELEASE=1`) on clean checkouts are still
+  to come, and so is the routed layout picture of release 1.1 (the picture
+  above is release 1.0.1's). Run signoff-1.1-1 fails only on the record
+  that the record run rewrites. DRC judged only the default draw of 120
+  windows on this layout.
 - The mean insertion of `clk` in release 1.1 is 18.6 ps earlier at SS and
   23.2 ps earlier at FF than release 1.0.1's, beyond the 5 ps that a chip
   balanced to release 1.0.1 allows. Removing the trunk's middle buffer
