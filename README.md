@@ -10,6 +10,12 @@ reads by voxel ID. It is one flat ASAP7 hard macro (level and top module
 
 ![Routed layout](runs/layout_routed.png)
 
+The routed layout of release 1.1 (layout-1.1-2, drawn by `make
+flow-picture-routed`), and its clock tree at the clock tree stage: the
+trunk, the four taps and the clock gates (`make flow-picture-clock`):
+
+![Clock tree](runs/clock_tree.png)
+
 ## Status
 
 **Release 1.0.1** (commit cd76692) is the signed-off release. Run
