@@ -2,85 +2,29 @@ Brooklime-VFE integration
 =========================
 
 Brooklime-VFE is one flat ASAP7 hard macro, ``vfe``, with 16 SRAMs and
-152,900 placed cells. It is placed once per chip, in the strip between the
+150,750 placed cells. It is placed once per chip, in the strip between the
 point aggregation DMA on its north side and the sparse-convolution backbone on
 its south side. This guide gives what you need to place, supply, clock and
 time it in the chip. The ports and their protocols are specified in
 *Brooklime-VFE interface*, and the floorplan in *Brooklime-VFE floorplan and
 clocking*.
 
-Every figure below names the run that made it. Route-4 is the routed layout
-of commit ed620ee, which the whole sign-off runs signoff-2 and release-1
-(the run of release 1.0, commit 0265b5e) rebuilt byte for byte from clean
-clones and signed off. Release 1.0.1 is route-4 with its ``VSS`` ring
-mended by a metal-only ECO, which changes M8, V8 and M9 alone, so every
-timing figure of route-4 holds for it. "Views" are the hand-off views that
-``make views`` writes from release 1.0.1's layout; release-2, the run of
-release 1.0.1, built them and passed their checks. The release and the
-runs that support it are stated in the project's README.
-
-Changes in release 1.1
-----------------------
-
-Release 1.1 is not signed off yet, and the rest of this guide describes
-release 1.0.1. The first layout of release 1.1 (run layout-1.1-2, whose
-views ``make views`` built and ``make check-views`` passed) keeps the
-outline, pins, supply pins and constraints of release 1.0.1, but its clock
-tree was designed anew and ``clk`` arrives earlier at the registers. A top
-balanced to release 1.0.1 therefore sees this interface change:
-
-================================ ============ ============ ============ ============
-Mean insertion (flat timing of   SS, 1.0.1    SS, 1.1      FF, 1.0.1    FF, 1.1
-the views)
-================================ ============ ============ ============ ============
-``clk``                          362.0 ps     343.4 ps     254.6 ps     231.4 ps
-``ring_clk``                     333.2 ps     330.7 ps     233.4 ps     233.9 ps
-================================ ============ ============ ============ ============
-
-``clk`` arrives 18.6 ps earlier at SS and 23.2 ps earlier at FF, which is
-more than the 5 ps that a top balanced to release 1.0.1 allows for, and
-``ring_clk`` stays within 2.5 ps. In the 1.1 models the clock tree path of
-``clk`` at zero input slew runs from 279.9 to 360.4 ps at SS and from
-193.1 to 249.8 ps at FF, and ``minimum_period`` is 696.8 ps at SS and
-420.5 ps at FF.
-
-The port slack of layout-1.1-2 in flat timing of its views, as ``make
-port-budgets`` prints it, counts from the new mean. Against release
-1.0.1's mean, each figure moves by the difference of the means: an input
-loses it from setup and gains it in hold, and an output the other way
-round (``ring_clk`` for the ring ports, ``clk`` for the rest):
-
-=================== ========= ========= ========= ========= ========= ========= ========= =========
-Ports               Setup SS  Hold SS   Setup FF  Hold FF   Setup SS  Hold SS   Setup FF  Hold FF
-                    new mean  new mean  new mean  new mean  1.0.1     1.0.1     1.0.1     1.0.1
-=================== ========= ========= ========= ========= ========= ========= ========= =========
-point stream in     110.0     62.0      249.9     21.1      91.4      80.6      226.7     44.3
-``s_axis_tready``   174.7     166.6     312.7     67.1      193.3     148.0     335.9     43.9
-backbone in         28.9      75.2      163.7     24.5      10.3      93.8      140.5     47.7
-backbone out        79.3      139.1     209.0     64.7      97.9      120.5     232.2     41.5
-status out          107.3     136.4     231.4     55.7      125.9     117.8     254.6     32.5
-ring in             5152.4    98.8      5507.8    31.7      5149.9    101.3     5508.3    31.2
-ring out            5637.8    189.2     5822.6    93.2      5640.3    186.7     5822.1    93.7
-scan in (func)      306.9     55.4      443.8     22.4      288.3     74.0      420.6     45.6
-scan out (func)     389.8     101.9     508.1     42.8      408.4     83.3      531.3     19.6
-=================== ========= ========= ========= ========= ========= ========= ========= =========
-
-All figures are in ps. Against release 1.0.1's mean every port keeps
-positive slack. The least setup slack at SS stays at ``bb_rsp_ready``
-(10.3 ps, against 9.4 ps in release 1.0.1), and the least hold slack at FF
-moves to ``scan_out`` in ``func`` (19.6 ps, against 22.6 ps at
-``scan_in`` in release 1.0.1). The chain of ``ring_clk`` (chain 15) is
-counted with ``clk`` here. If you balance the top to release 1.1's
-insertion instead, the first four columns hold.
+The guide describes release 1.1, and every figure below names the run that
+made it. Layout-1.1-2 is the routed layout of release 1.1, built by the flow
+of commit da65853, which later commits keep unchanged. "Views" are the
+hand-off views that ``make views`` writes from the finished layout. On
+layout-1.1-2 ``make views`` built them and ``make check-views`` passed. The
+sign-off figures come from run signoff-1.1-1, a whole ``make signoff`` in the
+build of layout-1.1-2, and from run slack-1.1-2, sign-off's slack check alone
+on the same layout. The release and the runs that support it are stated in
+the project's README. If your chip was balanced to release 1.0.1, read
+*Moving from release 1.0.1* at the end of this guide as well.
 
 Views
 -----
 
 ``make views`` writes the views into ``build/flow/views/`` from the final
 database, and ``make check-views`` checks them. Nothing there is committed.
-Release 1.0.1 changes only the GDS and the LEF's ``VSS`` pin shapes and M8
-obstruction. Its Liberty models and SPEF came out byte for byte those of
-release 1.0's layout, because the ECO changes no cell and no signal wire.
 
 ======================= ==================================================================
 File                    Contents
@@ -99,11 +43,18 @@ File                    Contents
 ``vfe_scan_chains.txt`` the 16 scan chains in shift order, with clock, length and polarity
 ======================= ==================================================================
 
-The kit's extraction rules hold one RC corner, so the three SPEF files carry
-the same parasitics. Both models of a corner come from its one extraction.
-In the written constraints every port budget counts from one register
-chosen near the mean clock arrival at SS (``-reference_pin``), as
-``at_mean_arrival`` resolved it in the block's own constraints.
+The parasitics are OpenROAD's extraction of the finished layout with the
+kit's rules, which is the extraction that sign-off reads and on which the
+flow's post-route repair closed the block (run repair-extraction-1). On
+layout-1.1-2 the three SPEF files are the flow's ``final.spef`` byte for
+byte, and equal the extraction of sign-off run signoff-1.1-1 below their
+header. The kit's extraction rules hold one RC corner, so the three files
+carry the same parasitics. Both models of a corner come from its one
+extraction, and each agrees with flat timing of the netlist and SPEF within
+0.9 ps (see *What the checks of the views found*). In the written
+constraints every port budget counts from one register chosen near the
+mean clock arrival at SS (``-reference_pin``), as ``at_mean_arrival``
+resolved it in the block's own constraints.
 
 Time a model under the top's own 5% derate (``set_timing_derate -early
 0.95`` and ``-late 1.05``), as the block's cells were timed. Each model holds
@@ -127,14 +78,15 @@ Orientation                      R0 (north edge up), ``CLASS BLOCK``
 ================================ =====================================
 
 Place the block R0. A mirror about the x axis (MX) swaps the north and
-south pins, which suits only a chip whose DMA lies south of the block. Keep the top's rows and cells
-outside the die. The block needs no halo of its own beyond the top's
+south pins, which suits only a chip whose DMA lies south of the block.
+Keep the top's rows and cells outside the die. The block needs no halo of its own beyond the top's
 spacing rules, because its ring lies inside the die.
 
 Pins
 ----
 
-Signal pins lie on the die edge, 0.024 um wide and 0.084 um deep.
+Signal pins lie on the die edge, 0.024 um wide and 0.084 um deep. The
+LEF of layout-1.1-2 holds these:
 
 =================================== ====== ===== ======
 Ports                               Edge   Layer Pins
@@ -159,41 +111,40 @@ Supply
 ------
 
 The block's supply pins are the M9 straps of its grid and the four sides
-of each ring. Both rings are closed, each with a via at every corner.
+of each ring. Both rings are closed from the power grid stage, each with a
+via at every corner. The LEF of layout-1.1-2 gives these pin shapes:
 
 =========================== ====== =====================================================
 Pin                         Layer  Shape
 =========================== ====== =====================================================
-Straps (``VDD``, ``VSS``)   M9     0.8 um wide, full core height (y 0.26 to 114.49 um),
-                                   alternating every 14.4 um, with extra straps over
-                                   macros and at column ends
+Straps (``VDD``, ``VSS``)   M9     0.8 um wide, from y 0.26 to 114.49 um, alternating
+                                   every 14.4 um, with extra straps over macros and at
+                                   column ends (44 on ``VDD``, 42 on ``VSS``)
 Ring sides, west and east   M9     0.4 um wide, ``VDD`` at x 0.26 to 0.66 and 498.948 to
-                                   499.348 um, ``VSS`` at x 1.16 to 1.56 and 498.048 to
-                                   498.448 um
+                                   499.348 um (y 0.26 to 114.49 um), ``VSS`` at x 1.16
+                                   to 1.56 and 498.048 to 498.448 um (y 1.16 to
+                                   113.59 um)
 Ring sides, north and south M8     0.4 um wide, ``VDD`` at y 0.26 to 0.66 and 114.09 to
                                    114.49 um, ``VSS`` at y 1.16 to 1.56 and 113.19 to
-                                   113.59 um, each from the ring's west side to its east
-                                   side
+                                   113.59 um, each one shape from the ring's west side
+                                   to its east side
 =========================== ====== =====================================================
 
-There are 45 ``VDD`` and 44 ``VSS`` shapes on M9. Join the top's supply on the
-M9 straps from the bumps above them, or by M9 straps of the top that land on
-them, and tie either ring from any edge where the top's grid reaches it.
-
-In release 1.0 the ``VSS`` ring's M8 sides stopped at x = 484.56 um, 13.9 um
-short of its east side, so that side could be tied only through the
-grid. Release 1.0.1 extends them to x = 498.448 um with a via at each east
-corner (*Brooklime-VFE floorplan and clocking*, Power grid). The LEF gives
-each M8 side as a pin shape, in two pieces on ``VSS``, and its M8
-obstruction leaves them free.
+There are 46 ``VDD`` and 44 ``VSS`` shapes on M9, straps and ring sides
+together. Join the top's supply on the M9 straps from the bumps above them,
+or by M9 straps of the top that land on them, and tie either ring from any
+edge where the top's grid reaches it. The LEF's M8 obstruction leaves the
+ring's M8 sides free. In release 1.0 the ``VSS`` ring's M8 sides stopped
+13.9 um short of its east side, and release 1.0.1 closed them by a
+metal-only ECO (*Brooklime-VFE floorplan and clocking*, Power grid).
 
 The static drop limit is 3% of the supply for block and top together,
-because the drops add. The block uses 1.47% (10.3 mV, on ``VSS``) of it at
-54.1 mW in the workload (sign-off's drop check in signoff-3 on release 1.0.1,
-the same as on release 1.0, with
-its sources on the M9
-straps), so the top's own drop to the straps must stay within 1.53%. The
-power rests on the specification's SRAM estimates and is an estimate.
+because the drops add. The block uses 1.45% of it on ``VDD`` and 1.46% on
+``VSS`` (10.2 mV on each) at 45.74 mW in the workload, in sign-off's drop
+check of run signoff-1.1-1 on layout-1.1-2, which feeds each net at its M9
+pin shapes. The top's own drop to the straps must therefore stay within
+1.54%. The power rests on the specification's SRAM estimates, so the power
+and the drop are estimates.
 
 Clocks
 ------
@@ -207,18 +158,22 @@ Balance the top's tree to the block's insertion at the register clock pins:
 ================================ ============ ============ ==========================
 Insertion (mean, min to max)     SS           FF           Run
 ================================ ============ ============ ==========================
-``clk``                          362.0,       254.6,       route-4, flat timing of
-                                 347.9 to     240.4 to     the views
-                                 377.2 ps     266.6 ps
-``ring_clk``                     333.2,       233.4,       route-4, flat timing of
-                                 315.5 to     226.3 to     the views
-                                 337.3 ps     239.7 ps
-``clk`` in the model (min and    323.4 and    228.0 and    route-4 views, at zero
-max clock tree path)             367.1 ps     263.9 ps     input slew
+``clk``                          343.4,       231.4,       layout-1.1-2, flat timing
+                                 299.7 to     203.4 to     of the views
+                                 361.5 ps     248.9 ps
+``ring_clk``                     330.7,       233.9,       layout-1.1-2, flat timing
+                                 320.0 to     224.5 to     of the views
+                                 336.0 ps     241.7 ps
+``clk`` in the model (min and    279.9 and    193.1 and    layout-1.1-2 views, at
+max clock tree path)             360.4 ps     249.8 ps     zero input slew
+``ring_clk`` in the model (min   307.9 and    216.5 and    layout-1.1-2 views, at
+and max clock tree path)         336.9 ps     242.8 ps     zero input slew
 ================================ ============ ============ ==========================
 
-The model's ``minimum_period`` of ``clk`` is 708.9 ps at SS and 419.6 ps at FF
-(route-4 views).
+The model's ``minimum_period`` of ``clk`` is 696.8 ps at SS and 420.5 ps at FF
+(views of layout-1.1-2). The registers on port paths of ``clk`` stand within
+24.3 ps of its mean at SS, against a limit of 30 ps (run layout-1.1-2, the
+flow's clock report).
 
 Resets
 ------
@@ -236,9 +191,8 @@ Reset           Minimum length                            Effect
 =============== ========================================= ===================================
 
 The two resets are independent and can be released in either order. After
-a core reset alone
-the core's copy of the configuration is zero, so pulse ``ring_update`` once
-more to restore it (see *Brooklime-VFE interface*, Resets).
+a core reset alone the core's copy of the configuration is zero, so pulse
+``ring_update`` once more to restore it (see *Brooklime-VFE interface*, Resets).
 
 Port budgets
 ------------
@@ -246,30 +200,31 @@ Port budgets
 The budgets count from the block's mean clock arrival at the registers.
 The slack is that of flat timing of the views (the final netlist with its
 SPEF at each corner) under the closed ``func`` constraints, with the derates
-of the specification, on route-4. ``make port-budgets`` prints it. The SPEF is
-the flow's extraction, which reads setup up to about 9 ps worse than the
-sign-off command's own extraction (the block's worst setup at SS is +5.1 ps
-in the flow and +14.5 ps at sign-off, run signoff-2).
+of the specification, on layout-1.1-2. ``make port-budgets`` prints it. The
+SPEF is the extraction that sign-off reads (run repair-extraction-1). On
+layout-1.1-2 the flow read +17.2 ps of setup at SS and +5.3 ps of hold at
+FF, and sign-off +17.217 and +5.238 ps (runs layout-1.1-2 and slack-1.1-2),
+so the two agree within 0.1 ps.
 
 =================== ===================== ========== ========== ========== ==========
 Ports               Budget outside        Setup SS   Hold SS    Setup FF   Hold FF
 =================== ===================== ========== ========== ========== ==========
-point stream in     290 ps of 714         92.4 ps    84.1 ps    251.6 ps   22.9 ps
-``s_axis_tready``   290 ps of 714         152.4 ps   181.9 ps   291.9 ps   83.7 ps
-backbone in         360 ps of 714         9.4 ps     90.5 ps    162.2 ps   24.5 ps
-backbone out        360 ps of 714         102.5 ps   129.8 ps   227.7 ps   59.4 ps
-status out          360 ps of 714         104.2 ps   138.2 ps   222.5 ps   66.8 ps
-ring in             4 ns of 10 ns         5185.7 ps  97.2 ps    5546.2 ps  31.6 ps
-ring out            4 ns of 10 ns         5736.0 ps  177.5 ps   5863.2 ps  86.3 ps
-scan in (func)      100 ps                300.9 ps   75.8 ps    444.2 ps   22.6 ps
-scan out (func)     100 ps                382.7 ps   135.2 ps   488.5 ps   55.8 ps
+point stream in     290 ps of 714         110.0 ps   62.0 ps    249.9 ps   21.1 ps
+``s_axis_tready``   290 ps of 714         174.7 ps   166.6 ps   312.7 ps   67.1 ps
+backbone in         360 ps of 714         28.9 ps    75.2 ps    163.7 ps   24.5 ps
+backbone out        360 ps of 714         79.3 ps    139.1 ps   209.0 ps   64.7 ps
+status out          360 ps of 714         107.3 ps   136.4 ps   231.4 ps   55.7 ps
+ring in             4 ns of 10 ns         5152.4 ps  98.8 ps    5507.8 ps  31.7 ps
+ring out            4 ns of 10 ns         5637.8 ps  189.2 ps   5822.6 ps  93.2 ps
+scan in (func)      100 ps                306.9 ps   55.4 ps    443.8 ps   22.4 ps
+scan out (func)     100 ps                389.8 ps   101.9 ps   508.1 ps   42.8 ps
 =================== ===================== ========== ========== ========== ==========
 
-The backbone inputs have the least setup slack at SS, at ``bb_rsp_ready``,
-which passes through logic before its register. Their budget of 360 ps
-outside the block is met with 9.4 ps to spare in this reading, so a top that
-spends the whole budget keeps little margin there. The least hold slack at FF
-is 22.6 ps, at ``scan_in[2]`` in ``func``.
+The backbone inputs have the least setup slack at SS, 28.9 ps at
+``bb_rsp_ready``, which passes through logic before its register. A top
+that spends the whole budget of 360 ps there keeps that margin. The least
+hold slack at FF is 21.1 ps, at ``s_axis_tdata[230]``, and the scan inputs
+follow with 22.4 ps at ``scan_in[8]`` in ``func``.
 
 Every output is driven from a register. Every data input goes to a
 register, except ``bb_rsp_ready`` and the ring inputs (see *Brooklime-VFE
@@ -306,7 +261,7 @@ Scan
 The block holds 16 chains (*Brooklime-VFE floorplan and clocking*, Scan).
 Chains 0 to 14 are on ``clk``, and chain 15 is on ``ring_clk``. The scan
 flop has only an inverted output, so a chain of an odd length inverts
-(route-4):
+(layout-1.1-2, ``vfe_scan_chains.txt``):
 
 ============================ ============ ================= ================
 Chains                       Clock        Registers         Polarity
@@ -330,28 +285,34 @@ constraints must set them: both clocks at 5 ns, ``scan_en`` held at 1 by
 ``scan_en`` pin has no arcs. Every other port keeps its arcs in ``shift``,
 because the scan flop checks its data input whatever the scan enable holds.
 The shift models therefore hold the same arcs as the ``func`` models,
-within 0.23 ps (views of release 1.0 and 1.0.1). Against flat timing, the
-scan inputs differ by up to 2.8 ps at setup in ``shift``, as the ring ports
-do, because their least setup slack there is at ``scan_in[15]`` on
-``ring_clk``.
+within 0.23 ps (views of release 1.0, of release 1.0.1 and of
+layout-1.1-2), and they differ from flat timing as the ``func`` models do
+(see *What the checks of the views found*).
 
 To time the block flat in ``shift`` in OpenSTA, from ``vfe.v``, the SPEF of
 the corner and ``vfe_shift.sdc``, move the constant from ``scan_en`` to the
 SE pins of the scan flops (``SDFH*``). OpenSTA passes no clock edge through a
 clock gate whose SE pin is held at 1. With ``scan_en`` held at the port,
-28,201 of the 31,958 ``clk`` registers and 1,968 of the 1,976 ``ring_clk``
-registers have no clock, and 267 of the 289 timed inputs and 177 of the
-266 outputs go untimed without an error. ``make check-views`` times the flat
-netlist in ``shift`` in this way.
+30,577 of the 31,958 ``clk`` clock pins of registers and SRAMs and 1,968 of
+the 1,976 ``ring_clk`` registers have no clock, and 273 of the 289 inputs
+and 185 of the 266 outputs that the check times go untimed without an
+error (OpenSTA on the views of layout-1.1-2 at SS). The pins that keep
+their clock are those of the 1,389 registers on a free-running clock (run
+power-table-2). ``make check-views`` times the flat netlist in ``shift``
+with the constant moved, and there every clock pin has its clock.
 
 Estimates
 ---------
 
 The SRAMs have typical-only timing views, derated by 10% each way at every
 corner. Every figure on a path through an SRAM, the power and the static
-drop are therefore estimates. No port path passes through an SRAM, but the
-block's internal hold at FF does (+8.1 ps in sign-off's slack check on
-route-4, with 15 ps kept at the SRAM inputs in the flow's own extraction).
+drop are therefore estimates. No port path passes through an SRAM. The
+block's worst internal hold at FF, +5.2 ps in sign-off's slack check on
+layout-1.1-2 (run slack-1.1-2), is a scan path between two encoder
+registers and passes through no SRAM either. The SRAM inputs keep at least
++24.2 ps of hold at FF, above the 15 ps margin that the flow holds them to
+(run layout-1.1-2, the flow's clock report on the extraction that sign-off
+reads), and that figure is an estimate.
 
 What the checks of the views found
 ----------------------------------
@@ -362,39 +323,111 @@ the budgets are counted from the clock pins, because a model has no
 registers inside. The model is timed in a wrapper under the same
 constraints as the flat netlist, with the port drivers and the 5% derate,
 as a top would time it. The difference below is the model's slack less the
-flat slack, and the check allows 5 ps (views of route-4, commit ed620ee).
+flat slack, and the check allows 5 ps (views of layout-1.1-2). The ``shift``
+models gave the same differences as the ``func`` models at both corners, to
+the 0.1 ps shown.
 
 ============= ============ ============ ============ ============
 Ports         Setup SS     Hold SS      Setup FF     Hold FF
 ============= ============ ============ ============ ============
-``func`` mode (views of release 1.0 and 1.0.1 gave the same figures)
------------------------------------------------------------------
-stream in     +0.4 ps      -0.6 ps      +0.5 ps      -0.6 ps
-stream out    -1.3 ps      +0.3 ps      -0.9 ps      +0.1 ps
-backbone in   +0.4 ps      -0.7 ps      +0.4 ps      -0.5 ps
-backbone out  -1.4 ps      0.0 ps       -0.7 ps      +0.3 ps
-status out    -1.4 ps      +0.2 ps      -0.9 ps      +0.4 ps
-ring in       +2.8 ps      -3.1 ps      +2.7 ps      -3.4 ps
-ring out      -3.4 ps      +2.7 ps      -3.8 ps      +3.0 ps
-scan in       +0.4 ps      -0.6 ps      +0.4 ps      -0.6 ps
-scan out      -0.9 ps      +0.7 ps      -0.7 ps      +2.0 ps
-``shift`` mode (views of release 1.0 and of release 1.0.1)
------------------------------------------------------------------
-stream in     +0.4 ps      -0.6 ps      +0.5 ps      -0.6 ps
-stream out    -1.3 ps      +0.3 ps      -0.9 ps      +0.1 ps
-backbone in   +0.4 ps      -0.7 ps      +0.4 ps      -0.5 ps
-backbone out  -1.4 ps      0.0 ps       -0.7 ps      +0.3 ps
-status out    -1.4 ps      +0.2 ps      -0.9 ps      +0.4 ps
-ring in       +2.8 ps      -3.1 ps      +2.7 ps      -3.4 ps
-ring out      -3.4 ps      +2.7 ps      -3.8 ps      +3.0 ps
-scan in       +2.6 ps      -0.6 ps      +2.8 ps      -0.6 ps
-scan out      -0.9 ps      +0.7 ps      -0.7 ps      +2.0 ps
+stream in     -0.1 ps      -0.1 ps      0.0 ps       -0.1 ps
+stream out    -0.2 ps      -0.1 ps      -0.4 ps      -0.2 ps
+backbone in   +0.1 ps      -0.3 ps      0.0 ps       -0.1 ps
+backbone out  -0.7 ps      -0.3 ps      -0.3 ps      0.0 ps
+status out    -0.5 ps      -0.3 ps      -0.4 ps      -0.1 ps
+ring in       -0.2 ps      -0.1 ps      -0.2 ps      0.0 ps
+ring out      -0.9 ps      0.0 ps       -0.5 ps      -0.4 ps
+scan in       +0.1 ps      -0.2 ps      0.0 ps       -0.1 ps
+scan out      -0.3 ps      -0.4 ps      -0.2 ps      -0.1 ps
 ============= ============ ============ ============ ============
 
-The LEF equals the database in its outline and in all 562 pins. The ring
-ports differ most because the model gives ``ring_clk`` as a lumped pin of
-13.7 fF, of which 11.4 fF is wire. The clock pin's driver is timed into that
-lumped load at the model and into the block's RC network in flat timing, and
-the two give the ring clock a different delay and slew. With the drivers of
-both clock pins left out of both timings, every group agrees within 1 ps at
-SS.
+The LEF equals the database in its outline and in all 562 pins. Every
+group agrees within 0.9 ps, against 3.8 ps on the views of release 1.0.1.
+There the ring ports differed most, because the model gave ``ring_clk`` as
+a lumped pin of 13.7 fF, of which 11.4 fF was wire, and the pin's driver
+was timed into that load at the model and into the block's RC network in
+flat timing. In release 1.1 the ``ring_clk`` pin drives one buffer beside
+it (*Brooklime-VFE floorplan and clocking*, Clock tree), the model gives
+the pin as 1.32 fF at SS, and the ring ports agree as closely as the rest.
+
+Moving from release 1.0.1
+-------------------------
+
+Release 1.1 keeps the outline, the signal pins, the places of the supply
+pins and the constraints of release 1.0.1 (commit cd76692). Its clock tree
+was designed anew, and ``clk`` arrives earlier at the registers. A top
+balanced to release 1.0.1 sees this change:
+
+================================ ============ ============ ============ ============
+Mean insertion (flat timing of   SS, 1.0.1    SS, 1.1      FF, 1.0.1    FF, 1.1
+the views)
+================================ ============ ============ ============ ============
+``clk``                          362.0 ps     343.4 ps     254.6 ps     231.4 ps
+``ring_clk``                     333.2 ps     330.7 ps     233.4 ps     233.9 ps
+================================ ============ ============ ============ ============
+
+The release 1.0.1 figures are those of route-4, and the release 1.1 figures
+those of layout-1.1-2. ``clk`` arrives 18.6 ps earlier at SS and 23.2 ps
+earlier at FF, more than the 5 ps that a top balanced to release 1.0.1
+allows for, and ``ring_clk`` stays within 2.5 ps.
+
+The port slack of *Port budgets* counts from the new mean. Against release
+1.0.1's mean, each figure moves by the difference of the means. An input
+loses it from setup and gains it in hold, and an output the other way round
+(``ring_clk`` for the ring ports, ``clk`` for the rest):
+
+=================== ========= ========= ========= ========= ========= ========= ========= =========
+Ports               Setup SS  Hold SS   Setup FF  Hold FF   Setup SS  Hold SS   Setup FF  Hold FF
+                    new mean  new mean  new mean  new mean  1.0.1     1.0.1     1.0.1     1.0.1
+=================== ========= ========= ========= ========= ========= ========= ========= =========
+point stream in     110.0     62.0      249.9     21.1      91.4      80.6      226.7     44.3
+``s_axis_tready``   174.7     166.6     312.7     67.1      193.3     148.0     335.9     43.9
+backbone in         28.9      75.2      163.7     24.5      10.3      93.8      140.5     47.7
+backbone out        79.3      139.1     209.0     64.7      97.9      120.5     232.2     41.5
+status out          107.3     136.4     231.4     55.7      125.9     117.8     254.6     32.5
+ring in             5152.4    98.8      5507.8    31.7      5149.9    101.3     5508.3    31.2
+ring out            5637.8    189.2     5822.6    93.2      5640.3    186.7     5822.1    93.7
+scan in (func)      306.9     55.4      443.8     22.4      288.3     74.0      420.6     45.6
+scan out (func)     389.8     101.9     508.1     42.8      408.4     83.3      531.3     19.6
+=================== ========= ========= ========= ========= ========= ========= ========= =========
+
+All figures are in ps, from ``make port-budgets`` on layout-1.1-2. Against
+release 1.0.1's mean every port keeps positive slack. The least setup slack
+at SS stays at ``bb_rsp_ready`` (10.3 ps, against 9.4 ps in release 1.0.1),
+and the least hold slack at FF moves to ``scan_out`` in ``func`` (19.6 ps,
+against 22.6 ps at ``scan_in`` in release 1.0.1). The chain of ``ring_clk``
+(chain 15) is counted with ``clk`` here. If you balance the top to release
+1.1's insertion instead, the first four columns hold.
+
+These figures changed as well:
+
+===================================== ================== ================== ==========================
+Figure                                Release 1.0.1      Release 1.1        Runs
+===================================== ================== ================== ==========================
+Placed cells                          152,900            150,750            route-4, layout-1.1-2
+Power in the workload, TT, ``func``   54.13 mW           45.74 mW           power-table-1,
+(estimate)                                                                  power-table-2
+Static drop, ``VDD`` and ``VSS``      1.40% and 1.47%    1.45% and 1.46%    signoff-3, signoff-1.1-1
+(estimate)
+Drop left to the top                  1.53%              1.54%              the same
+``VSS`` ring, M8 sides                closed by a        closed from the    ring-eco-1,
+                                      metal-only ECO,    power grid stage,  repair-extraction-1 and
+                                      two pin shapes     one pin shape      the LEF of layout-1.1-2
+                                      each               each
+``clk`` in the model, min and max     323.4 and          279.9 and          views of route-4 and of
+clock tree path at SS                 367.1 ps           360.4 ps           layout-1.1-2, at zero
+                                                                            input slew
+The same at FF                        228.0 and          193.1 and          the same
+                                      263.9 ps           249.8 ps
+``minimum_period`` of ``clk`` in the  708.9 and          696.8 and          views of route-4 and of
+model, SS and FF                      419.6 ps           420.5 ps           layout-1.1-2
+===================================== ================== ================== ==========================
+
+Both rings stand where they stood, and the ``VSS`` strap over the east
+coordinate SRAMs now meets both M8 sides of its ring through a via (run
+repair-extraction-1). The models' clock tree paths moved by more than the
+mean, because the spread of ``clk`` at the registers grew. At SS it ran from
+347.9 to 377.2 ps in release 1.0.1 and runs from 299.7 to 361.5 ps in
+release 1.1 (flat timing of the views of route-4 and of layout-1.1-2). Take
+the new paths and ``minimum_period`` from the models of release 1.1
+wherever the top's timing reads them.
