@@ -47,8 +47,8 @@ The parasitics are OpenROAD's extraction of the finished layout with the
 kit's rules, which is the extraction that sign-off reads and on which the
 flow's post-route repair closed the block (run repair-extraction-1). On
 layout-1.1-2 the three SPEF files are the flow's ``final.spef`` byte for
-byte, and equal the extraction of sign-off run signoff-1.1-1 below their
-header. The kit's extraction rules hold one RC corner, so the three files
+byte, and differ from the extraction of sign-off run signoff-1.1-1 only in
+the date in their header. The kit's extraction rules hold one RC corner, so the three files
 carry the same parasitics. Both models of a corner come from its one
 extraction, and each agrees with flat timing of the netlist and SPEF within
 0.9 ps (see *What the checks of the views found*). In the written
