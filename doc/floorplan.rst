@@ -334,10 +334,16 @@ Release 1.0.1 mended the same corners by a metal-only ECO on release 1.0's
 finished database (ring ECO run record). That stage and its comparison
 belong to commit cd76692, from which release 1.0.1 is still built.
 
-The drop check feeds each net at its M9 pin shapes, whose count (45 on
-``VDD``, 44 on ``VSS``) and places are unchanged, so the drop figures of
-release 1.0.1 are expected to hold for the same power. Sign-off's ``ir``
-and ``grid`` checks were not run on the release 1.1 layout.
+The drop check feeds each net at its M9 pin shapes. On release 1.0.1's
+netlist their count (45 on ``VDD``, 44 on ``VSS``) and places were
+unchanged by the setting (run repair-extraction-1). On the gated netlist
+of release 1.1 the SRAM columns stand up to 0.7 um from their old places,
+because the regions follow the units' cell area, and the macro grids' M9
+straps moved with them, to 46 on ``VDD`` and 44 on ``VSS`` (the
+integration guide, *Moving from release 1.0.1*, lists the change).
+Sign-off's ``ir`` and ``grid`` checks passed on layout-1.1-2 in run
+signoff-1.1-1, with a static drop of 1.45% on ``VDD`` and 1.46% on
+``VSS`` at 45.74 mW.
 
 Clock tree
 ----------

@@ -353,10 +353,10 @@ the pin as 1.32 fF at SS, and the ring ports agree as closely as the rest.
 Moving from release 1.0.1
 -------------------------
 
-Release 1.1 keeps the outline, the signal pins, the places of the supply
-pins and the constraints of release 1.0.1 (commit cd76692). Its clock tree
-was designed anew, and ``clk`` arrives earlier at the registers. A top
-balanced to release 1.0.1 sees this change:
+Release 1.1 keeps the outline, the signal pins, the rings and the
+constraints of release 1.0.1 (commit cd76692). Its clock tree was designed
+anew, and ``clk`` arrives earlier at the registers. A top balanced to
+release 1.0.1 sees this change:
 
 ================================ ============ ============ ============ ============
 Mean insertion (flat timing of   SS, 1.0.1    SS, 1.1      FF, 1.0.1    FF, 1.1
@@ -425,8 +425,28 @@ model, SS and FF                      419.6 ps           420.5 ps           layo
 
 Both rings stand where they stood, and the ``VSS`` strap over the east
 coordinate SRAMs now meets both M8 sides of its ring through a via (run
-repair-extraction-1). The models' clock tree paths moved by more than the
-mean, because the spread of ``clk`` at the registers grew. At SS it ran from
+repair-extraction-1). Some M9 straps moved, because the floorplan stage
+places the SRAM columns in proportion to each unit's cell area in the
+netlist, and the gated netlist shifted the columns between the first hash
+bank stack and the coordinate stacks by 0.05 to 0.7 um. The straps over those SRAMs moved with them.
+Compared in the two LEFs (views of release 1.0.1 and of layout-1.1-2):
+
+=================================== ================== ==================
+M9 pin shapes                       ``VDD``            ``VSS``
+=================================== ================== ==================
+In release 1.0.1                    45                 44
+In release 1.1                      46                 44
+In the same place                   31                 29
+Moved by 0.05 to 0.71 um            13                 14
+Left out (x of the left edge)       106.976 um         274.5 um
+New (x of the left edge)            97.018 and         265.946 um
+                                    115.638 um
+=================================== ================== ==================
+
+If your bumps or top straps land on the block's M9 straps, take their
+places from the LEF of release 1.1.
+
+The models' clock tree paths moved by more than the mean, because the spread of ``clk`` at the registers grew. At SS it ran from
 347.9 to 377.2 ps in release 1.0.1 and runs from 299.7 to 361.5 ps in
 release 1.1 (flat timing of the views of route-4 and of layout-1.1-2). Take
 the new paths and ``minimum_period`` from the models of release 1.1
