@@ -50,14 +50,14 @@ tree below the taps anew against the shorter trunk. ``clk`` is now
 18.6 ps early at SS and 23.2 ps early at FF against release 1.0.1. No
 single trunk stage can fix both, since each moves SS about 1.5 times as
 much as FF (run record clock-tree-1), so release 1.1 states the interface
-change (integration guide, *Changes in release 1.1*).
+change (integration guide, *Moving from release 1.0.1*).
 
 ================================ =============== =============== ===============
 Figure                           Release 1.0.1   layout-1.1-1    layout-1.1-2
 ================================ =============== =============== ===============
 ``clk`` mean at SS / FF          362.0 / 254.6   388.9 / 261.7   343.4 / 231.4
 ``clk`` largest at SS            377.2           406.5 (fails)   361.6
-``clk`` skew at SS               29.1            35.8            61.9
+``clk`` skew at SS               29.3            35.8            61.9
 ``ring_clk`` mean at SS / FF     333.2 / 233.4   368.0 / 256.9   330.8 / 233.9
 Port registers from the mean     -7.3            -14.2           -24.3
 Setup at SS, finish stage        +5.1            +6.3            +17.2
