@@ -43,10 +43,16 @@ PASS with the release bars (30 checks, the lock compared, record 17 of 17)
 and gave release-2's figures again; its audit took 40 minutes
 ([runs/reference_1.rst](runs/reference_1.rst)).
 
-**Release 1.1** is in progress on this commit and is **not signed off**.
-It aims at 10% less power on the workload than release 1.0.1 (at most
-48.7 mW, a goal in `signoff/vfe.toml`) with every other target held. Its
-first layout that meets the flow's checks, layout-1.1-2 (the flow of commit
+**Release 1.1** is this commit, and it is **not signed off yet**: its
+record run passed, and its release run is still to be made. Run
+signoff-1.1-2, `make signoff RECORD=1` on a clean clone of commit 4920b87
+beside the project, rebuilt layout-1.1-2 byte for byte, passed the
+project's own checks and printed SIGNOFF PASS, and wrote the record that
+`runs/signoff.csv` now holds ([runs/signoff_1_1_2.rst](runs/signoff_1_1_2.rst)).
+This commit adds only that record and documents to commit 4920b87.
+Release 1.1 draws 10% less power on the workload than release 1.0.1 (at
+most 48.7 mW, a goal in `signoff/vfe.toml`) with every other target held.
+Its layout, layout-1.1-2 (the flow of commit
 da65853, which later commits keep unchanged;
 [runs/layout_1_1.rst](runs/layout_1_1.rst)), changes four things:
 
@@ -206,12 +212,9 @@ See [runs/signoff_3.rst](runs/signoff_3.rst),
 
 ### Open
 
-- Release 1.1 is not signed off. Its record run (`make signoff RECORD=1`)
-  and release run (`make signoff RELEASE=1`) on clean checkouts are still
-  to come, and so is the routed layout picture of release 1.1 (the picture
-  above is release 1.0.1's). Run signoff-1.1-1 fails only on the record
-  that the record run rewrites. DRC judged only the default draw of 120
-  windows on this layout.
+- Release 1.1 is not signed off until its release run (`make signoff
+  RELEASE=1` on a clean clone of this commit) prints SIGNOFF PASS. DRC
+  judged only the default draw of 120 windows on its layout.
 - The mean insertion of `clk` in release 1.1 is 18.6 ps earlier at SS and
   23.2 ps earlier at FF than release 1.0.1's, beyond the 5 ps that a chip
   balanced to release 1.0.1 allows. Removing the trunk's middle buffer
