@@ -18,65 +18,52 @@ trunk, the four taps and the clock gates (`make flow-picture-clock`):
 
 ## Status
 
-**Release 1.0.1** (commit cd76692) is the signed-off release. Run
-release-2, a whole `make signoff RELEASE=1` on a clean clone of that commit,
-printed SIGNOFF PASS with the release bars
-([runs/release_2.rst](runs/release_2.rst)). It is release 1.0 (commit
-0265b5e, run release-1) with its `VSS` ring closed by a metal-only ECO and
-with Liberty models of the `shift` mode. Both are built from their own
-commits: check out cd76692 and run `make signoff RELEASE=1` for release
-1.0.1 (its `make LAYOUT=1.0 flow-gds` rebuilds release 1.0's GDS byte for
-byte), or check out 0265b5e for release 1.0. The integration guide
-([doc/integration.rst](doc/integration.rst)) describes release 1.0.1 and,
-in *Changes in release 1.1*, how release 1.1 differs at its interface.
+**Release 1.1** (commit 2c65ab9) is the signed-off release. Run release-3,
+a whole `make signoff RELEASE=1` on a clean clone of that commit beside the
+project, printed SIGNOFF PASS with the release bars
+([runs/release_3.rst](runs/release_3.rst)). Its record run, signoff-1.1-2,
+was `make signoff RECORD=1` on a clean clone of commit 4920b87, printed
+SIGNOFF PASS and wrote the record that `runs/signoff.csv` holds
+([runs/signoff_1_1_2.rst](runs/signoff_1_1_2.rst)). Commit 2c65ab9 adds
+only that record and documents to 4920b87. Both runs rebuilt layout-1.1-2
+(the flow of commit da65853, which later commits keep unchanged) byte for
+byte, and the project's own checks passed in both. The integration guide
+([doc/integration.rst](doc/integration.rst)) describes release 1.1, and
+its section *Moving from release 1.0.1* gives what changed at the
+interface.
 
-A repeat of release-2 on a clean checkout of commit 512532a, beside the
-project, rebuilt both GDS files byte for byte and gave the same figures, but
-ended SIGNOFF FAIL after 2 h 48 min: the timing audit of `func` at SS had
-not finished within sign-off's time-out of 60 minutes, so `clocks`, `sdc`,
-`constrained` and `exceptions` failed, and `record` missed their figures.
-Release-2 had passed the same audit in 43 minutes. From commit 1f6ebb9 on,
-`signoff/vfe.toml` sets `patience = 4`, which gives every tool 240
-minutes. Run reference-1, `make signoff RELEASE=1` on a clean checkout of
-1f6ebb9 beside the project with release 1.0.1's layout, printed SIGNOFF
-PASS with the release bars (30 checks, the lock compared, record 17 of 17)
-and gave release-2's figures again; its audit took 40 minutes
-([runs/reference_1.rst](runs/reference_1.rst)).
-
-**Release 1.1** is this commit, and it is **not signed off yet**: its
-record run passed, and its release run is still to be made. Run
-signoff-1.1-2, `make signoff RECORD=1` on a clean clone of commit 4920b87
-beside the project, rebuilt layout-1.1-2 byte for byte, passed the
-project's own checks and printed SIGNOFF PASS, and wrote the record that
-`runs/signoff.csv` now holds ([runs/signoff_1_1_2.rst](runs/signoff_1_1_2.rst)).
-This commit adds only that record and documents to commit 4920b87.
-Release 1.1 draws 10% less power on the workload than release 1.0.1 (at
-most 48.7 mW, a goal in `signoff/vfe.toml`) with every other target held.
-Its layout, layout-1.1-2 (the flow of commit
-da65853, which later commits keep unchanged;
-[runs/layout_1_1.rst](runs/layout_1_1.rst)), changes four things:
+Release 1.1 draws 15.5% less power than release 1.0.1 on the workload,
+45.74 mW against 54.13 mW (the goal is at most 48.7 mW in
+`signoff/vfe.toml`). Every other target of release 1.0.1 is met, except
+that the clock insertion moved more than a chip balanced to release 1.0.1
+allows (see below and *Open*). It changes four things ([runs/layout_1_1.rst](runs/layout_1_1.rst)):
 
 - Register gating (specification, *Register gating*): 92 new clock gates
   put 2,376 registers that hold their value in most cycles (the hash
   unit's valid bits, the accumulator file's written-back flags, entry
-  tags, fill targets, request queue and buffer tags) behind gates, with new
-  unit testbenches beside the locked ones. The RTL freeze was lifted for
-  this alone.
+  tags, fill targets, request queue and buffer tags) behind gates. The RTL
+  freeze was lifted for this alone, and the new freeze is commit 96a4110.
+  The locked testbench is unchanged, and new unit testbenches stand beside
+  it (review rows RG-1 to RG-6).
 - A designed clock tree (floorplan document, *Clock tree*): a trunk on
   M6 and M7 with a non-default rule from the west pin to four taps, clock
   gates placed at the middle of their registers, and leaf buffers sized for
   their load ([runs/clock_tree_1.rst](runs/clock_tree_1.rst)).
 - The post-route repair and the flow's reports time the layout on the
-  extraction that gives sign-off's figure
+  extraction that gives sign-off's figure. The flow's final report reads
+  +17.2 ps of setup and +5.3 ps of hold, against sign-off's +17.217 and
+  +5.238 ps
   ([runs/repair_extraction_1.rst](runs/repair_extraction_1.rst)).
 - The power grid is built whole from its stage, with both rings closed
   (setting `macro_grid_halo_in_core`), so the ring ECO stage and its frozen
   table stay with release 1.0.1's commit.
 
-Sign-off's power check on layout-1.1-2 gave 45.74 mW against 54.13 mW for
-release 1.0.1 (runs power-table-1 and power-table-2, `make power-table`):
+Sign-off's power check, grouped by `make power-table` (runs power-table-1
+on release 1.0.1 and power-table-2 on layout-1.1-2;
+[runs/power_table_1.rst](runs/power_table_1.rst),
+[runs/power_table_2.rst](runs/power_table_2.rst)):
 
-| Group (mW, TT, `func`, workload) | Release 1.0.1 | layout-1.1-2 |
+| Group (mW, TT, `func`, workload) | Release 1.0.1 | Release 1.1 |
 |---|---|---|
 | Clock tree of `clk` | 10.29 (2,782 buffers) | 5.29 (2,425) |
 | Clock tree of `ring_clk` | 0.28 | 0.23 |
@@ -88,53 +75,70 @@ release 1.0.1 (runs power-table-1 and power-table-2, `make power-table`):
 | SRAMs, the specification's estimates | 18.40 | 18.40 |
 | Total | 54.13 | 45.74 |
 
-Sign-off's slack check on layout-1.1-2 passes in both modes at SS, TT and
-FF, with +17.2 ps of setup at SS and +5.2 ps of hold at FF, and the flow's
-final report reads +17.2 and +5.3 ps, so the flow and sign-off agree
-within 1 ps. The mean insertion of `clk` moved by
-more than the 5 ps that a chip balanced to release 1.0.1 allows: it is
-18.6 ps earlier at SS and 23.2 ps earlier at FF, while `ring_clk` stays
-within 2.5 ps. Release 1.1 therefore changes the interface, and the
-integration guide gives the port slack against both means (every port
-keeps positive slack against release 1.0.1's mean). `make ci` passed on a
-clean clone of commit 10b5d7f in 28.6 minutes and rebuilt layout-1.1-2 byte
-for byte (run ci-9); the commits after it change only documents and
-records. A whole `make signoff` in the build of layout-1.1-2 (run
-signoff-1.1-1, not a clean checkout) passed 28 checks, the power goal,
-DRC, LVS, drop, clocks and routing among them, and the project's own
-checks, and failed only the record check, whose committed figures are
-release 1.0.1's ([runs/signoff_1_1_1.rst](runs/signoff_1_1_1.rst)). Release
-1.1's record run and release run, each on a clean checkout, have not been
-made.
+The mean insertion of `clk` moved by more than the 5 ps that a chip
+balanced to release 1.0.1 allows. In flat timing of the views it is
+18.6 ps earlier at SS (343.4 ps) and 23.2 ps earlier at FF (231.4 ps),
+while `ring_clk` stays within 2.5 ps. Release 1.1 therefore changes the
+interface, and the integration guide gives the port slack against both
+means. Every port keeps positive slack against release 1.0.1's mean. Some
+of the block's M9 supply straps also moved with the SRAM columns, by up to
+0.7 um, and the guide lists them.
 
-The figures in the table below are release 1.0.1's, from signoff-3 unless
-the run column names another; release-2 measured them again. The RTL of
-release 1.0.1 was frozen at commit ce30a34 with its outline, core
-495.288 x 110.430 um and die 499.608 x 114.750 um, which release 1.1 keeps.
-See [runs/signoff_3.rst](runs/signoff_3.rst),
-[runs/release_2.rst](runs/release_2.rst) and
-[runs/route_4.rst](runs/route_4.rst).
+Releases 1.0 and 1.0.1 are built from their own commits. Check out
+cd76692 and run `make signoff RELEASE=1` for release 1.0.1 (run
+release-2, [runs/release_2.rst](runs/release_2.rst)); its `make LAYOUT=1.0
+flow-gds` rebuilds release 1.0's GDS byte for byte. Check out 0265b5e for
+release 1.0 (run release-1). Release 1.0.1 is release 1.0 with its `VSS`
+ring closed by a metal-only ECO and with Liberty models of the `shift`
+mode.
+
+A repeat of release-2 on a clean checkout of commit 512532a rebuilt both
+GDS files byte for byte and gave the same figures, but ended SIGNOFF FAIL
+after 2 h 48 min, because the timing audit of `func` at SS had not finished
+within sign-off's time-out of 60 minutes. Release-2 had passed the same
+audit in 43 minutes. From commit 1f6ebb9 on, `signoff/vfe.toml` sets
+`patience = 4`, which gives every tool 240 minutes. Run reference-1, `make
+signoff RELEASE=1` on a clean checkout of 1f6ebb9 with release 1.0.1's
+layout, printed SIGNOFF PASS with the release bars and gave release-2's
+figures again ([runs/reference_1.rst](runs/reference_1.rst)). The audits
+of release 1.1 took up to 41 minutes.
+
+The figures in the table below are release 1.1's, from the record run
+signoff-1.1-2 unless the run column names another, and release-3
+measured them again. The outline (core 495.288 x 110.430 um, die
+499.608 x 114.750 um) has been frozen since release 1.0. Release 1.0.1's
+figures stand in its records ([runs/signoff_3.rst](runs/signoff_3.rst),
+[runs/release_2.rst](runs/release_2.rst)) and in the integration guide's
+*Moving from release 1.0.1*.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 1.4 GHz at SS, 5% OCV, 21 ps setup uncertainty | setup +14.5 ps (SS) | signoff-3 |
-| Hold at FF, 8 ps uncertainty | +8.1 ps (FF); SRAM inputs +22.7 ps | signoff-3; route-4 flow's own extraction |
-| Placed timing within 5% of the period | setup +12.4 ps after placement | route-4 (flow's placement report) |
-| Sustained workload, 1.4 points a cycle at L = 2 | 1.742 (`test=workload`), goal check passes | signoff-3 |
-| About 88,000 cells (planned) | 124,673 synthesized, 152,900 placed; planned size corrected in the specification | signoff-3 |
-| Outline about 4.5:1, 62% starting utilization, frozen at RTL freeze | core 495.3 x 110.4 um (4.49:1), 62.0% at the floorplan, 69.8% routed in the flow's report, 70.3% in sign-off's placement check | route-4; signoff-2 |
-| SLVT at most 25% of cells | 15.3% (23,387 of 152,900 cells) | signoff-2 (flow's design report) |
-| Clock insertion at most 400 ps at SS, port registers within 30 ps of the mean | mean 365.7 ps, skew 29.1 ps, port registers within 5.8 ps | signoff-2; the same mean and skew in signoff-3 |
-| Clock-pin slew at most 60 ps at TT | 37.7 ps | signoff-2 |
-| Static IR drop at most 3% per rail | 1.47% VSS (10.3 mV), 1.40% VDD (9.82 mV), at 54.1 mW, the same before and after the ECO | signoff-3; release-1 |
-| Signals on M1 to M7, supplies on M8 and M9 | router DRC 0, routing check passes; the ECO adds metal on M8, V8 and M9 alone | signoff-3; ring-eco-1 |
-| DRC (no class beyond a stock block's) and LVS | DRC 0 in 3 draws on release 1.0.1 and 24 on release 1.0, 527 distinct windows of 600; LVS passes | signoff-3, drc-draws-3; release-1 and its draws ([runs/drc_windows.rst](runs/drc_windows.rst)) |
-| Testbench, coverage, mutants | 12 runs pass; 100% of lines and branches; 30 of 30 and 20 of 20 mutants caught | signoff-3 |
-| Gate-level simulation, equivalence, crossings | synthesized and final netlists pass every run; final netlist equal to the RTL; crossings all listed | signoff-3 |
-| Scan chains, reset to known state (DR-9) | 16 chains shift cleanly; no control output or gated configuration register unknown after reset | signoff-3 (own checks) |
+| 1.4 GHz at SS, 5% OCV, 21 ps setup uncertainty | setup +17.2 ps (SS) | signoff-1.1-2 |
+| Hold at FF, 8 ps uncertainty | +5.2 ps (FF); SRAM inputs +24.2 ps | signoff-1.1-2; layout-1.1-2 (flow's report) |
+| Placed timing within 5% of the period | setup +3.9 ps after placement | layout-1.1-2 (flow's placement report) |
+| Sustained workload, 1.4 points a cycle at L = 2 | 1.742 (`test=workload`), goal check passes | signoff-1.1-2 |
+| Power on the workload at most 48.7 mW (release 1.1) | 45.74 mW, goal check passes (estimate, see below) | signoff-1.1-2 |
+| About 88,000 cells (planned) | 125,223 synthesized, 150,750 placed; planned size corrected in the specification | signoff-1.1-2 |
+| Outline about 4.5:1, 62% starting utilization, frozen at RTL freeze | core 495.3 x 110.4 um (4.49:1), 62.2% at the floorplan, 68.8% routed in the flow's report, 69.4% in sign-off's placement check | layout-1.1-2; signoff-1.1-2 |
+| SLVT at most 25% of cells | 14.1% (21,207 of 150,750 cells) | layout-1.1-2 (flow's design report) |
+| Clock insertion at most 400 ps at SS, port registers within 30 ps of the mean | mean 343.4 ps, largest 361.6 ps, skew 61.8 ps, port registers within 24.3 ps | signoff-1.1-2; largest from layout-1.1-2's flow report |
+| Clock-pin slew at most 60 ps at TT | 49.2 ps | signoff-1.1-2 |
+| Static IR drop at most 3% per rail | 1.46% VSS (10.2 mV), 1.45% VDD (10.2 mV), at 45.7 mW | signoff-1.1-2 |
+| Signals on M1 to M7, supplies on M8 and M9 | router DRC 0, routing check passes | signoff-1.1-2 |
+| DRC (no class beyond a stock block's) and LVS | no marker beyond the stock classes in the default draw; LVS passes | signoff-1.1-2; release-3 |
+| Testbench, coverage, mutants | 12 runs pass; 100% of lines (1,810) and branches (759); 30 of 30 and 20 of 20 mutants caught | signoff-1.1-2 |
+| Gate-level simulation, equivalence, crossings | synthesized and final netlists pass every run; final netlist equal to the RTL; crossings all listed | signoff-1.1-2 |
+| Scan chains, reset to known state (DR-9) | 16 chains shift cleanly; no control output or gated configuration register unknown after reset | signoff-1.1-2 (own checks) |
 
 ### Closed
 
+- Release 1.1: SIGNOFF PASS with the release bars in release-3, on a clean
+  clone of the release commit, and SIGNOFF PASS recorded in signoff-1.1-2,
+  with the power goal met (45.74 mW, at most 48.7) and every target of
+  release 1.0.1 held but the insertion rule under *Open*. Register gating,
+  the designed clock tree, the repair on sign-off's extraction and the grid
+  built whole, as listed above, with the power table of both releases and
+  review rows PR-1 to PR-5.
 - Specification, interface, unit interfaces, floorplan document and review
   table (DR-1 to DR-20).
 - Reference model, workload and the throughput estimate that led to the
@@ -200,36 +204,35 @@ See [runs/signoff_3.rst](runs/signoff_3.rst),
   (review row DR-16).
 - Hand-off views: `make views` writes the GDS, LEF, Liberty at SS, FF and
   TT, SPEF, netlist, the SDC of both modes and the scan chain order into
-  `build/flow/views/`, and
-  `make signoff` builds and checks them too. On route-4 the LEF equals the
-  database, and each Liberty model agrees with flat timing of the routed
-  block within 3.8 ps at SS and FF, when the top derates the model's
-  delay arcs by the same 5%. The integration guide is in
-  [doc/integration.rst](doc/integration.rst); its port budget table gives
-  route-4's flat timing of the views under the closed constraints, as
-  `make port-budgets` prints it (least setup slack 9.4 ps at SS on
-  `bb_rsp_ready`, least hold slack 22.6 ps at FF on `scan_in[2]`).
+  `build/flow/views/`, and `make signoff` builds and checks them too. On
+  layout-1.1-2 the LEF equals the database, the SPEF is sign-off's
+  extraction, and each Liberty model agrees with flat timing of the routed
+  block within 0.9 ps at SS and FF, when the top derates the model's delay
+  arcs by the same 5%. The integration guide is in
+  [doc/integration.rst](doc/integration.rst). Its port budget table gives
+  layout-1.1-2's flat timing of the views under the closed constraints, as
+  `make port-budgets` prints it (least setup slack 28.9 ps at SS on
+  `bb_rsp_ready`, least hold slack 21.1 ps at FF on the point stream).
 
 ### Open
 
-- Release 1.1 is not signed off until its release run (`make signoff
-  RELEASE=1` on a clean clone of this commit) prints SIGNOFF PASS. DRC
-  judged only the default draw of 120 windows on its layout.
 - The mean insertion of `clk` in release 1.1 is 18.6 ps earlier at SS and
-  23.2 ps earlier at FF than release 1.0.1's, beyond the 5 ps that a chip
-  balanced to release 1.0.1 allows. Removing the trunk's middle buffer
-  moved it by more than that buffer's delay, because the tree builder
-  rebalanced below the taps, and its skew rose to 61.9 ps at SS. No change
-  to the trunk alone brings both corners within 5 ps, since the tree below
-  the taps slows about 1.65 times from FF to SS against 1.42 times for
-  release 1.0.1's. The interface change is stated in the integration guide.
-- Release 1.1's tree was tuned on release 1.0.1's placement and moved by 27
-  to 35 ps on the gated netlist (layout-1.1-1), so its insertion is not yet
-  set by the trunk alone.
-- Release 1.1's flow gate reads 5.3 ps of hold at FF on layout-1.1-2, just
-  above the 5 ps register margin, with a skew of 45.5 ps at FF.
-- DRC has not judged 73 of the 600 windows of release 1.0.1 in 27 draws,
-  among them the two at the ring's new east corners
+  23.2 ps earlier at FF than release 1.0.1's (flat timing of the views),
+  beyond the 5 ps that a chip balanced to release 1.0.1 allows. By
+  sign-off's own extraction it is 22.3 ps earlier at SS. The tree was
+  tuned on release 1.0.1's placement, and on the gated netlist the
+  builder balanced the tree below the taps anew: removing the trunk's
+  middle buffer moved the mean by more than that buffer's delay, and the
+  skew rose to 61.8 ps at SS. No change to the trunk alone brings both
+  corners within 5 ps, since the tree below the taps slows about 1.65
+  times from FF to SS against 1.42 times for release 1.0.1's. The
+  insertion is therefore not set by the trunk alone, and release 1.1
+  states the interface change in the integration guide.
+- Hold at FF is +5.2 ps at sign-off, just above the 5 ps register margin
+  of *Timing margins*, with a skew of 45.5 ps at FF.
+- DRC judged only the default draw of 120 windows on release 1.1's
+  layout, so most of the die's windows are unjudged on it. On release
+  1.0.1, 73 of the 600 windows were not judged in 27 draws
   ([runs/drc_windows.rst](runs/drc_windows.rst)).
 - The SRAM figures (timing, power, drop) rest on typical-only views and are
   estimates.
@@ -292,7 +295,9 @@ A whole `make signoff` took 2 h 39 min with the command on four cores
 (signoff-2), 2 h 9 min on six (release-1) and 1 h 57 min on eight
 (release-2), and a repeat of release-2 stopped at the time-out after 2 h
 48 min. Reference-1's sign-off run took 1 h 32 min on eight cores once
-its layout was built. In release-2 the longest tools were the timing
+its layout was built. Release 1.1's record run and release run
+(signoff-1.1-2 and release-3) each took 1 h 46 min on eight cores from a
+clean clone, with audits of 35.6 to 41.2 minutes. In release-2 the longest tools were the timing
 audits of `func` and `shift` at SS (43 and 40 minutes, one core each), the
 gate-level simulation build for the activity (28 minutes) and flat timing
 at FF (23 minutes), and the routing check finished last, 92 minutes in
