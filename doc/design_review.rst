@@ -306,7 +306,8 @@ and run through the test's own script, which takes another RTL file
      - Not needed so far: the first layout of release 1.1 that meets every
        clock limit draws 45.74 mW against the goal of 48.7 mW (run
        power-table-2), so the goal stands in ``signoff/vfe.toml`` with no
-       pending row. The record run of release 1.1 has not been made.
+       pending row. The record run signoff-1.1-2 and the release run
+       release-3 both printed SIGNOFF PASS with the goal met.
    * - RG-1
      - serious
      - The valid bits are gated in 32 groups of 32. A group decoded to the
