@@ -16,9 +16,12 @@ hand-off views that ``make views`` writes from the finished layout. On
 layout-1.1-2 ``make views`` built them and ``make check-views`` passed. The
 sign-off figures come from run signoff-1.1-1, a whole ``make signoff`` in the
 build of layout-1.1-2, and from run slack-1.1-2, sign-off's slack check alone
-on the same layout. The release and the runs that support it are stated in
-the project's README. If your chip was balanced to release 1.0.1, read
-*Moving from release 1.0.1* at the end of this guide as well.
+on the same layout. The record run signoff-1.1-2 and the release run
+release-3 of release 1.1 rebuilt layout-1.1-2 byte for byte from clean
+clones and printed SIGNOFF PASS with the same figures. The release and the
+runs that support it are stated in the project's README. If your chip was
+balanced to release 1.0.1, read *Moving from release 1.0.1* at the end of
+this guide as well.
 
 Views
 -----
