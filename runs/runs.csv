@@ -43,3 +43,4 @@ ci-9,2026-12-25,10b5d7f,GDS,+17.2,0,+5.3,0,0,23515,125223,"make ci on a clean cl
 signoff-1.1-1,2026-12-25,da65853,sign-off,+17.2,0,+5.2,0,0,23515,150750,"make signoff SIGNOFF_JOBS=6 in the build of layout-1.1-2 (not a clean checkout), 1 h 30 min: SIGNOFF FAIL on record alone (power, cell area and wire length differ from release 1.0.1's record by design); 28 checks pass, goals 4 of 4 (power 45.737 mW), drop 1.45% VDD, 1.46% VSS; own checks pass"
 signoff-1.1-2,2026-12-26,4920b87,sign-off,+17.2,0,+5.2,0,0,23515,150750,"make signoff RECORD=1 SIGNOFF_JOBS=8 on a clean clone beside the project, 1 h 46 min: SIGNOFF PASS (28 checks, goals 4 of 4, 45.737 mW), own checks pass; final DEF and GDS byte for byte layout-1.1-2's; wrote the new record into runs/signoff.csv"
 release-3,2026-12-26,2c65ab9,sign-off,+17.2,0,+5.2,0,0,23515,150750,"make signoff RELEASE=1 SIGNOFF_JOBS=8 on a clean clone of the release commit of release 1.1 beside the project, 1 h 46 min: SIGNOFF PASS with the release bars (29 checks, record 15 of 15 figures equal, lock compared), own checks pass; final DEF and GDS byte for byte layout-1.1-2's"
+ci-10,2026-12-26,2c65ab9,GDS,+17.2,0,+5.3,0,0,23515,150750,"make ci (.ci/run) on a clean clone of the release commit of release 1.1 beside the project, empty home: passed in 32.3 min, above the 30-minute aim; the function checks (lock, design, bench, coverage, mutants on 4 cores) took 29.5 min of it beside the flow; final DEF and GDS as in release-3"

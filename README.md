@@ -27,7 +27,10 @@ SIGNOFF PASS and wrote the record that `runs/signoff.csv` holds
 ([runs/signoff_1_1_2.rst](runs/signoff_1_1_2.rst)). Commit 2c65ab9 adds
 only that record and documents to 4920b87. Both runs rebuilt layout-1.1-2
 (the flow of commit da65853, which later commits keep unchanged) byte for
-byte, and the project's own checks passed in both. The integration guide
+byte, and the project's own checks passed in both. `make ci` passed on a
+clean clone of 2c65ab9 in 32.3 minutes (run ci-10), above the 30 minutes
+that CI aims at, because sign-off's function checks took 29.5 minutes of
+it beside the flow. The integration guide
 ([doc/integration.rst](doc/integration.rst)) describes release 1.1, and
 its section *Moving from release 1.0.1* gives what changed at the
 interface.
@@ -234,6 +237,9 @@ figures stand in its records ([runs/signoff_3.rst](runs/signoff_3.rst),
   layout, so most of the die's windows are unjudged on it. On release
   1.0.1, 73 of the 600 windows were not judged in 27 draws
   ([runs/drc_windows.rst](runs/drc_windows.rst)).
+- `make ci` took 32.3 minutes in ci-10 (28.6 in ci-9 on the same layout),
+  above the 30 minutes that CI aims at. Sign-off's bench, coverage and
+  mutants checks on four cores take most of it.
 - The SRAM figures (timing, power, drop) rest on typical-only views and are
   estimates.
 - The views' make rules are remade by file dates, not by content, so a new
