@@ -51,13 +51,13 @@ kit's rules, which is the extraction that sign-off reads and on which the
 flow's post-route repair closed the block (run repair-extraction-1). On
 layout-1.1-2 the three SPEF files are the flow's ``final.spef`` byte for
 byte, and differ from the extraction of sign-off run signoff-1.1-1 only in
-the date in their header. The kit's extraction rules hold one RC corner, so the three files
-carry the same parasitics. Both models of a corner come from its one
-extraction, and each agrees with flat timing of the netlist and SPEF within
-0.9 ps (see *What the checks of the views found*). In the written
-constraints every port budget counts from one register chosen near the
-mean clock arrival at SS (``-reference_pin``), as ``at_mean_arrival``
-resolved it in the block's own constraints.
+the date in their header. The kit's extraction rules hold one RC corner, so
+the three files carry the same parasitics. Both models of a corner come from
+its one extraction, and each agrees with flat timing of the netlist and SPEF
+within 0.9 ps (see *What the checks of the views found*). In the written
+constraints every port budget counts from one register chosen near the mean
+clock arrival at SS (``-reference_pin``), as ``at_mean_arrival`` resolved it
+in the block's own constraints.
 
 Time a model under the top's own 5% derate (``set_timing_derate -early
 0.95`` and ``-late 1.05``), as the block's cells were timed. Each model holds
@@ -80,10 +80,10 @@ Core                             495.288 x 110.430 um, 2.16 um inside
 Orientation                      R0 (north edge up), ``CLASS BLOCK``
 ================================ =====================================
 
-Place the block R0. A mirror about the x axis (MX) swaps the north and
-south pins, which suits only a chip whose DMA lies south of the block.
-Keep the top's rows and cells outside the die. The block needs no halo of its own beyond the top's
-spacing rules, because its ring lies inside the die.
+Place the block R0. A mirror about the x axis (MX) swaps the north and south
+pins, which suits only a chip whose DMA lies south of the block. Keep the
+top's rows and cells outside the die. The block needs no halo of its own
+beyond the top's spacing rules, because its ring lies inside the die.
 
 Pins
 ----
@@ -431,8 +431,9 @@ coordinate SRAMs now meets both M8 sides of its ring through a via (run
 repair-extraction-1). Some M9 straps moved, because the floorplan stage
 places the SRAM columns in proportion to each unit's cell area in the
 netlist, and the gated netlist shifted the columns between the first hash
-bank stack and the coordinate stacks by 0.05 to 0.7 um. The straps over those SRAMs moved with them.
-Compared in the two LEFs (views of release 1.0.1 and of layout-1.1-2):
+bank stack and the coordinate stacks by 0.05 to 0.7 um. The straps over
+those SRAMs moved with them. Compared in the two LEFs (views of release
+1.0.1 and of layout-1.1-2):
 
 =================================== ================== ==================
 M9 pin shapes                       ``VDD``            ``VSS``
@@ -449,8 +450,9 @@ New (x of the left edge)            97.018 and         265.946 um
 If your bumps or top straps land on the block's M9 straps, take their
 places from the LEF of release 1.1.
 
-The models' clock tree paths moved by more than the mean, because the spread of ``clk`` at the registers grew. At SS it ran from
-347.9 to 377.2 ps in release 1.0.1 and runs from 299.7 to 361.5 ps in
-release 1.1 (flat timing of the views of route-4 and of layout-1.1-2). Take
-the new paths and ``minimum_period`` from the models of release 1.1
-wherever the top's timing reads them.
+The models' clock tree paths moved by more than the mean, because the spread
+of ``clk`` at the registers grew. At SS it ran from 347.9 to 377.2 ps in
+release 1.0.1 and runs from 299.7 to 361.5 ps in release 1.1 (flat timing of
+the views of route-4 and of layout-1.1-2). Take the new paths and
+``minimum_period`` from the models of release 1.1 wherever the top's timing
+reads them.

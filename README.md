@@ -39,7 +39,8 @@ Release 1.1 draws 15.5% less power than release 1.0.1 on the workload,
 45.74 mW against 54.13 mW (the goal is at most 48.7 mW in
 `signoff/vfe.toml`). Every other target of release 1.0.1 is met, except
 that the clock insertion moved more than a chip balanced to release 1.0.1
-allows (see below and *Open*). It changes four things ([runs/layout_1_1.rst](runs/layout_1_1.rst)):
+allows (see below and *Open*). It changes four things
+([runs/layout_1_1.rst](runs/layout_1_1.rst)):
 
 - Register gating (specification, *Register gating*): 92 new clock gates
   put 2,376 registers that hold their value in most cycles (the hash
@@ -85,7 +86,8 @@ while `ring_clk` stays within 2.5 ps. Release 1.1 therefore changes the
 interface, and the integration guide gives the port slack against both
 means. Every port keeps positive slack against release 1.0.1's mean. Some
 of the block's M9 supply straps also moved with the SRAM columns, by up to
-0.7 um, and the guide lists them.
+0.7 um, and two straps at column ends stand elsewhere. The guide lists
+them.
 
 Releases 1.0 and 1.0.1 are built from their own commits. Check out
 cd76692 and run `make signoff RELEASE=1` for release 1.0.1 (run
@@ -303,7 +305,8 @@ A whole `make signoff` took 2 h 39 min with the command on four cores
 48 min. Reference-1's sign-off run took 1 h 32 min on eight cores once
 its layout was built. Release 1.1's record run and release run
 (signoff-1.1-2 and release-3) each took 1 h 46 min on eight cores from a
-clean clone, with audits of 35.6 to 41.2 minutes. In release-2 the longest tools were the timing
+clean clone, with audits of 35.6 to 41.2 minutes. In release-2 the
+longest tools were the timing
 audits of `func` and `shift` at SS (43 and 40 minutes, one core each), the
 gate-level simulation build for the activity (28 minutes) and flat timing
 at FF (23 minutes), and the routing check finished last, 92 minutes in
