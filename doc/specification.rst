@@ -492,11 +492,19 @@ serves no further request until that load has happened, so a second update
 waits in the ring with ``ring_busy`` high. Each sector thus uses one
 configuration throughout.
 
-The core keeps the sector's number modulo 8, by counting the groups that
+The core keeps the sector's number modulo 32, by counting the groups that
 start a sector and the encoder starts. This relies on every sector that
 enters the quantizer being started on the encoder exactly once and in order,
-a sector without voxels included. No more than three sectors lie between the
-two points, well within the count.
+a sector without voxels included. At most 20 sectors lie between the two
+points. One of them may still be leaving the input buffer. Each of the
+others either has its end marker in lane 0's input queue (16 entries) or in
+the quantizer, which carries at most one because the input buffer keeps four
+cycles between sectors, or holds one of the two buffer sets. A sector without
+points inside the grid takes a single queue entry, so a held buffer set lets
+many such sectors queue. An assertion in the core checks the bound in every
+simulation of the RTL.
+Everywhere else a sector is known by its buffer set, which it holds from its
+start in the hash unit until its release.
 
 A reset of one domain during an update has these outcomes.
 

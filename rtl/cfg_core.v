@@ -23,6 +23,8 @@ module cfg_core (
 
   localparam OUTPUTS = 16;
   localparam OUTPUT_BITS = 117;
+  localparam SECTOR_BITS = 5;
+  localparam MAX_IN_FLIGHT = 20;
 
   wire       request_seen;
   wire       sector_first;
@@ -32,9 +34,10 @@ module cfg_core (
   wire       quantizer_clk;
   reg        load_pending;
   reg        holding_fresh;
-  reg  [2:0] first_count;
-  reg  [2:0] encode_count;
-  reg  [2:0] noted_sector;
+  reg  [SECTOR_BITS-1:0] first_count;
+  reg  [SECTOR_BITS-1:0] encode_count;
+  reg  [SECTOR_BITS-1:0] noted_sector;
+  wire [SECTOR_BITS-1:0] in_flight;
   reg  [95:0] quantizer_copy;
 
   sync_2ff #(
@@ -80,21 +83,32 @@ module cfg_core (
   end
 
   // Count sectors at both ends
-  // The counters are 3 bits wide although at most three sectors lie between
-  // the quantizer and the encoder start, to leave margin against a wrap.
+  // At most 20 sectors lie between the quantizer and the encoder start: one
+  // still leaving the input buffer, 17 end markers in lane 0's input queue or
+  // quantizer, and two in the buffer sets. The counters wrap at 32, and the
+  // assertion below holds the bound, which the difference can only cross
+  // one step at a time.
   always @(posedge clk) begin
     if (rst) begin
-      first_count <= 3'd0;
+      first_count <= {SECTOR_BITS{1'b0}};
     end else if (sector_first) begin
-      first_count <= first_count + 3'd1;
+      first_count <= first_count + 1'b1;
     end
   end
 
   always @(posedge clk) begin
     if (rst) begin
-      encode_count <= 3'd0;
+      encode_count <= {SECTOR_BITS{1'b0}};
     end else if (encode_start) begin
-      encode_count <= encode_count + 3'd1;
+      encode_count <= encode_count + 1'b1;
+    end
+  end
+
+  assign in_flight = first_count - encode_count;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (in_flight <= MAX_IN_FLIGHT);
     end
   end
 
@@ -111,7 +125,7 @@ module cfg_core (
 
   always @(posedge clk) begin
     if (rst) begin
-      noted_sector <= 3'd0;
+      noted_sector <= {SECTOR_BITS{1'b0}};
     end else if (serve) begin
       noted_sector <= first_count;
     end
