@@ -2603,6 +2603,102 @@ module vfe_tb;
       queue_sector(points, pinned_plan("config after landing", later_index), 0, 0);
       wait_idle("config landing");
     end
+
+    run_config_queued();
+  endtask
+
+  // An update taken while many short sectors without points in the grid
+  // queue behind a held buffer set. Sectors past the input buffer when the
+  // core sees the request keep the old configuration throughout, the three
+  // beats that the input buffer holds may go either way, and later sectors
+  // take the new one.
+  task automatic run_config_queued();
+    vfe_config c;
+    config_t old_cfg;
+    config_t new_grid;
+    config_t new_cfg;
+    config_t shifted_bits;
+    int old_index;
+    int new_index;
+    int first_number;
+    int taken;
+    int stalled;
+    sector_plan plans[$];
+    logic [63:0] points[$];
+
+    // Plant the new grid where a short shift moves it into place
+    c = grid_config(-8192, -8192, -256, 16, 16, 16);
+    old_cfg = c.pack();
+    c = grid_config(-8192 + 48, -8192, -256, 16, 16, 16);
+    new_grid = c.pack();
+    old_cfg[352 +: 96] = new_grid[95:0];
+    apply_config(old_cfg, old_index);
+
+    // Hold the first offer, then queue two sectors and fourteen one-beat ones
+    bb_pause = 1'b1;
+    first_number = sector_counter;
+    for (int s = 0; s < 16; s++) begin
+      plans.push_back(fresh_plan($sformatf("config queued %0d", s)));
+      points.delete();
+      if (s < 2) begin
+        random_points(old_cfg, no_configs, 40, 8, 0, points);
+      end else if (s % 3 == 1) begin
+        int ix;
+        int iy;
+        ix = rng.range(100, 900);
+        iy = rng.range(100, 900);
+        for (int p = 0; p < 4; p++) begin
+          points.push_back(make_point(old_cfg, ix, iy, 3, rng.below(256), rng.below(256), rng.below(256),
+                                      rng.below(256), rng.below(10)));
+        end
+      end else begin
+        for (int p = 0; p < 4; p++) begin
+          points.push_back(raw_point(-32768, -32768, -32768, rng.below(256), rng.below(10)));
+        end
+      end
+      queue_sector(points, plans[s], 0, 0);
+    end
+
+    // Wait until the stream stops on the full input queues
+    stalled = 0;
+    while (stalled < 64) begin
+      @(negedge clk);
+      stalled = (beats_pending() && !s_axis_tready) ? stalled + 1 : 0;
+    end
+    taken = sector_counter - first_number;
+    note($sformatf("config queued: stream stopped after %0d of 16 sectors", taken));
+    if (taken < 12) begin
+      fail($sformatf("only %0d sectors entered before the stream stopped", taken));
+    end
+
+    // Move the planted grid into place and request it with the stream stopped
+    for (int b = 0; b < CONFIG_BITS; b++) begin
+      shifted_bits[b] = rng.chance(50);
+    end
+    ring_shift_bits(shifted_bits, 352);
+    if (sector_counter - first_number != taken) begin
+      fail("the stream moved while the backbone held its offer");
+    end
+    ring_request(new_index);
+    new_cfg = config_value[new_index];
+    wait_cycles(sure_cycles);
+    foreach (plans[s]) begin
+      if (s < taken - 3) begin
+        plans[s].pinned.push_back(old_index);
+      end else if (s < taken) begin
+        plans[s].pinned.push_back(old_index);
+        plans[s].pinned.push_back(new_index);
+      end else begin
+        plans[s].pinned.push_back(new_index);
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      points.delete();
+      random_points(new_cfg, no_configs, 8, 4, 0, points);
+      queue_sector(points, pinned_plan("config queued after update", new_index), 0, 0);
+    end
+    bb_pause = 1'b0;
+    wait_idle("config queued");
   endtask
   // Run: resets
 

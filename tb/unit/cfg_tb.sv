@@ -11,6 +11,7 @@ module cfg_tb;
   localparam int CORE_RESET_PS = 30000;
   localparam int RING_RESET_PS = 40000;
   localparam int RANDOM_RUN_PS = 300000000;
+  localparam int MAX_IN_FLIGHT = 20;
 
   // Stimulus
   logic clk = 1'b0;
@@ -362,7 +363,7 @@ module cfg_tb;
   task automatic encode_until_loaded();
     int guard;
     guard = 0;
-    while (model_pending && guard < 8) begin
+    while (model_pending && guard < 24) begin
       core_pulse(1'b0, 1'b1);
       core_idle(2);
       guard++;
@@ -372,8 +373,8 @@ module cfg_tb;
     end
   endtask
 
-  // At most three sectors lie between the quantizer and the encoder start, as
-  // in the block, but a sector may start on the encoder right after its first
+  // At most 20 sectors lie between the quantizer and the encoder start, as in
+  // the block, but a sector may start on the encoder right after its first
   // group.
   always @(negedge clk) begin
     if (random_core_traffic) begin
@@ -381,7 +382,7 @@ module cfg_tb;
       outstanding = model_first_index - model_encode_index;
       group_valid = $urandom_range(0, 99) < 3;
       group_first = $urandom_range(0, 99) < 30;
-      if (group_valid && group_first && outstanding >= 3) begin
+      if (group_valid && group_first && outstanding >= MAX_IN_FLIGHT) begin
         group_first = 1'b0;
       end
       encode_start = outstanding > 0 && $urandom_range(0, 999) < 8;
@@ -440,6 +441,13 @@ module cfg_tb;
     end
   endtask
 
+  // Start every sector still queued for the encoder, as the block does
+  task automatic encode_queued();
+    while (model_first_index > model_encode_index) begin
+      core_pulse(1'b0, 1'b1);
+    end
+  endtask
+
   // Serve and load whatever update is still open
   task automatic settle_update(input string where);
     ring_idle(4);
@@ -450,6 +458,7 @@ module cfg_tb;
       core_idle(4);
       encode_until_loaded();
     end
+    encode_queued();
     wait_not_busy(where);
   endtask
 
@@ -510,6 +519,8 @@ module cfg_tb;
   logic [BITS-1:0] config_c;
   logic [BITS-1:0] config_d;
   logic [BITS-1:0] config_e;
+  logic [BITS-1:0] config_f;
+  int              loads_before;
   logic [BITS-1:0] shifted_out;
   logic [BITS-1:0] zeros;
   int              sweep_serves;
@@ -533,6 +544,17 @@ module cfg_tb;
     checking = 1'b1;
     ring_idle(4);
     expect_copies(zeros, zeros, "after reset");
+
+    // Break the core's bound on purpose, which its assertion must stop
+    if ($test$plusargs("break_bound")) begin
+      $display("cfg_tb: %0d sectors queued for the encoder, one more than the bound", MAX_IN_FLIGHT + 1);
+      for (int sector = 0; sector <= MAX_IN_FLIGHT; sector++) begin
+        core_pulse(1'b1, 1'b0);
+      end
+      core_idle(4);
+      $display("UNIT FAIL the core took %0d queued sectors", MAX_IN_FLIGHT + 1);
+      $finish;
+    end
 
     // Shift in and read back
     $display("cfg_tb: shift in and read back");
@@ -692,6 +714,30 @@ module cfg_tb;
       end
     end
     $display("cfg_tb: %0d of 24 updates lost to a core reset after the ring saw the acknowledge", sweep_lost);
+
+    // Serve an update behind the most sectors that the block can queue, so
+    // that a short sector count would load the encoder copy too early
+    $display("cfg_tb: update served behind %0d sectors queued for the encoder", MAX_IN_FLIGHT - 1);
+    encode_queued();
+    for (int sector = 0; sector < MAX_IN_FLIGHT - 1; sector++) begin
+      core_pulse(1'b1, 1'b0);
+    end
+    config_f = random_config();
+    shift_config(config_f, shifted_out, 1'b1);
+    ring_idle(3);
+    core_pulse(1'b1, 1'b0);
+    core_idle(2);
+    loads_before = loads;
+    for (int sector = 0; sector < MAX_IN_FLIGHT - 1; sector++) begin
+      core_pulse(1'b0, 1'b1);
+    end
+    if (loads != loads_before || !model_pending) begin
+      fail("encoder copy loaded before the served sector started");
+    end
+    core_pulse(1'b0, 1'b1);
+    core_idle(2);
+    expect_copies(config_f, config_f, "encoder start of the sector served behind the queue");
+    wait_not_busy("update behind queued sectors");
 
     // Random traffic
     $display("cfg_tb: random traffic with resets at random offsets");
