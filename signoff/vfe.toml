@@ -75,14 +75,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["core_reset.pin_sync.first_stage"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the core reset synchronizer"
+reason = "pin sampled by the core reset's two-flip-flop synchronizer; assertion and release both synchronous, at the third edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["ring_reset.pin_sync.first_stage"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the ring reset synchronizer"
+reason = "pin sampled by the ring reset's two-flip-flop synchronizer; assertion and release both synchronous, at the third edge"
 
 [power]
 mode = "func"
