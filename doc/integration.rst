@@ -154,7 +154,8 @@ Clocks
 
 ``clk`` (1.4 GHz, 714 ps) and ``ring_clk`` (100 MHz) are asynchronous to each
 other. In ``shift`` both run at 200 MHz and stay asynchronous. Each has its
-own tree inside the block, rooted at its pin.
+own tree inside the block, rooted at its pin. The core runs from its own copy
+of the configuration, so ``ring_clk`` may stop while ``ring_busy`` is low.
 
 Balance the top's tree to the block's insertion at the register clock pins:
 

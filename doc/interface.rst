@@ -56,19 +56,25 @@ Port                                 Dir Bits  Clock        Meaning
 
 The counters saturate at 65535 and clear only on a core reset. ``stat_busy``
 is high while a sector holds a buffer set, from the cycle in which its first
-point enters the hash unit until the backbone releases it. Points that are
-still in the input buffer or the quantizer do not show in it. Chains 0 to 14
-hold ``clk`` registers and chain 15 the ``ring_clk`` registers.
+point inside the grid enters the hash unit until the backbone releases it.
+Points outside the grid never reach the hash unit, so a sector without a
+point inside the grid takes its set when its last lane group reaches the
+hash unit. Points that are still in the input buffer or the quantizer do not
+show in it. Chains 0 to 14 hold ``clk`` registers and chain 15 the
+``ring_clk`` registers.
 
 Point stream
 ------------
 
 A beat is taken at a rising edge of ``clk`` where ``s_axis_tvalid`` and
 ``s_axis_tready`` are high. ``s_axis_tready`` depends only on the block's
-own state. It is low while the core's internal reset is asserted, while the
-input buffer is full, and while a new sector waits for a free buffer set.
-Every beat holds four points. A beat with ``s_axis_tlast`` high ends the
-sector. A sector may be one beat long.
+own state. It is low while the core's internal reset is asserted and while
+the input buffer is full. Every beat holds four points. A beat with
+``s_axis_tlast`` high ends the sector. A sector may be one beat long.
+
+A sector that waits for a free buffer set stops at the entry of the hash
+unit. The block goes on taking its beats until the queues in front of the
+hash unit and then the input buffer have filled, and no point is lost.
 
 Backbone port
 -------------
@@ -82,10 +88,10 @@ offered in the order in which they arrived.
 After ``bb_sector_done`` is sampled, ``bb_sector_valid`` falls at the next
 edge and stays low for at least one cycle, so the backbone must see it low
 before it takes the next offer. ``bb_req_ready`` is low whenever no sector is
-offered, and falls together with ``bb_sector_valid``. The backbone must send
-no request after ``bb_sector_done`` until the next offer. A request taken in
-the cycle after ``bb_sector_done`` (while ``bb_req_ready`` is still high) is
-answered from the released sector.
+offered, and falls together with ``bb_sector_valid``. A request taken at the
+edge after the one that samples ``bb_sector_done``, while ``bb_req_ready`` is
+still high, is answered from the released sector. ``bb_req_ready`` is then
+low until the next offer.
 
 A request is taken at an edge where ``bb_req_valid`` and ``bb_req_ready``
 are high. IDs may be requested in any order and more than once. Each request
@@ -95,10 +101,17 @@ the voxel's feature word and its coordinate record. For an ID at or above
 
 While ``bb_rsp_ready`` is high, a response appears exactly 5 cycles after
 its request is taken (a request taken at edge t is presented with
-``bb_rsp_valid`` high after edge t+5). A response is taken at an edge where
-``bb_rsp_valid`` and ``bb_rsp_ready`` are high. While ``bb_rsp_ready`` is
-low, responses wait in an 8-entry FIFO and ``bb_req_ready`` falls before it
-can overflow, so no response is lost.
+``bb_rsp_valid`` high after edge t+5). A response that waits behind others
+is presented after the later of edge t+5 and the edge at which the response
+before it is taken. A response is taken at an edge where ``bb_rsp_valid`` and
+``bb_rsp_ready`` are high.
+
+The block keeps at most 9 responses owed (8 in the response FIFO and one in
+the output register). ``bb_req_ready`` rises together with
+``bb_sector_valid``, unless 9 are owed, and stays high while ``bb_rsp_ready``
+is high. While ``bb_rsp_ready`` is low, ``bb_req_ready`` falls after the
+request that makes 9 responses owed and rises again after a response is
+taken, so no response is lost.
 
 Configuration ring
 ------------------
@@ -118,12 +131,14 @@ While it is high, ``ring_shift`` and ``ring_update`` are ignored and the
 ring's contents do not change. If ``ring_shift`` and ``ring_update`` are high
 at the same edge, the bit is shifted and the update covers the new contents.
 
-An accepted update is applied at the first sector boundary after the core
-sees it: the first point of the next sector entering the block and every
-later point use the new grid, and that sector's features and every later
-sector's use the new encoder fields. An update accepted while the block is
-idle is applied to the next sector that arrives, and ``ring_busy`` stays high
-until then. After the core has taken the update, ``ring_busy`` falls within
+An accepted update is applied to the first sector whose first lane group
+enters the quantizer after the core's synchronizer shows the request. That
+sector's points and features, and every later sector's, use the new fields.
+At idle, every sector whose first beat is taken from the fourth ``clk`` edge
+after the ring edge that accepted the update uses it. A sector whose beats
+are already in the block may use it too. An update accepted while the block
+is idle waits for the next sector, and ``ring_busy`` stays high until
+then. After the core has taken the update, ``ring_busy`` falls within
 six ring cycles, when the handshake has closed. An update that follows
 closely is taken by the core only after the encoder has started the sector of
 the previous one, and ``ring_busy`` stays high meanwhile. Shift the next
@@ -170,9 +185,12 @@ Where requests meet
 Case                                                  Outcome
 ==================================================== ===========================================
 Two lanes with one new key in one cycle               one voxel and one ID; the lower lane inserts
-Two new keys with one home slot                       the lower lane (or the earlier cycle) takes
-                                                      the slot, the other probes on; which voxel
-                                                      gets which ID is free
+New keys that reach one empty slot                    the lookup that reaches the slot first takes
+                                                      it (the lower lane within a cycle), which
+                                                      need not be the earlier point of the
+                                                      stream, and the other probes on; which
+                                                      voxel gets which ID, and which point is
+                                                      dropped at the probe limit, is free
 A voxel returns while its record waits to be written  the fill takes the newest buffered record,
 back                                                  so no point is lost
 An update meets its entry's fill                      both are merged; the order is free
