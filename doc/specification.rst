@@ -165,13 +165,17 @@ bit is a flip-flop.
 A lookup probes ``slot, slot+1, ...`` (modulo 1024). A probe that finds the
 key returns its ID. A probe that finds an empty slot inserts the key there
 with the next free ID. A probe that finds another key moves to the next slot.
-A point is dropped and counted in ``stat_drop_probe`` when it would need a
-ninth probe. A point whose key is new when 511 voxels already exist is
-dropped and counted in ``stat_drop_full``. IDs run from 0 to 510 in order of
-insertion. ID 511 marks a dropped point inside the pipeline.
+A point that finds neither its key nor an empty slot in eight probes is
+dropped and counted in ``stat_drop_probe``, also when 511 voxels exist. A
+point that finds an empty slot when 511 voxels already exist is dropped and
+counted in ``stat_drop_full``. IDs run from 0 to 510 in order of insertion.
+ID 511 marks a dropped point inside the pipeline.
 
-IDs depend on the order in which the lanes reach the table, so which voxel
-gets which ID is not specified. The set of voxels of a sector, each voxel's
+An empty slot goes to the lookup that reaches it first, which need not be
+the earlier point of the stream. Which voxel gets which ID is therefore not
+specified. Where new keys meet at a slot that one of them reaches with its
+eighth probe, which point is dropped at the probe limit is not specified
+either. Apart from that, the set of voxels of a sector, each voxel's
 coordinate record and its features are specified.
 
 Voxel record
@@ -270,13 +274,33 @@ configuration into the ring while the block runs on the previous one.
 Throughput
 ----------
 
-Each lane takes one point a cycle. A probe that needs an SRAM read, or a
-bank conflict, delays that point by at most three cycles, while the lane
-goes on with the next point. The encoder needs ceil(8/L) cycles per
-voxel.
+Each lane takes one point a cycle while first probes land in distinct banks
+and the accumulator file keeps up. An extra probe or a bank conflict costs
+its lane at most three cycles. What the point itself may wait is given in
+*Hash lookup*.
+
+The accumulator file allocates at most one entry a cycle. A visit to a
+voxel that is not among its 16 entries writes back the entry that it
+replaces, if that entry is dirty, and fills the voxel's earlier record, if it
+has one. Write-backs and fills share the single-port record SRAMs, one access
+a cycle each. A stream in which every point visits a voxel that is not in
+the file therefore runs at one point a cycle at most, at any L, and slower
+where write-backs and fills queue for the SRAMs.
+
+The encoder needs ceil(8/L) cycles per voxel, because it computes 2L of the
+16 outputs a cycle. That is 8, 4 and 3 cycles at L = 1, 2 and 3.
 
 The sustained workload (section *Sustained workload*) must give at least 1.4
 points a cycle at L = 2.
+
+One requirement is not met:
+
+===================== ===================== ============================
+Requirement           Required              Design
+===================== ===================== ============================
+Encoder rate at L = 3 8/L = 2.67 cycles a   3 cycles a voxel, 12.5% more
+                      voxel                 time a voxel (11% less rate)
+===================== ===================== ============================
 
 Microarchitecture
 -----------------
@@ -389,7 +413,11 @@ will be written within two cycles, so the table covers every insert still
 in flight. Bank writes take priority over reads.
 
 From the lane's input register to the voxel ID, a lookup that reads one bank
-takes at most 8 cycles when no lane competes for the bank.
+takes at most 8 cycles when no lane competes for the bank. A point that needs
+more probes, loses its bank or parks takes longer. Each further probe that
+reads a bank adds a pass through the read pipeline, each lost bank adds a
+cycle, and parking adds up to 31 cycles before the point looks its key up
+again. The specification sets no bound on the wait of one point.
 
 These rules set the number of macro reads of a sector. A point reads a bank
 only at a taken slot that is not in the table, so a sector of at most 16
@@ -456,6 +484,8 @@ multiply-accumulators (2L outputs at a time, ten products each, products and
 sums in separate stages), scales, rounds, saturates and writes the 16 results
 as one word into the feature SRAM of the set. It starts a voxel every
 ceil(8/L) cycles and reports the sector done when the last word is written.
+At L = 3 that is 3 cycles a voxel, which misses the required 8/L (see
+*Throughput*).
 
 Backbone port
 ~~~~~~~~~~~~~
@@ -600,7 +630,10 @@ Clock        Port         func period  shift period Registers
 ============ ============ ============ ============ ================================
 
 The two clocks are asynchronous in both modes. In the ``func`` mode
-``scan_en`` is 0. In the ``shift`` mode ``scan_en`` is 1, every clock gate is
+``scan_en`` is 0, and either clock may run slower than rated, at any phase,
+while a ``ring_clk`` cycle lasts at least four ``clk`` cycles. The reset
+outcomes of *Configuration updates* and the minimum lengths below rely on
+that ratio. In the ``shift`` mode ``scan_en`` is 1, every clock gate is
 held open by its test enable, and both clocks run at 200 MHz.
 
 Each domain has one active-low reset port: ``rst_n`` for the core and
@@ -660,9 +693,7 @@ enable.
 Sustained workload
 ------------------
 
-The sustained workload is a synthetic ten-sweep scene, generated by the
-workload generator of the reference model and by the testbench from one
-seed:
+The sustained workload is a synthetic ten-sweep scene:
 
 * A sector is an azimuth wedge. Its points are ground returns (one height
   band) and returns from vertical surfaces (walls and poles).
@@ -672,8 +703,36 @@ seed:
   per sweep and ten sweeps, so a voxel is visited once per sweep.
 * At least four sectors are run back to back.
 
-The reference model reports the figures of the workload that it generates
-(points per voxel per sweep, voxels per sector) together with its estimate of
-the rate. The testbench's run ``test=workload`` measures the rate from the
-first accepted beat to the last accepted beat and prints ``FIGURE
-points_per_cycle``.
+The rate depends on how the scene's voxel keys spread over the hash table,
+which these statistics leave open, so the 1.4 points a cycle is required on
+one scene. That scene is built by the testbench's workload generator
+(``workload_sector`` in the top-level testbench) in run ``test=workload``:
+
+================= ==========================================================
+Item              Value
+================= ==========================================================
+Grid              20 x 20 x 25 cm voxels, origin at (-10000, -10000, -300)
+                  cm, so the sensor stands in voxel column (500, 500)
+Sectors           4, back to back, each a 22.5 degree wedge (sector k starts
+                  at 0.2 rad + k x 22.5 degrees)
+Voxels a sector   drawn from 200 to 500 (230, 455, 402 and 202 in run
+                  ``test=workload``)
+Ground            70% of the sector's voxels, the wedge's cells nearest the
+                  sensor at ``i_z`` = 2, from 12 cells out
+Walls and poles   a wall 3 to 6 voxels high, 3 cells beyond the ground and
+                  across part of the wedge, then poles 6 to 10 voxels high
+                  at random places within the ground's range, until the
+                  sector has its voxels
+Order             ten sweeps, oldest first, each visiting the sector's
+                  voxels in azimuth order and then by height
+Points a visit    3 to 5, uniform
+Seed              1, the testbench's default
+================= ==========================================================
+
+Scenes with the same statistics whose ground voxels scatter over the wedge
+give less. The reference model's workload generator builds another scene of
+this kind (5 degree wedges, ground in rings of growing range behind a wall
+and poles), reports its figures (points per voxel per sweep, voxels per
+sector) and estimates the rate on it. Run ``test=workload`` measures the
+rate from the first accepted beat to the last accepted beat and prints
+``FIGURE points_per_cycle``.
