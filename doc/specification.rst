@@ -284,8 +284,10 @@ voxel that is not among its 16 entries writes back the entry that it
 replaces, if that entry is dirty, and fills the voxel's earlier record, if it
 has one. Write-backs and fills share the single-port record SRAMs, one access
 a cycle each. A stream in which every point visits a voxel that is not in
-the file therefore runs at one point a cycle at most, at any L, and slower
-where write-backs and fills queue for the SRAMs.
+the file therefore runs at one point a cycle at most, at any L, once the
+queues in front of the file have filled, and slower where write-backs and
+fills queue for the SRAMs. A short sector can be taken faster, because the
+queues absorb its first points.
 
 The encoder needs ceil(8/L) cycles per voxel, because it computes 2L of the
 16 outputs a cycle. That is 8, 4 and 3 cycles at L = 1, 2 and 3.
