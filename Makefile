@@ -67,7 +67,8 @@ clean::
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(FLOW_DIR) build/signoff
 
 # Unit testbenches
-UNITS := point_in quant_lane hash_insert valid_bits sort_segment acc_file written_flags sector_ctrl encoder bb_port cfg status reset_sweep
+UNITS := point_in quant_lane hash_insert valid_bits sort_segment acc_file written_flags sector_ctrl encoder bb_port cfg cfg_bound status \
+  reset_sweep
 
 unit:
 	@for unit in $(UNITS); do echo "Unit $$unit"; bash tb/unit/run_$$unit.sh || exit 1; done

@@ -24,17 +24,6 @@ for seed in ${SEEDS:-1 2 3}; do
   fi
 done
 
-# Break the core's bound on purpose, which its assertion must stop
-echo "run_cfg: bound assertion, expected to stop the run"
-break_status=0
-"$build/cfg_tb" +seed=1 +break_bound > "$build/break_bound.log" 2>&1 || break_status=$?
-cat "$build/break_bound.log"
-if [ "$break_status" -eq 0 ] || grep -q '^UNIT PASS\|^UNIT FAIL' "$build/break_bound.log" \
-    || ! grep -q 'cfg_core.*Assertion failed\|Assertion failed.*cfg_core' "$build/break_bound.log"; then
-  echo "run_cfg: the bound assertion in cfg_core did not stop a run with more sectors queued than the bound"
-  status=1
-fi
-
 if [ "$status" -ne 0 ]; then
   echo "run_cfg: FAIL"
 else
