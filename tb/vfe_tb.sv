@@ -2607,12 +2607,15 @@ module vfe_tb;
     run_config_queued();
   endtask
 
-  // An update taken while many short sectors without points in the grid
-  // queue behind a held buffer set. Sectors past the input buffer when the
-  // core sees the request keep the old configuration throughout, the three
-  // beats that the input buffer holds may go either way, and later sectors
-  // take the new one.
+  // An update taken while many one-beat sectors queue behind a held buffer
+  // set. Each of them takes one entry of every lane's input queue, so the
+  // stream stops with about as many sectors between the quantizer and the
+  // encoder as the core's count allows. Sectors past the input buffer when
+  // the core sees the request keep the old configuration throughout, the
+  // three beats that the input buffer holds may go either way, and later
+  // sectors take the new one.
   task automatic run_config_queued();
+    localparam int SECTORS = 28;
     vfe_config c;
     config_t old_cfg;
     config_t new_grid;
@@ -2634,25 +2637,23 @@ module vfe_tb;
     old_cfg[352 +: 96] = new_grid[95:0];
     apply_config(old_cfg, old_index);
 
-    // Hold the first offer, then queue two sectors and fourteen one-beat ones
+    // Hold the first offer, then queue two sectors and many one-beat ones,
+    // every third with its last point inside the grid
     bb_pause = 1'b1;
     first_number = sector_counter;
-    for (int s = 0; s < 16; s++) begin
+    for (int s = 0; s < SECTORS; s++) begin
       plans.push_back(fresh_plan($sformatf("config queued %0d", s)));
       points.delete();
       if (s < 2) begin
         random_points(old_cfg, no_configs, 40, 8, 0, points);
-      end else if (s % 3 == 1) begin
-        int ix;
-        int iy;
-        ix = rng.range(100, 900);
-        iy = rng.range(100, 900);
-        for (int p = 0; p < 4; p++) begin
-          points.push_back(make_point(old_cfg, ix, iy, 3, rng.below(256), rng.below(256), rng.below(256),
-                                      rng.below(256), rng.below(10)));
-        end
       end else begin
-        for (int p = 0; p < 4; p++) begin
+        for (int p = 0; p < 3; p++) begin
+          points.push_back(raw_point(-32768, -32768, -32768, rng.below(256), rng.below(10)));
+        end
+        if (s % 3 == 1) begin
+          points.push_back(make_point(old_cfg, rng.range(100, 900), rng.range(100, 900), 3, rng.below(256),
+                                      rng.below(256), rng.below(256), rng.below(256), rng.below(10)));
+        end else begin
           points.push_back(raw_point(-32768, -32768, -32768, rng.below(256), rng.below(10)));
         end
       end
@@ -2666,8 +2667,10 @@ module vfe_tb;
       stalled = (beats_pending() && !s_axis_tready) ? stalled + 1 : 0;
     end
     taken = sector_counter - first_number;
-    note($sformatf("config queued: stream stopped after %0d of 16 sectors", taken));
-    if (taken < 12) begin
+    note($sformatf("config queued: stream stopped after %0d of %0d sectors", taken, SECTORS));
+    // Nine sectors past the input buffer and not yet started on the encoder
+    // are more than a count modulo 8 tells apart
+    if (taken < 14) begin
       fail($sformatf("only %0d sectors entered before the stream stopped", taken));
     end
 
