@@ -197,7 +197,9 @@ set ring_clock_lead_buffers 1
 set ring_clock_lead_buffer BUFx6f_ASAP7_75t_L
 set clock_leaf_root_buffer BUFx12_ASAP7_75t_SL
 set clock_leaf_fanout 32
-set clock_max_skew 30
+# A skew bound of 30 ps made the builder pad the early branches of clk, which added 666 leaf buffers and
+# 31 ps to its latency on the netlist of release 1.2. From 45 ps up the builder leaves the same tree.
+set clock_max_skew 45
 set clock_max_slew 70
 
 # Repair margins, derived in the floorplan document

@@ -31,6 +31,10 @@ if {$corner eq "slow"} {
   puts $stream [format "hold_%s_ff_ps %.1f" $mode [expr {$slack * 1e12}]]
 }
 
+# Count the pins over Liberty's slew and capacitance limits
+puts $stream [format "slew_cap_violations_%s_%s %d" $mode $corner \
+  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+
 # Count what the layout itself gets wrong, once
 if {$mode eq "func" && $corner eq "slow"} {
   set block [ord::get_db_block]
