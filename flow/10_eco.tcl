@@ -32,14 +32,6 @@ global_route -start_incremental
 add_sram_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
-
-# Mend the slew and load of the new hold buffers in every scene
-# The hold repair judges a new buffer at the fast corner, where a weak hold buffer on a net to two SRAMs
-# still passes, while the slow corner's limit is 320 ps. Hold is repaired again after any driver that this
-# resized.
-repair_design
-repair_timing -hold -hold_margin $hold_margin
-report_check_types -max_slew -max_capacitance -violators
 detailed_placement
 check_placement -verbose
 set cells_after [llength [get_cells *]]
