@@ -320,29 +320,34 @@ lassign [dict get $region_span $south_pin_region] south_x0 south_x1
 set die_middle [expr {($core_y0 + $core_y1) / 2}]
 set clock_half [expr {[dbu $clock_pin_window] / 2}]
 
-# Place the pins by interface, the scan ports of each core chain beside its band
-set_io_pin_constraint -pin_names [dict get $edge_ports top] \
-  -region top:[microns $north_x0]-[microns $north_x1]
-set_io_pin_constraint -pin_names [dict get $edge_ports bottom] \
-  -region bottom:[microns $south_x0]-[microns $south_x1]
-set west_ports [lsearch -all -inline -not -exact [dict get $edge_ports left] $core_clock_port]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
-    set west_ports [lsearch -all -inline -not -exact $west_ports $name]
+# Place the signal pins where release 1.1 has them, so that a top built for it keeps its routes
+# Where no such list is given, place them by interface, the scan ports of each core chain beside its band.
+if {$pin_places ne ""} {
+  source $pin_places
+} else {
+  set_io_pin_constraint -pin_names [dict get $edge_ports top] \
+    -region top:[microns $north_x0]-[microns $north_x1]
+  set_io_pin_constraint -pin_names [dict get $edge_ports bottom] \
+    -region bottom:[microns $south_x0]-[microns $south_x1]
+  set west_ports [lsearch -all -inline -not -exact [dict get $edge_ports left] $core_clock_port]
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      set west_ports [lsearch -all -inline -not -exact $west_ports $name]
+    }
   }
+  set_io_pin_constraint -pin_names $west_ports -region left:*
+  set_io_pin_constraint -pin_names $core_clock_port \
+    -region left:[microns [expr {$die_middle - $clock_half}]]-[microns [expr {$die_middle + $clock_half}]]
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set window_y0 [expr {$core_y0 + $chain * $core_height / $core_chains}]
+    set window_y1 [expr {$core_y0 + ($chain + 1) * $core_height / $core_chains}]
+    set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] \
+      -region left:[microns $window_y0]-[microns $window_y1]
+  }
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -corner_avoidance $pin_corner_avoidance -min_distance $pin_spacing_tracks -min_distance_in_tracks \
+    -exclude right:*
 }
-set_io_pin_constraint -pin_names $west_ports -region left:*
-set_io_pin_constraint -pin_names $core_clock_port \
-  -region left:[microns [expr {$die_middle - $clock_half}]]-[microns [expr {$die_middle + $clock_half}]]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set window_y0 [expr {$core_y0 + $chain * $core_height / $core_chains}]
-  set window_y1 [expr {$core_y0 + ($chain + 1) * $core_height / $core_chains}]
-  set_io_pin_constraint -pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"] \
-    -region left:[microns $window_y0]-[microns $window_y1]
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $pin_corner_avoidance -min_distance $pin_spacing_tracks -min_distance_in_tracks \
-  -exclude right:*
 
 # Record the outline
 set report [open $report_dir/floorplan.txt w]

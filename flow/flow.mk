@@ -31,7 +31,7 @@ $(PNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(FLOW_DIR)/logs/$(1).log 
 endef
 
 # Floorplan, from the synthesized netlist
-$(FLOW_DIR)/1_floorplan.stamp: $(FLOW_COMMON) flow/1_floorplan.tcl $(FLOW_NETLIST) $(FLOW_SDC_SOURCES) FORCE
+$(FLOW_DIR)/1_floorplan.stamp: $(FLOW_COMMON) flow/1_floorplan.tcl flow/pin_places.tcl $(FLOW_NETLIST) $(FLOW_SDC_SOURCES) FORCE
 	$(flow_stamp)
 
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.stamp

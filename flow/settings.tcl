@@ -131,6 +131,7 @@ set north_pin_region A
 set south_pin_region F
 set pin_spacing_tracks 2
 set pin_corner_avoidance 2.16
+set pin_places [file join [file dirname [info script]] pin_places.tcl]
 set clock_pin_window 4.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
