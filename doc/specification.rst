@@ -739,7 +739,9 @@ Points a visit    3 to 5, uniform
 Seed              1, the testbench's default
 ================= ==========================================================
 
-Scenes with the same statistics whose ground voxels scatter over the wedge
+Other seeds of the same generator give 1.684 to 1.772 points a cycle
+(seeds 2 to 8 of run ``test=workload`` on the RTL of release 1.2), and
+scenes with the same statistics whose ground voxels scatter over the wedge
 give less. The reference model's workload generator builds another scene of
 this kind (5 degree wedges, ground in rings of growing range behind a wall
 and poles), reports its figures (points per voxel per sweep, voxels per
