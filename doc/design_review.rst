@@ -290,8 +290,9 @@ and run through the test's own script, which takes another RTL file
        (flat timing of the views). On layout-1.1-2 ``ring_clk`` is within
        2.5 ps, and ``clk`` is 18.6 ps early at SS and 23.2 ps early at FF,
        which the trunk alone could not correct (runs clock-tree-1 and
-       layout-1.1-2). The integration guide, *Moving from release 1.0.1*,
-       states the change and gives the port slack against both means.
+       layout-1.1-2). Release 1.1's integration guide (commit f5e096e),
+       *Moving from release 1.0.1*, states the change and gives the port
+       slack against both means.
        Every port keeps positive slack against release 1.0.1's mean, the
        least 10.3 ps of setup at SS (``bb_rsp_ready``) and 19.6 ps of hold
        at FF (``scan_out``). Open: the rule itself is missed for ``clk``.

@@ -149,7 +149,11 @@ Pins
 
 Pins are placed by interface. Signal pins of the north and south edges are
 on M5, those of the west edge on M4, with two tracks between neighbouring
-pins.
+pins. The pin placer assigns the pins of an interface by the netlist, so from
+release 1.2 on the floorplan stage places every signal pin where release 1.1
+has it (``flow/pin_places.tcl``, which ``scripts/pin_places.py`` writes from
+release 1.1's final DEF), and a top keeps its routes. The placer's rules
+below made those places and still apply where no list is given.
 
 =================== ============================================ ===== ==================================
 Interface           Ports                                        Edge  Span
@@ -403,7 +407,9 @@ Tap   x (um)     Gates Free registers Gated registers  SRAMs Buffers Cells deep
 
 "Cells deep" counts the buffers and the gate between the tap and a clock
 pin. A leaf drives at most 32 clock pins and aims at 70 ps of slew at SS,
-which keeps sign-off's limit of 60 ps at the typical corner. The builder
+which keeps sign-off's limit of 60 ps at the typical corner. The builder's
+skew bound is 45 ps. A bound of 30 ps made it pad the early branches on the
+netlist of release 1.2, which pushed the largest insertion over 400 ps. The builder
 sizes each buffer for its load from SLVT ``BUFx2`` to ``BUFx12``, and uses
 LVT ``BUFx2`` and ``BUFx3`` as delays that bring the free registers level
 with the gated ones. With SLVT cells alone it left free registers up to
