@@ -62,6 +62,7 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
 report_design_area
 
 # Write the repair's summary, before and after
