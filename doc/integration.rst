@@ -2,7 +2,7 @@ Brooklime-VFE integration
 =========================
 
 Brooklime-VFE is one flat ASAP7 hard macro, ``vfe``, with 16 SRAMs and
-153,546 placed cells (layout-1.2-1). It is placed once per chip, in the
+151,219 placed cells (layout-1.2-5). It is placed once per chip, in the
 strip between the point aggregation DMA on its north side and the
 sparse-convolution backbone on its south side. This guide gives what you
 need to place, supply, clock and time it in the chip. The ports and their
@@ -11,17 +11,16 @@ protocols are specified in *Brooklime-VFE interface*, and the floorplan in
 
 The guide describes release 1.2, and every figure below names the run that
 made it. Release 1.2 changes only the width of the configuration core's
-sector count (specification, *Configuration updates*). Layout-1.2-1 is the
+sector count (specification, *Configuration updates*). Layout-1.2-5 is the
 routed layout of release 1.2, built from the sources of commit ae52fa6 by
-the flow of commit da65853, which later commits keep unchanged. "Views" are
+the flow of commit bd94655, which later commits keep unchanged. "Views" are
 the hand-off views that ``make views`` writes from the finished layout. On
-layout-1.2-1 ``make views`` built them and ``make check-views`` passed. The
-slack figures of sign-off come from run slack-1.2-1, sign-off's slack and
-electrical checks alone on layout-1.2-1, and the drop and the power from run
-signoff-1.2-1, a whole ``make signoff`` in the build of layout-1.2-1. The
-release and the runs that support it are stated in the project's README. If
-your chip was balanced to release 1.1 or 1.0.1, read *Moving from release
-1.1* at the end of this guide as well.
+layout-1.2-5 ``make views`` built them and ``make check-views`` passed. The
+slack figures of sign-off come from its slack check on layout-1.2-5 in run
+check-1.2-5, and the drop and the power from run signoff-1.2-1, a whole
+``make signoff`` from a clean checkout of release 1.2. The release and the
+runs that support it are stated in the project's README. If your chip was balanced to release 1.1 or 1.0.1, read
+*Moving from release 1.1* at the end of this guide as well.
 
 Views
 -----
@@ -49,12 +48,12 @@ File                    Contents
 The parasitics are OpenROAD's extraction of the finished layout with the
 kit's rules, which is the extraction that sign-off reads and on which the
 flow's post-route repair closed the block (run repair-extraction-1). On
-layout-1.2-1 the three SPEF files are the flow's ``final.spef`` byte for
-byte, and differ from the extraction of run slack-1.2-1 only in the date in
-their header. The kit's extraction rules hold one RC corner, so
-the three files carry the same parasitics. Both models of a corner come from
-its one extraction, and each agrees with flat timing of the netlist and SPEF
-within 0.8 ps (see *What the checks of the views found*). In the written
+layout-1.2-5 the three SPEF files are the flow's ``final.spef`` byte for
+byte, and differ from the extraction of run check-1.2-5 only in the date in
+their header. The kit's extraction rules hold one RC corner, so the three
+files carry the same parasitics. Both models of a corner come from its one
+extraction, and each agrees with flat timing of the netlist and SPEF within
+0.7 ps (see *What the checks of the views found*). In the written
 constraints every port budget counts from one register chosen near the mean
 clock arrival at SS (``-reference_pin``), as ``at_mean_arrival`` resolved it
 in the block's own constraints.
@@ -89,7 +88,7 @@ Pins
 ----
 
 Signal pins lie on the die edge, 0.024 um wide and 0.084 um deep. The
-LEF of layout-1.2-1 holds these:
+LEF of layout-1.2-5 holds these:
 
 =================================== ====== ===== ======
 Ports                               Edge   Layer Pins
@@ -115,7 +114,7 @@ Supply
 
 The block's supply pins are the M9 straps of its grid and the four sides
 of each ring. Both rings are closed from the power grid stage, each with a
-via at every corner. The LEF of layout-1.2-1 gives these pin shapes:
+via at every corner. The LEF of layout-1.2-5 gives these pin shapes:
 
 =========================== ====== =====================================================
 Pin                         Layer  Shape
@@ -142,10 +141,10 @@ ring's M8 sides free.
 The static drop limit is 3% of the supply for block and top together,
 because the drops add. The block uses XX% of it on ``VDD`` and XX% on
 ``VSS`` (XX mV and XX mV) at XX mW in the workload, in sign-off's drop
-check of run signoff-1.2-1 on layout-1.2-1, which feeds each net at its M9
-pin shapes. The top's own drop to the straps must therefore stay within
-XX%. The power rests on the specification's SRAM estimates, so the power
-and the drop are estimates.
+check of run signoff-1.2-1, which feeds each net at its M9 pin shapes. The
+top's own drop to the straps must therefore stay within XX%. The power
+rests on the specification's SRAM estimates, so the power and the drop are
+estimates.
 
 Clocks
 ------
@@ -160,21 +159,21 @@ Balance the top's tree to the block's insertion at the register clock pins:
 ================================ ============ ============ ==========================
 Insertion (mean, min to max)     SS           FF           Run
 ================================ ============ ============ ==========================
-``clk``                          382.6,       257.5,       layout-1.2-1, flat timing
-                                 357.9 to     238.0 to     of the views
-                                 401.2 ps     271.6 ps
-``ring_clk``                     362.2,       262.7,       layout-1.2-1, flat timing
-                                 350.0 to     252.5 to     of the views
-                                 368.3 ps     270.5 ps
-``clk`` in the model (min and    339.0 and    230.0 and    views of layout-1.2-1, at
-max clock tree path)             399.2 ps     271.6 ps     zero input slew
-``ring_clk`` in the model (min   337.4 and    244.0 and    views of layout-1.2-1, at
-and max clock tree path)         369.0 ps     272.2 ps     zero input slew
+``clk``                          347.9,       236.3,       layout-1.2-5, flat timing
+                                 317.9 to     214.4 to     of the views
+                                 378.0 ps     260.0 ps
+``ring_clk``                     363.1,       263.2,       layout-1.2-5, flat timing
+                                 343.2 to     246.7 to     of the views
+                                 371.9 ps     271.0 ps
+``clk`` in the model (min and    300.8 and    205.6 and    views of layout-1.2-5, at
+max clock tree path)             377.6 ps     261.1 ps     zero input slew
+``ring_clk`` in the model (min   329.8 and    238.6 and    views of layout-1.2-5, at
+and max clock tree path)         371.2 ps     273.0 ps     zero input slew
 ================================ ============ ============ ==========================
 
-The model's ``minimum_period`` of ``clk`` is 696.2 ps at SS and 406.6 ps at FF
-(views of layout-1.2-1). The registers on port paths of ``clk`` stand within
-10.7 ps of its mean at SS, against a limit of 30 ps (layout-1.2-1, the
+The model's ``minimum_period`` of ``clk`` is 697.1 ps at SS and 416.3 ps at FF
+(views of layout-1.2-5). The registers on port paths of ``clk`` stand within
+27.4 ps of its mean at SS, against a limit of 30 ps (layout-1.2-5, the
 flow's clock report).
 
 Resets
@@ -202,31 +201,31 @@ Port budgets
 The budgets count from the block's mean clock arrival at the registers.
 The slack is that of flat timing of the views (the final netlist with its
 SPEF at each corner) under the closed ``func`` constraints, with the derates
-of the specification, on layout-1.2-1. ``make port-budgets`` prints it. The
+of the specification, on layout-1.2-5. ``make port-budgets`` prints it. The
 SPEF is the extraction that sign-off reads (run repair-extraction-1). On
-layout-1.2-1 the flow read +17.8 ps of setup at SS and +8.0 ps of hold at
-FF, and sign-off +17.856 and +7.940 ps (runs layout-1.2-1 and slack-1.2-1),
+layout-1.2-5 the flow read +16.9 ps of setup at SS and +6.1 ps of hold at
+FF, and sign-off +16.962 and +6.030 ps (runs layout-1.2-5 and check-1.2-5),
 so the two agree within 0.1 ps.
 
 =================== ===================== ========== ========== ========== ==========
 Ports               Budget outside        Setup SS   Hold SS    Setup FF   Hold FF
 =================== ===================== ========== ========== ========== ==========
-point stream in     290 ps of 714         83.7 ps    74.4 ps    244.3 ps   19.1 ps
-``s_axis_tready``   290 ps of 714         161.1 ps   177.6 ps   296.5 ps   81.0 ps
-backbone in         360 ps of 714         28.4 ps    80.2 ps    166.6 ps   21.2 ps
-backbone out        360 ps of 714         93.2 ps    129.2 ps   214.2 ps   64.8 ps
-status out          360 ps of 714         103.5 ps   127.9 ps   219.5 ps   62.7 ps
-ring in             4 ns of 10 ns         5207.8 ps  119.2 ps   5522.2 ps  37.4 ps
-ring out            4 ns of 10 ns         5737.4 ps  166.1 ps   5865.2 ps  78.8 ps
-scan in (func)      100 ps                282.0 ps   63.4 ps    438.4 ps   18.9 ps
-scan out (func)     100 ps                380.5 ps   96.0 ps    501.4 ps   42.1 ps
+point stream in     290 ps of 714         72.7 ps    67.4 ps    242.8 ps   15.4 ps
+``s_axis_tready``   290 ps of 714         166.8 ps   171.9 ps   301.8 ps   77.1 ps
+backbone in         360 ps of 714         24.1 ps    50.8 ps    159.2 ps   18.8 ps
+backbone out        360 ps of 714         86.9 ps    131.2 ps   214.2 ps   63.0 ps
+status out          360 ps of 714         109.1 ps   130.5 ps   227.6 ps   51.6 ps
+ring in             4 ns of 10 ns         5115.3 ps  113.1 ps   5492.2 ps  33.9 ps
+ring out            4 ns of 10 ns         5720.7 ps  211.2 ps   5859.9 ps  94.4 ps
+scan in (func)      100 ps                290.7 ps   70.5 ps    442.7 ps   21.2 ps
+scan out (func)     100 ps                359.3 ps   119.0 ps   492.4 ps   48.4 ps
 =================== ===================== ========== ========== ========== ==========
 
-The backbone inputs have the least setup slack at SS, 28.4 ps at
+The backbone inputs have the least setup slack at SS, 24.1 ps at
 ``bb_rsp_ready``, which passes through logic before its register. A top
 that spends the whole budget of 360 ps there keeps that margin. The least
-hold slack at FF is 18.9 ps, at ``scan_in[9]`` in ``func``, and the point
-stream inputs follow with 19.1 ps at ``s_axis_tdata[167]``.
+hold slack at FF is 15.4 ps, at ``s_axis_tdata[114]``, and the backbone
+inputs follow with 18.8 ps at ``bb_req_id[1]``.
 
 Every output is driven from a register. Every data input goes to a
 register, except ``bb_rsp_ready`` and the ring inputs (see *Brooklime-VFE
@@ -263,7 +262,7 @@ Scan
 The block holds 16 chains (*Brooklime-VFE floorplan and clocking*, Scan).
 Chains 0 to 14 are on ``clk``, and chain 15 is on ``ring_clk``. The scan
 flop has only an inverted output, so a chain of an odd length inverts
-(views of layout-1.2-1, ``vfe_scan_chains.txt``):
+(views of layout-1.2-5, ``vfe_scan_chains.txt``):
 
 ============================ ============ ================= ================
 Chains                       Clock        Registers         Polarity
@@ -287,7 +286,7 @@ constraints must set them: both clocks at 5 ns, ``scan_en`` held at 1 by
 ``scan_en`` pin has no arcs. Every other port keeps its arcs in ``shift``,
 because the scan flop checks its data input whatever the scan enable holds.
 The shift models therefore hold the same arcs as the ``func`` models,
-within 0.24 ps (views of layout-1.2-1), and they differ from flat timing as
+within 0.22 ps (views of layout-1.2-5), and they differ from flat timing as
 the ``func`` models do (see *What the checks of the views found*).
 
 To time the block flat in ``shift`` in OpenSTA, from ``vfe.v``, the SPEF of
@@ -295,9 +294,9 @@ the corner and ``vfe_shift.sdc``, move the constant from ``scan_en`` to the
 SE pins of the scan flops (``SDFH*``). OpenSTA passes no clock edge through a
 clock gate whose SE pin is held at 1. With ``scan_en`` held at the port,
 30,577 of the 31,964 ``clk`` clock pins of registers and SRAMs and 1,968 of
-the 1,976 ``ring_clk`` registers have no clock, and 273 of the 289 inputs
+the 1,976 ``ring_clk`` registers have no clock, and 274 of the 289 inputs
 and 185 of the 266 outputs that the check times go untimed without an
-error (OpenSTA on the views of layout-1.2-1 at SS). The 1,395 pins that
+error (OpenSTA on the views of layout-1.2-5 at SS). The 1,395 pins that
 keep their clock are those of registers on a free-running clock.
 ``make check-views`` times the flat netlist in ``shift``
 with the constant moved, and there every clock pin has its clock.
@@ -308,12 +307,12 @@ Estimates
 The SRAMs have typical-only timing views, derated by 10% each way at every
 corner. Every figure on a path through an SRAM, the power and the static
 drop are therefore estimates. No port path passes through an SRAM. The
-block's worst internal hold at FF, +7.9 ps in sign-off's slack check on
-layout-1.2-1 (run slack-1.2-1), is a scan path between two registers of the
-sort window and passes through no SRAM either. The SRAM inputs keep at
-least +23.4 ps of hold at FF, above the 15 ps margin that the flow holds
-them to (layout-1.2-1, the flow's clock report on the extraction that
-sign-off reads), and that figure is an estimate.
+block's worst internal hold at FF, +6.0 ps in sign-off's slack check on
+layout-1.2-5 (run check-1.2-5), is a scan path between two registers of the
+encoder and passes through no SRAM either. The SRAM inputs keep at least
++20.9 ps of hold at FF, above the 15 ps margin that the flow holds them to
+(layout-1.2-5, the flow's clock report on the extraction that sign-off
+reads), and that figure is an estimate.
 
 What the checks of the views found
 ----------------------------------
@@ -324,144 +323,137 @@ the budgets are counted from the clock pins, because a model has no
 registers inside. The model is timed in a wrapper under the same
 constraints as the flat netlist, with the port drivers and the 5% derate,
 as a top would time it. The difference below is the model's slack less the
-flat slack, and the check allows 5 ps (views of layout-1.2-1). The ``shift``
+flat slack, and the check allows 5 ps (views of layout-1.2-5). The ``shift``
 models gave the same differences as the ``func`` models at both corners, to
-the 0.1 ps shown, except the setup of the scan inputs at SS, which reads
-+0.1 ps in ``shift``.
+the 0.1 ps shown, except the setup of the scan outputs at FF, which reads
+-0.4 ps in ``shift``.
 
 ============= ============ ============ ============ ============
 Ports         Setup SS     Hold SS      Setup FF     Hold FF
 ============= ============ ============ ============ ============
-stream in     +0.1 ps      -0.3 ps      +0.1 ps      -0.2 ps
-stream out    -0.3 ps      0.0 ps       -0.4 ps      -0.1 ps
-backbone in   +0.1 ps      -0.3 ps      0.0 ps       -0.1 ps
+stream in     +0.1 ps      -0.2 ps      0.0 ps       -0.2 ps
+stream out    -0.4 ps      -0.1 ps      -0.1 ps      -0.2 ps
+backbone in   -0.1 ps      -0.1 ps      -0.1 ps      -0.1 ps
 backbone out  -0.7 ps      -0.3 ps      -0.5 ps      0.0 ps
-status out    -0.4 ps      -0.3 ps      -0.3 ps      -0.1 ps
-ring in       0.0 ps       -0.2 ps      +0.1 ps      -0.1 ps
-ring out      -0.8 ps      -0.2 ps      -0.4 ps      -0.3 ps
-scan in       +0.2 ps      -0.3 ps      +0.1 ps      -0.2 ps
-scan out      -0.4 ps      -0.4 ps      -0.2 ps      -0.1 ps
+status out    -0.2 ps      -0.3 ps      -0.5 ps      0.0 ps
+ring in       -0.5 ps      -0.1 ps      -0.1 ps      0.0 ps
+ring out      -0.4 ps      -0.3 ps      -0.5 ps      -0.3 ps
+scan in       +0.2 ps      -0.2 ps      0.0 ps       0.0 ps
+scan out      -0.6 ps      -0.3 ps      -0.2 ps      -0.1 ps
 ============= ============ ============ ============ ============
 
 The LEF equals the database in its outline and in all 562 pins, and every
-group agrees within 0.8 ps. The ``ring_clk`` pin drives one buffer beside
+group agrees within 0.7 ps. The ``ring_clk`` pin drives one buffer beside
 it (*Brooklime-VFE floorplan and clocking*, Clock tree), and the model
 gives the pin as 1.33 fF at SS.
 
 Moving from release 1.1
 -----------------------
 
-Release 1.2 keeps the outline, the rings, the constraints and the flow of
-release 1.1 (commit f5e096e). The flow built the block again on the new
-netlist, so the clock trees, the places of the signal pins along their
-edges and some M9 straps changed. Both clocks arrive later at the
-registers, and a top balanced to release 1.1 sees this change:
+Release 1.2 keeps the outline, the rings and the constraints of release
+1.1 (commit f5e096e), and its floorplan stage places every signal pin where
+release 1.1 has it. The block was placed and routed again on the new
+netlist, so the clock trees, some SRAM columns and some M9 straps changed.
+
+The signal pins were compared in the LEFs of both releases (views of
+layout-1.1-2 and of layout-1.2-5) and in their final DEFs. All 560 have the
+same layer, rectangle, direction and use in both LEFs, and the same place
+and orientation in both DEFs, where release 1.2 marks them ``FIXED``. The
+chip's routes to the DMA, the backbone and the west pins can stay as drawn
+for release 1.1.
+
+Both clocks arrive later at the registers, and a top balanced to release
+1.1 sees this change:
 
 ================================ ============ ============ ============ ============
 Mean insertion (flat timing of   SS, 1.1      SS, 1.2      FF, 1.1      FF, 1.2
 the views)
 ================================ ============ ============ ============ ============
-``clk``                          343.4 ps     382.6 ps     231.4 ps     257.5 ps
-``ring_clk``                     330.7 ps     362.2 ps     233.9 ps     262.7 ps
+``clk``                          343.4 ps     347.9 ps     231.4 ps     236.3 ps
+``ring_clk``                     330.7 ps     363.1 ps     233.9 ps     263.2 ps
 ================================ ============ ============ ============ ============
 
 The release 1.1 figures are those of layout-1.1-2, and the release 1.2
-figures those of layout-1.2-1. ``clk`` arrives 39.2 ps later at SS and
-26.1 ps later at FF, and ``ring_clk`` 31.5 ps and 28.8 ps later, more than
-the 5 ps that a top balanced to release 1.1 allows for.
+figures those of layout-1.2-5. ``clk`` arrives 4.5 ps later at SS and 4.9 ps
+later at FF, within the 5 ps that a top balanced to release 1.1 allows for.
+``ring_clk`` arrives 32.4 ps and 29.3 ps later.
 
 The port slack of *Port budgets* counts from the new mean. Against release
-1.1's mean, each figure moves by the difference of the means. Because the
-block's clocks now arrive later, an input gains it in setup and loses it
-from hold, and an output the other way round (``ring_clk`` for the ring
-ports, ``clk`` for the rest):
+1.1's mean, each figure moves by the difference of the means of the port's
+own clock. Because the block's clocks now arrive later, an input gains it in
+setup and loses it from hold, and an output the other way round. The ring
+ports and scan chain 15 are on ``ring_clk``, and the other ports on
+``clk``:
 
 =================== ========= ========= ========= ========= ========= ========= ========= =========
 Ports               Setup SS  Hold SS   Setup FF  Hold FF   Setup SS  Hold SS   Setup FF  Hold FF
                     new mean  new mean  new mean  new mean  1.1       1.1       1.1       1.1
 =================== ========= ========= ========= ========= ========= ========= ========= =========
-point stream in     83.7      74.4      244.3     19.1      122.9     35.2      270.4     -7.0
-``s_axis_tready``   161.1     177.6     296.5     81.0      121.9     216.8     270.4     107.1
-backbone in         28.4      80.2      166.6     21.2      67.6      41.0      192.7     -4.9
-backbone out        93.2      129.2     214.2     64.8      54.0      168.4     188.1     90.9
-status out          103.5     127.9     219.5     62.7      64.3      167.1     193.4     88.8
-ring in             5207.8    119.2     5522.2    37.4      5239.3    87.7      5551.0    8.6
-ring out            5737.4    166.1     5865.2    78.8      5705.9    197.6     5836.4    107.6
-scan in (func)      282.0     63.4      438.4     18.9      321.2     24.2      464.5     -7.2
-scan out (func)     380.5     96.0      501.4     42.1      341.3     135.2     475.3     68.2
+point stream in     72.7      67.4      242.8     15.4      77.2      62.9      247.7     10.5
+``s_axis_tready``   166.8     171.9     301.8     77.1      162.3     176.4     296.9     82.0
+backbone in         24.1      50.8      159.2     18.8      28.6      46.3      164.1     13.9
+backbone out        86.9      131.2     214.2     63.0      82.4      135.7     209.3     67.9
+status out          109.1     130.5     227.6     51.6      104.6     135.0     222.7     56.5
+ring in             5115.3    113.1     5492.2    33.9      5147.7    80.7      5521.5    4.6
+ring out            5720.7    211.2     5859.9    94.4      5688.3    243.6     5830.6    123.7
+scan in (func)      290.7     70.5      442.7     21.2      295.2     66.0      447.6     -5.9
+scan out (func)     359.3     119.0     492.4     48.4      354.8     123.5     487.5     53.3
 =================== ========= ========= ========= ========= ========= ========= ========= =========
 
-All figures are in ps, from ``make port-budgets`` on layout-1.2-1. The
-chain of ``ring_clk`` (chain 15) is counted with ``clk`` here. Against
-release 1.1's mean the point stream, backbone and scan inputs miss hold at
-FF, by up to 7.2 ps at ``scan_in[9]``, so a top balanced to release 1.1
-must balance its trees again to the insertion of release 1.2. The first
-four columns then hold.
-
-The signal pins keep their edges, layers and spans (see *Pins*), but the
-floorplan stage placed them again within those spans, and most moved and
-changed their order. Compared in the two LEFs (views of layout-1.1-2 and
-of layout-1.2-1):
-
-=========================== ================ ================ ================
-Signal pins                 North            South            West
-=========================== ================ ================ ================
-Pins                        259              259              42
-In the same place           2                2                15
-Moved along the edge        257, by 0.096    257, by 0.096    27, by 0.096
-                            to 28.800 um     to 19.392 um     to 45.408 um
-=========================== ================ ================ ================
-
-On the west edge ``clk`` moved 3.84 um south, and the ring ports, ``rst_n``
-and ``scan_en`` 15 to 46 um south. The chip's routes to the DMA, the
-backbone and the west pins must be drawn again from the LEF of release
-1.2.
+All figures are in ps, from ``make port-budgets`` on layout-1.2-5, moved
+port by port. Against release 1.1's mean every ``clk`` port keeps positive
+slack, the least being 10.5 ps of hold at FF at ``s_axis_tdata[114]``. The
+``ring_clk`` ports do not. ``scan_in[15]`` misses hold at FF by 5.9 ps, and
+the ring inputs keep 4.6 ps at ``ring_update``. A top balanced to release
+1.1 can therefore keep its ``clk`` tree, but must balance ``ring_clk`` again
+to the insertion of release 1.2. The ring ports and chain 15 then have the
+slack of the first four columns.
 
 These figures changed as well:
 
 ===================================== ================== ================== ==========================
 Figure                                Release 1.1        Release 1.2        Runs
 ===================================== ================== ================== ==========================
-Placed cells                          150,750            153,546            layout-1.1-2, layout-1.2-1
+Placed cells                          150,750            151,219            layout-1.1-2, layout-1.2-5
 Power in the workload, TT, ``func``   45.74 mW           XX mW              power-table-2,
 (estimate)                                                                  signoff-1.2-1
 Static drop, ``VDD`` and ``VSS``      1.45% and 1.46%    XX% and XX%        signoff-1.1-1,
 (estimate)                                                                  signoff-1.2-1
 Drop left to the top                  1.54%              XX%                the same
-``clk`` in the model, min and max     279.9 and          339.0 and          views of layout-1.1-2 and
-clock tree path at SS                 360.4 ps           399.2 ps           of layout-1.2-1, at zero
+``clk`` in the model, min and max     279.9 and          300.8 and          views of layout-1.1-2 and
+clock tree path at SS                 360.4 ps           377.6 ps           of layout-1.2-5, at zero
                                                                             input slew
-The same at FF                        193.1 and          230.0 and          the same
-                                      249.8 ps           271.6 ps
-``ring_clk`` in the model, min and    307.9 and          337.4 and          the same
-max clock tree path at SS             336.9 ps           369.0 ps
-The same at FF                        216.5 and          244.0 and          the same
-                                      242.8 ps           272.2 ps
-``minimum_period`` of ``clk`` in the  696.8 and          696.2 and          views of layout-1.1-2 and
-model, SS and FF                      420.5 ps           406.6 ps           of layout-1.2-1
-Port registers of ``clk`` from the    24.3 ps            10.7 ps            layout-1.1-2 and
-mean at SS                                                                  layout-1.2-1, the flow's
+The same at FF                        193.1 and          205.6 and          the same
+                                      249.8 ps           261.1 ps
+``ring_clk`` in the model, min and    307.9 and          329.8 and          the same
+max clock tree path at SS             336.9 ps           371.2 ps
+The same at FF                        216.5 and          238.6 and          the same
+                                      242.8 ps           273.0 ps
+``minimum_period`` of ``clk`` in the  696.8 and          697.1 and          views of layout-1.1-2 and
+model, SS and FF                      420.5 ps           416.3 ps           of layout-1.2-5
+Port registers of ``clk`` from the    24.3 ps            27.4 ps            layout-1.1-2 and
+mean at SS                                                                  layout-1.2-5, the flow's
                                                                             clock report
 Scan chains of 2,129 registers,       0, 1, 3, 5, 7, 9,  0, 7               views of layout-1.1-2 and
-inverting (the other ``clk`` chains   11, 13                                of layout-1.2-1
+inverting (the other ``clk`` chains   11, 13                                of layout-1.2-5
 hold 2,130)
 ===================================== ================== ================== ==========================
 
-The models' clock tree paths of ``clk`` moved by other amounts than the
-mean, because the spread at the registers narrowed. At SS it ran from 299.7
-to 361.5 ps in release 1.1 and runs from 357.9 to 401.2 ps in release 1.2
-(flat timing of the views of layout-1.1-2 and of layout-1.2-1). Take the
-paths and ``minimum_period`` from the models of release 1.2 wherever the
-top's timing reads them, and the chains' polarity from its
-``vfe_scan_chains.txt``.
+The models' clock tree paths of ``clk`` moved by more than the mean,
+because the earliest and latest registers moved further than the rest. At
+SS the registers' insertion ran from 299.7 to 361.5 ps in release 1.1 and
+runs from 317.9 to 378.0 ps in release 1.2 (flat timing of the views of
+layout-1.1-2 and of layout-1.2-5). Take the paths and ``minimum_period``
+from the models of release 1.2 wherever the top's timing reads them, and
+the chains' polarity from its ``vfe_scan_chains.txt``.
 
 Both rings and their M8 sides stand where they stood. The second hash
 bank stack and the four accumulator record SRAMs moved 0.324 to 0.378 um
-west (final DEFs of layout-1.1-2 and layout-1.2-1), because the floorplan
+west (final DEFs of layout-1.1-2 and layout-1.2-5), because the floorplan
 stage places the SRAM columns in proportion to each unit's cell area in
 the netlist. The straps over them moved with them, and some straps at
 column ends took new places. Compared in the two LEFs (views of
-layout-1.1-2 and of layout-1.2-1):
+layout-1.1-2 and of layout-1.2-5):
 
 =================================== ================== ==================
 M9 pin shapes                       ``VDD``            ``VSS``
@@ -481,8 +473,11 @@ places from the LEF of release 1.2.
 
 If your chip was balanced to release 1.0.1, its means were 362.0 ps of
 ``clk`` and 333.2 ps of ``ring_clk`` at SS, and 254.6 and 233.4 ps at FF
-(route-4, flat timing of the views). Release 1.2's ``clk`` arrives 20.6 ps
-later at SS and 2.9 ps later at FF, and its ``ring_clk`` 29.0 ps and
-29.3 ps later. Move each figure of *Port budgets* by the difference of the
-means by the rule above. Every port then keeps positive slack, the least
-being 8.1 ps of hold at FF at the ring inputs.
+(route-4, flat timing of the views). Release 1.2's ``clk`` arrives 14.1 ps
+earlier at SS and 18.3 ps earlier at FF, and its ``ring_clk`` 29.9 ps and
+29.8 ps later. Move each figure of *Port budgets* by the difference of the
+means by the rule above, with the sign reversed where the clock arrives
+earlier. Against those means ``scan_in[15]`` misses hold at FF by 6.4 ps,
+and the ring inputs keep 4.1 ps of hold at FF, so balance ``ring_clk`` again
+to release 1.2. The ``clk`` ports keep positive slack, the least being
+10.0 ps of setup at SS at ``bb_rsp_ready``.
