@@ -2,26 +2,25 @@ Brooklime-VFE integration
 =========================
 
 Brooklime-VFE is one flat ASAP7 hard macro, ``vfe``, with 16 SRAMs and
-150,750 placed cells. It is placed once per chip, in the strip between the
-point aggregation DMA on its north side and the sparse-convolution backbone on
-its south side. This guide gives what you need to place, supply, clock and
-time it in the chip. The ports and their protocols are specified in
-*Brooklime-VFE interface*, and the floorplan in *Brooklime-VFE floorplan and
-clocking*.
+151,219 placed cells (layout-1.2-5). It is placed once per chip, in the
+strip between the point aggregation DMA on its north side and the
+sparse-convolution backbone on its south side. This guide gives what you
+need to place, supply, clock and time it in the chip. The ports and their
+protocols are specified in *Brooklime-VFE interface*, and the floorplan in
+*Brooklime-VFE floorplan and clocking*.
 
-The guide describes release 1.1, and every figure below names the run that
-made it. Layout-1.1-2 is the routed layout of release 1.1, built by the flow
-of commit da65853, which later commits keep unchanged. "Views" are the
-hand-off views that ``make views`` writes from the finished layout. On
-layout-1.1-2 ``make views`` built them and ``make check-views`` passed. The
-sign-off figures come from run signoff-1.1-1, a whole ``make signoff`` in the
-build of layout-1.1-2, and from run slack-1.1-2, sign-off's slack check alone
-on the same layout. The record run signoff-1.1-2 and the release run
-release-3 of release 1.1 rebuilt layout-1.1-2 byte for byte from clean
-clones and printed SIGNOFF PASS with the same figures. The release and the
-runs that support it are stated in the project's README. If your chip was
-balanced to release 1.0.1, read *Moving from release 1.0.1* at the end of
-this guide as well.
+The guide describes release 1.2, and every figure below names the run that
+made it. Release 1.2 changes only the width of the configuration core's
+sector count (specification, *Configuration updates*). Layout-1.2-5 is the
+routed layout of release 1.2, built from the sources of commit ae52fa6 by
+the flow of commit bd94655, which later commits keep unchanged. "Views" are
+the hand-off views that ``make views`` writes from the finished layout. On
+layout-1.2-5 ``make views`` built them and ``make check-views`` passed. The
+slack figures of sign-off come from its slack check on layout-1.2-5 in run
+check-1.2-5, and the drop and the power from run signoff-1.2-1, a whole
+``make signoff`` from a clean checkout of release 1.2. The release and the
+runs that support it are stated in the project's README. If your chip was balanced to release 1.1 or 1.0.1, read
+*Moving from release 1.1* at the end of this guide as well.
 
 Views
 -----
@@ -49,12 +48,12 @@ File                    Contents
 The parasitics are OpenROAD's extraction of the finished layout with the
 kit's rules, which is the extraction that sign-off reads and on which the
 flow's post-route repair closed the block (run repair-extraction-1). On
-layout-1.1-2 the three SPEF files are the flow's ``final.spef`` byte for
-byte, and differ from the extraction of sign-off run signoff-1.1-1 only in
-the date in their header. The kit's extraction rules hold one RC corner, so
-the three files carry the same parasitics. Both models of a corner come from
-its one extraction, and each agrees with flat timing of the netlist and SPEF
-within 0.9 ps (see *What the checks of the views found*). In the written
+layout-1.2-5 the three SPEF files are the flow's ``final.spef`` byte for
+byte, and differ from the extraction of run check-1.2-5 only in the date in
+their header. The kit's extraction rules hold one RC corner, so the three
+files carry the same parasitics. Both models of a corner come from its one
+extraction, and each agrees with flat timing of the netlist and SPEF within
+0.7 ps (see *What the checks of the views found*). In the written
 constraints every port budget counts from one register chosen near the mean
 clock arrival at SS (``-reference_pin``), as ``at_mean_arrival`` resolved it
 in the block's own constraints.
@@ -89,7 +88,7 @@ Pins
 ----
 
 Signal pins lie on the die edge, 0.024 um wide and 0.084 um deep. The
-LEF of layout-1.1-2 holds these:
+LEF of layout-1.2-5 holds these:
 
 =================================== ====== ===== ======
 Ports                               Edge   Layer Pins
@@ -115,7 +114,7 @@ Supply
 
 The block's supply pins are the M9 straps of its grid and the four sides
 of each ring. Both rings are closed from the power grid stage, each with a
-via at every corner. The LEF of layout-1.1-2 gives these pin shapes:
+via at every corner. The LEF of layout-1.2-5 gives these pin shapes:
 
 =========================== ====== =====================================================
 Pin                         Layer  Shape
@@ -137,17 +136,15 @@ There are 46 ``VDD`` and 44 ``VSS`` shapes on M9, straps and ring sides
 together. Join the top's supply on the M9 straps from the bumps above them,
 or by M9 straps of the top that land on them, and tie either ring from any
 edge where the top's grid reaches it. The LEF's M8 obstruction leaves the
-ring's M8 sides free. In release 1.0 the ``VSS`` ring's M8 sides stopped
-13.9 um short of its east side, and release 1.0.1 closed them by a
-metal-only ECO (*Brooklime-VFE floorplan and clocking*, Power grid).
+ring's M8 sides free.
 
 The static drop limit is 3% of the supply for block and top together,
-because the drops add. The block uses 1.45% of it on ``VDD`` and 1.46% on
-``VSS`` (10.2 mV on each) at 45.74 mW in the workload, in sign-off's drop
-check of run signoff-1.1-1 on layout-1.1-2, which feeds each net at its M9
-pin shapes. The top's own drop to the straps must therefore stay within
-1.54%. The power rests on the specification's SRAM estimates, so the power
-and the drop are estimates.
+because the drops add. The block uses XX% of it on ``VDD`` and XX% on
+``VSS`` (XX mV and XX mV) at XX mW in the workload, in sign-off's drop
+check of run signoff-1.2-1, which feeds each net at its M9 pin shapes. The
+top's own drop to the straps must therefore stay within XX%. The power
+rests on the specification's SRAM estimates, so the power and the drop are
+estimates.
 
 Clocks
 ------
@@ -162,21 +159,21 @@ Balance the top's tree to the block's insertion at the register clock pins:
 ================================ ============ ============ ==========================
 Insertion (mean, min to max)     SS           FF           Run
 ================================ ============ ============ ==========================
-``clk``                          343.4,       231.4,       layout-1.1-2, flat timing
-                                 299.7 to     203.4 to     of the views
-                                 361.5 ps     248.9 ps
-``ring_clk``                     330.7,       233.9,       layout-1.1-2, flat timing
-                                 320.0 to     224.5 to     of the views
-                                 336.0 ps     241.7 ps
-``clk`` in the model (min and    279.9 and    193.1 and    layout-1.1-2 views, at
-max clock tree path)             360.4 ps     249.8 ps     zero input slew
-``ring_clk`` in the model (min   307.9 and    216.5 and    layout-1.1-2 views, at
-and max clock tree path)         336.9 ps     242.8 ps     zero input slew
+``clk``                          347.9,       236.3,       layout-1.2-5, flat timing
+                                 317.9 to     214.4 to     of the views
+                                 378.0 ps     260.0 ps
+``ring_clk``                     363.1,       263.2,       layout-1.2-5, flat timing
+                                 343.2 to     246.7 to     of the views
+                                 371.9 ps     271.0 ps
+``clk`` in the model (min and    300.8 and    205.6 and    views of layout-1.2-5, at
+max clock tree path)             377.6 ps     261.1 ps     zero input slew
+``ring_clk`` in the model (min   329.8 and    238.6 and    views of layout-1.2-5, at
+and max clock tree path)         371.2 ps     273.0 ps     zero input slew
 ================================ ============ ============ ==========================
 
-The model's ``minimum_period`` of ``clk`` is 696.8 ps at SS and 420.5 ps at FF
-(views of layout-1.1-2). The registers on port paths of ``clk`` stand within
-24.3 ps of its mean at SS, against a limit of 30 ps (run layout-1.1-2, the
+The model's ``minimum_period`` of ``clk`` is 697.1 ps at SS and 416.3 ps at FF
+(views of layout-1.2-5). The registers on port paths of ``clk`` stand within
+27.4 ps of its mean at SS, against a limit of 30 ps (layout-1.2-5, the
 flow's clock report).
 
 Resets
@@ -204,31 +201,31 @@ Port budgets
 The budgets count from the block's mean clock arrival at the registers.
 The slack is that of flat timing of the views (the final netlist with its
 SPEF at each corner) under the closed ``func`` constraints, with the derates
-of the specification, on layout-1.1-2. ``make port-budgets`` prints it. The
+of the specification, on layout-1.2-5. ``make port-budgets`` prints it. The
 SPEF is the extraction that sign-off reads (run repair-extraction-1). On
-layout-1.1-2 the flow read +17.2 ps of setup at SS and +5.3 ps of hold at
-FF, and sign-off +17.217 and +5.238 ps (runs layout-1.1-2 and slack-1.1-2),
+layout-1.2-5 the flow read +16.9 ps of setup at SS and +6.1 ps of hold at
+FF, and sign-off +16.962 and +6.030 ps (runs layout-1.2-5 and check-1.2-5),
 so the two agree within 0.1 ps.
 
 =================== ===================== ========== ========== ========== ==========
 Ports               Budget outside        Setup SS   Hold SS    Setup FF   Hold FF
 =================== ===================== ========== ========== ========== ==========
-point stream in     290 ps of 714         110.0 ps   62.0 ps    249.9 ps   21.1 ps
-``s_axis_tready``   290 ps of 714         174.7 ps   166.6 ps   312.7 ps   67.1 ps
-backbone in         360 ps of 714         28.9 ps    75.2 ps    163.7 ps   24.5 ps
-backbone out        360 ps of 714         79.3 ps    139.1 ps   209.0 ps   64.7 ps
-status out          360 ps of 714         107.3 ps   136.4 ps   231.4 ps   55.7 ps
-ring in             4 ns of 10 ns         5152.4 ps  98.8 ps    5507.8 ps  31.7 ps
-ring out            4 ns of 10 ns         5637.8 ps  189.2 ps   5822.6 ps  93.2 ps
-scan in (func)      100 ps                306.9 ps   55.4 ps    443.8 ps   22.4 ps
-scan out (func)     100 ps                389.8 ps   101.9 ps   508.1 ps   42.8 ps
+point stream in     290 ps of 714         72.7 ps    67.4 ps    242.8 ps   15.4 ps
+``s_axis_tready``   290 ps of 714         166.8 ps   171.9 ps   301.8 ps   77.1 ps
+backbone in         360 ps of 714         24.1 ps    50.8 ps    159.2 ps   18.8 ps
+backbone out        360 ps of 714         86.9 ps    131.2 ps   214.2 ps   63.0 ps
+status out          360 ps of 714         109.1 ps   130.5 ps   227.6 ps   51.6 ps
+ring in             4 ns of 10 ns         5115.3 ps  113.1 ps   5492.2 ps  33.9 ps
+ring out            4 ns of 10 ns         5720.7 ps  211.2 ps   5859.9 ps  94.4 ps
+scan in (func)      100 ps                290.7 ps   70.5 ps    442.7 ps   21.2 ps
+scan out (func)     100 ps                359.3 ps   119.0 ps   492.4 ps   48.4 ps
 =================== ===================== ========== ========== ========== ==========
 
-The backbone inputs have the least setup slack at SS, 28.9 ps at
+The backbone inputs have the least setup slack at SS, 24.1 ps at
 ``bb_rsp_ready``, which passes through logic before its register. A top
 that spends the whole budget of 360 ps there keeps that margin. The least
-hold slack at FF is 21.1 ps, at ``s_axis_tdata[230]``, and the scan inputs
-follow with 22.4 ps at ``scan_in[8]`` in ``func``.
+hold slack at FF is 15.4 ps, at ``s_axis_tdata[114]``, and the backbone
+inputs follow with 18.8 ps at ``bb_req_id[1]``.
 
 Every output is driven from a register. Every data input goes to a
 register, except ``bb_rsp_ready`` and the ring inputs (see *Brooklime-VFE
@@ -265,13 +262,13 @@ Scan
 The block holds 16 chains (*Brooklime-VFE floorplan and clocking*, Scan).
 Chains 0 to 14 are on ``clk``, and chain 15 is on ``ring_clk``. The scan
 flop has only an inverted output, so a chain of an odd length inverts
-(layout-1.1-2, ``vfe_scan_chains.txt``):
+(views of layout-1.2-5, ``vfe_scan_chains.txt``):
 
 ============================ ============ ================= ================
 Chains                       Clock        Registers         Polarity
 ============================ ============ ================= ================
-0, 1, 3, 5, 7, 9, 11, 13     ``clk``      2,129 each        inverting
-2, 4, 6, 8, 10, 12, 14       ``clk``      2,130 each        non-inverting
+0, 7                         ``clk``      2,129 each        inverting
+1 to 6, 8 to 14              ``clk``      2,130 each        non-inverting
 15                           ``ring_clk`` 1,976             non-inverting
 ============================ ============ ================= ================
 
@@ -289,20 +286,19 @@ constraints must set them: both clocks at 5 ns, ``scan_en`` held at 1 by
 ``scan_en`` pin has no arcs. Every other port keeps its arcs in ``shift``,
 because the scan flop checks its data input whatever the scan enable holds.
 The shift models therefore hold the same arcs as the ``func`` models,
-within 0.23 ps (views of release 1.0, of release 1.0.1 and of
-layout-1.1-2), and they differ from flat timing as the ``func`` models do
-(see *What the checks of the views found*).
+within 0.22 ps (views of layout-1.2-5), and they differ from flat timing as
+the ``func`` models do (see *What the checks of the views found*).
 
 To time the block flat in ``shift`` in OpenSTA, from ``vfe.v``, the SPEF of
 the corner and ``vfe_shift.sdc``, move the constant from ``scan_en`` to the
 SE pins of the scan flops (``SDFH*``). OpenSTA passes no clock edge through a
 clock gate whose SE pin is held at 1. With ``scan_en`` held at the port,
-30,577 of the 31,958 ``clk`` clock pins of registers and SRAMs and 1,968 of
-the 1,976 ``ring_clk`` registers have no clock, and 273 of the 289 inputs
+30,577 of the 31,964 ``clk`` clock pins of registers and SRAMs and 1,968 of
+the 1,976 ``ring_clk`` registers have no clock, and 274 of the 289 inputs
 and 185 of the 266 outputs that the check times go untimed without an
-error (OpenSTA on the views of layout-1.1-2 at SS). The pins that keep
-their clock are those of the 1,389 registers on a free-running clock (run
-power-table-2). ``make check-views`` times the flat netlist in ``shift``
+error (OpenSTA on the views of layout-1.2-5 at SS). The 1,395 pins that
+keep their clock are those of registers on a free-running clock.
+``make check-views`` times the flat netlist in ``shift``
 with the constant moved, and there every clock pin has its clock.
 
 Estimates
@@ -311,11 +307,11 @@ Estimates
 The SRAMs have typical-only timing views, derated by 10% each way at every
 corner. Every figure on a path through an SRAM, the power and the static
 drop are therefore estimates. No port path passes through an SRAM. The
-block's worst internal hold at FF, +5.2 ps in sign-off's slack check on
-layout-1.1-2 (run slack-1.1-2), is a scan path between two encoder
-registers and passes through no SRAM either. The SRAM inputs keep at least
-+24.2 ps of hold at FF, above the 15 ps margin that the flow holds them to
-(run layout-1.1-2, the flow's clock report on the extraction that sign-off
+block's worst internal hold at FF, +6.0 ps in sign-off's slack check on
+layout-1.2-5 (run check-1.2-5), is a scan path between two registers of the
+encoder and passes through no SRAM either. The SRAM inputs keep at least
++20.9 ps of hold at FF, above the 15 ps margin that the flow holds them to
+(layout-1.2-5, the flow's clock report on the extraction that sign-off
 reads), and that figure is an estimate.
 
 What the checks of the views found
@@ -327,133 +323,161 @@ the budgets are counted from the clock pins, because a model has no
 registers inside. The model is timed in a wrapper under the same
 constraints as the flat netlist, with the port drivers and the 5% derate,
 as a top would time it. The difference below is the model's slack less the
-flat slack, and the check allows 5 ps (views of layout-1.1-2). The ``shift``
+flat slack, and the check allows 5 ps (views of layout-1.2-5). The ``shift``
 models gave the same differences as the ``func`` models at both corners, to
-the 0.1 ps shown.
+the 0.1 ps shown, except the setup of the scan outputs at FF, which reads
+-0.4 ps in ``shift``.
 
 ============= ============ ============ ============ ============
 Ports         Setup SS     Hold SS      Setup FF     Hold FF
 ============= ============ ============ ============ ============
-stream in     -0.1 ps      -0.1 ps      0.0 ps       -0.1 ps
-stream out    -0.2 ps      -0.1 ps      -0.4 ps      -0.2 ps
-backbone in   +0.1 ps      -0.3 ps      0.0 ps       -0.1 ps
-backbone out  -0.7 ps      -0.3 ps      -0.3 ps      0.0 ps
-status out    -0.5 ps      -0.3 ps      -0.4 ps      -0.1 ps
-ring in       -0.2 ps      -0.1 ps      -0.2 ps      0.0 ps
-ring out      -0.9 ps      0.0 ps       -0.5 ps      -0.4 ps
-scan in       +0.1 ps      -0.2 ps      0.0 ps       -0.1 ps
-scan out      -0.3 ps      -0.4 ps      -0.2 ps      -0.1 ps
+stream in     +0.1 ps      -0.2 ps      0.0 ps       -0.2 ps
+stream out    -0.4 ps      -0.1 ps      -0.1 ps      -0.2 ps
+backbone in   -0.1 ps      -0.1 ps      -0.1 ps      -0.1 ps
+backbone out  -0.7 ps      -0.3 ps      -0.5 ps      0.0 ps
+status out    -0.2 ps      -0.3 ps      -0.5 ps      0.0 ps
+ring in       -0.5 ps      -0.1 ps      -0.1 ps      0.0 ps
+ring out      -0.4 ps      -0.3 ps      -0.5 ps      -0.3 ps
+scan in       +0.2 ps      -0.2 ps      0.0 ps       0.0 ps
+scan out      -0.6 ps      -0.3 ps      -0.2 ps      -0.1 ps
 ============= ============ ============ ============ ============
 
-The LEF equals the database in its outline and in all 562 pins. Every
-group agrees within 0.9 ps, against 3.8 ps on the views of release 1.0.1.
-There the ring ports differed most, because the model gave ``ring_clk`` as
-a lumped pin of 13.7 fF, of which 11.4 fF was wire, and the pin's driver
-was timed into that load at the model and into the block's RC network in
-flat timing. In release 1.1 the ``ring_clk`` pin drives one buffer beside
-it (*Brooklime-VFE floorplan and clocking*, Clock tree), the model gives
-the pin as 1.32 fF at SS, and the ring ports agree as closely as the rest.
+The LEF equals the database in its outline and in all 562 pins, and every
+group agrees within 0.7 ps. The ``ring_clk`` pin drives one buffer beside
+it (*Brooklime-VFE floorplan and clocking*, Clock tree), and the model
+gives the pin as 1.33 fF at SS.
 
-Moving from release 1.0.1
--------------------------
+Moving from release 1.1
+-----------------------
 
-Release 1.1 keeps the outline, the signal pins, the rings and the
-constraints of release 1.0.1 (commit cd76692). Its clock tree was designed
-anew, and ``clk`` arrives earlier at the registers. A top balanced to
-release 1.0.1 sees this change:
+Release 1.2 keeps the outline, the rings and the constraints of release
+1.1 (commit f5e096e), and its floorplan stage places every signal pin where
+release 1.1 has it. The block was placed and routed again on the new
+netlist, so the clock trees, some SRAM columns and some M9 straps changed.
+
+The signal pins were compared in the LEFs of both releases (views of
+layout-1.1-2 and of layout-1.2-5) and in their final DEFs. All 560 have the
+same layer, rectangle, direction and use in both LEFs, and the same place
+and orientation in both DEFs, where release 1.2 marks them ``FIXED``. The
+chip's routes to the DMA, the backbone and the west pins can stay as drawn
+for release 1.1.
+
+Both clocks arrive later at the registers, and a top balanced to release
+1.1 sees this change:
 
 ================================ ============ ============ ============ ============
-Mean insertion (flat timing of   SS, 1.0.1    SS, 1.1      FF, 1.0.1    FF, 1.1
+Mean insertion (flat timing of   SS, 1.1      SS, 1.2      FF, 1.1      FF, 1.2
 the views)
 ================================ ============ ============ ============ ============
-``clk``                          362.0 ps     343.4 ps     254.6 ps     231.4 ps
-``ring_clk``                     333.2 ps     330.7 ps     233.4 ps     233.9 ps
+``clk``                          343.4 ps     347.9 ps     231.4 ps     236.3 ps
+``ring_clk``                     330.7 ps     363.1 ps     233.9 ps     263.2 ps
 ================================ ============ ============ ============ ============
 
-The release 1.0.1 figures are those of route-4, and the release 1.1 figures
-those of layout-1.1-2. ``clk`` arrives 18.6 ps earlier at SS and 23.2 ps
-earlier at FF, more than the 5 ps that a top balanced to release 1.0.1
-allows for, and ``ring_clk`` stays within 2.5 ps.
+The release 1.1 figures are those of layout-1.1-2, and the release 1.2
+figures those of layout-1.2-5. ``clk`` arrives 4.5 ps later at SS and 4.9 ps
+later at FF, within the 5 ps that a top balanced to release 1.1 allows for.
+``ring_clk`` arrives 32.4 ps and 29.3 ps later.
 
 The port slack of *Port budgets* counts from the new mean. Against release
-1.0.1's mean, each figure moves by the difference of the means. An input
-loses it from setup and gains it in hold, and an output the other way round
-(``ring_clk`` for the ring ports, ``clk`` for the rest):
+1.1's mean, each figure moves by the difference of the means of the port's
+own clock. Because the block's clocks now arrive later, an input gains it in
+setup and loses it from hold, and an output the other way round. The ring
+ports and scan chain 15 are on ``ring_clk``, and the other ports on
+``clk``:
 
 =================== ========= ========= ========= ========= ========= ========= ========= =========
 Ports               Setup SS  Hold SS   Setup FF  Hold FF   Setup SS  Hold SS   Setup FF  Hold FF
-                    new mean  new mean  new mean  new mean  1.0.1     1.0.1     1.0.1     1.0.1
+                    new mean  new mean  new mean  new mean  1.1       1.1       1.1       1.1
 =================== ========= ========= ========= ========= ========= ========= ========= =========
-point stream in     110.0     62.0      249.9     21.1      91.4      80.6      226.7     44.3
-``s_axis_tready``   174.7     166.6     312.7     67.1      193.3     148.0     335.9     43.9
-backbone in         28.9      75.2      163.7     24.5      10.3      93.8      140.5     47.7
-backbone out        79.3      139.1     209.0     64.7      97.9      120.5     232.2     41.5
-status out          107.3     136.4     231.4     55.7      125.9     117.8     254.6     32.5
-ring in             5152.4    98.8      5507.8    31.7      5149.9    101.3     5508.3    31.2
-ring out            5637.8    189.2     5822.6    93.2      5640.3    186.7     5822.1    93.7
-scan in (func)      306.9     55.4      443.8     22.4      288.3     74.0      420.6     45.6
-scan out (func)     389.8     101.9     508.1     42.8      408.4     83.3      531.3     19.6
+point stream in     72.7      67.4      242.8     15.4      77.2      62.9      247.7     10.5
+``s_axis_tready``   166.8     171.9     301.8     77.1      162.3     176.4     296.9     82.0
+backbone in         24.1      50.8      159.2     18.8      28.6      46.3      164.1     13.9
+backbone out        86.9      131.2     214.2     63.0      82.4      135.7     209.3     67.9
+status out          109.1     130.5     227.6     51.6      104.6     135.0     222.7     56.5
+ring in             5115.3    113.1     5492.2    33.9      5147.7    80.7      5521.5    4.6
+ring out            5720.7    211.2     5859.9    94.4      5688.3    243.6     5830.6    123.7
+scan in (func)      290.7     70.5      442.7     21.2      295.2     66.0      447.6     -5.9
+scan out (func)     359.3     119.0     492.4     48.4      354.8     123.5     487.5     53.3
 =================== ========= ========= ========= ========= ========= ========= ========= =========
 
-All figures are in ps, from ``make port-budgets`` on layout-1.1-2. Against
-release 1.0.1's mean every port keeps positive slack. The least setup slack
-at SS stays at ``bb_rsp_ready`` (10.3 ps, against 9.4 ps in release 1.0.1),
-and the least hold slack at FF moves to ``scan_out`` in ``func`` (19.6 ps,
-against 22.6 ps at ``scan_in`` in release 1.0.1). The chain of ``ring_clk``
-(chain 15) is counted with ``clk`` here. If you balance the top to release
-1.1's insertion instead, the first four columns hold.
+All figures are in ps, from ``make port-budgets`` on layout-1.2-5, moved
+port by port. Against release 1.1's mean every ``clk`` port keeps positive
+slack, the least being 10.5 ps of hold at FF at ``s_axis_tdata[114]``. The
+``ring_clk`` ports do not. ``scan_in[15]`` misses hold at FF by 5.9 ps, and
+the ring inputs keep 4.6 ps at ``ring_update``. A top balanced to release
+1.1 can therefore keep its ``clk`` tree, but must balance ``ring_clk`` again
+to the insertion of release 1.2. The ring ports and chain 15 then have the
+slack of the first four columns.
 
 These figures changed as well:
 
 ===================================== ================== ================== ==========================
-Figure                                Release 1.0.1      Release 1.1        Runs
+Figure                                Release 1.1        Release 1.2        Runs
 ===================================== ================== ================== ==========================
-Placed cells                          152,900            150,750            route-4, layout-1.1-2
-Power in the workload, TT, ``func``   54.13 mW           45.74 mW           power-table-1,
-(estimate)                                                                  power-table-2
-Static drop, ``VDD`` and ``VSS``      1.40% and 1.47%    1.45% and 1.46%    signoff-3, signoff-1.1-1
-(estimate)
-Drop left to the top                  1.53%              1.54%              the same
-``VSS`` ring, M8 sides                closed by a        closed from the    ring-eco-1,
-                                      metal-only ECO,    power grid stage,  repair-extraction-1 and
-                                      two pin shapes     one pin shape      the LEF of layout-1.1-2
-                                      each               each
-``clk`` in the model, min and max     323.4 and          279.9 and          views of route-4 and of
-clock tree path at SS                 367.1 ps           360.4 ps           layout-1.1-2, at zero
+Placed cells                          150,750            151,219            layout-1.1-2, layout-1.2-5
+Power in the workload, TT, ``func``   45.74 mW           XX mW              power-table-2,
+(estimate)                                                                  signoff-1.2-1
+Static drop, ``VDD`` and ``VSS``      1.45% and 1.46%    XX% and XX%        signoff-1.1-1,
+(estimate)                                                                  signoff-1.2-1
+Drop left to the top                  1.54%              XX%                the same
+``clk`` in the model, min and max     279.9 and          300.8 and          views of layout-1.1-2 and
+clock tree path at SS                 360.4 ps           377.6 ps           of layout-1.2-5, at zero
                                                                             input slew
-The same at FF                        228.0 and          193.1 and          the same
-                                      263.9 ps           249.8 ps
-``minimum_period`` of ``clk`` in the  708.9 and          696.8 and          views of route-4 and of
-model, SS and FF                      419.6 ps           420.5 ps           layout-1.1-2
+The same at FF                        193.1 and          205.6 and          the same
+                                      249.8 ps           261.1 ps
+``ring_clk`` in the model, min and    307.9 and          329.8 and          the same
+max clock tree path at SS             336.9 ps           371.2 ps
+The same at FF                        216.5 and          238.6 and          the same
+                                      242.8 ps           273.0 ps
+``minimum_period`` of ``clk`` in the  696.8 and          697.1 and          views of layout-1.1-2 and
+model, SS and FF                      420.5 ps           416.3 ps           of layout-1.2-5
+Port registers of ``clk`` from the    24.3 ps            27.4 ps            layout-1.1-2 and
+mean at SS                                                                  layout-1.2-5, the flow's
+                                                                            clock report
+Scan chains of 2,129 registers,       0, 1, 3, 5, 7, 9,  0, 7               views of layout-1.1-2 and
+inverting (the other ``clk`` chains   11, 13                                of layout-1.2-5
+hold 2,130)
 ===================================== ================== ================== ==========================
 
-Both rings stand where they stood, and the ``VSS`` strap over the east
-coordinate SRAMs now meets both M8 sides of its ring through a via (run
-repair-extraction-1). Some M9 straps moved, because the floorplan stage
-places the SRAM columns in proportion to each unit's cell area in the
-netlist, and the gated netlist shifted the columns between the first hash
-bank stack and the coordinate stacks by 0.05 to 0.7 um. The straps over
-those SRAMs moved with them. Compared in the two LEFs (views of release
-1.0.1 and of layout-1.1-2):
+The models' clock tree paths of ``clk`` moved by more than the mean,
+because the earliest and latest registers moved further than the rest. At
+SS the registers' insertion ran from 299.7 to 361.5 ps in release 1.1 and
+runs from 317.9 to 378.0 ps in release 1.2 (flat timing of the views of
+layout-1.1-2 and of layout-1.2-5). Take the paths and ``minimum_period``
+from the models of release 1.2 wherever the top's timing reads them, and
+the chains' polarity from its ``vfe_scan_chains.txt``.
+
+Both rings and their M8 sides stand where they stood. The second hash
+bank stack and the four accumulator record SRAMs moved 0.324 to 0.378 um
+west (final DEFs of layout-1.1-2 and layout-1.2-5), because the floorplan
+stage places the SRAM columns in proportion to each unit's cell area in
+the netlist. The straps over them moved with them, and some straps at
+column ends took new places. Compared in the two LEFs (views of
+layout-1.1-2 and of layout-1.2-5):
 
 =================================== ================== ==================
 M9 pin shapes                       ``VDD``            ``VSS``
 =================================== ================== ==================
-In release 1.0.1                    45                 44
 In release 1.1                      46                 44
-In the same place                   31                 29
-Moved by 0.05 to 0.71 um            13                 14
-Left out (x of the left edge)       106.976 um         274.5 um
-New (x of the left edge)            97.018 and         265.946 um
-                                    115.638 um
+In release 1.2                      46                 44
+In the same place                   35                 33
+Moved west by 0.324 to 0.378 um     8                  9
+Left out (x of the left edge)       97.018, 115.638    100.218 and
+                                    and 255.286 um     258.486 um
+New (x of the left edge)            99.840, 107.300    96.960 and
+                                    and 258.162 um     255.282 um
 =================================== ================== ==================
 
 If your bumps or top straps land on the block's M9 straps, take their
-places from the LEF of release 1.1.
+places from the LEF of release 1.2.
 
-The models' clock tree paths moved by more than the mean, because the spread
-of ``clk`` at the registers grew. At SS it ran from 347.9 to 377.2 ps in
-release 1.0.1 and runs from 299.7 to 361.5 ps in release 1.1 (flat timing of
-the views of route-4 and of layout-1.1-2). Take the new paths and
-``minimum_period`` from the models of release 1.1 wherever the top's timing
-reads them.
+If your chip was balanced to release 1.0.1, its means were 362.0 ps of
+``clk`` and 333.2 ps of ``ring_clk`` at SS, and 254.6 and 233.4 ps at FF
+(route-4, flat timing of the views). Release 1.2's ``clk`` arrives 14.1 ps
+earlier at SS and 18.3 ps earlier at FF, and its ``ring_clk`` 29.9 ps and
+29.8 ps later. Move each figure of *Port budgets* by the difference of the
+means by the rule above, with the sign reversed where the clock arrives
+earlier. Against those means ``scan_in[15]`` misses hold at FF by 6.4 ps,
+and the ring inputs keep 4.1 ps of hold at FF, so balance ``ring_clk`` again
+to release 1.2. The ``clk`` ports keep positive slack, the least being
+10.0 ps of setup at SS at ``bb_rsp_ready``.
