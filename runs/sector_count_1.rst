@@ -74,14 +74,14 @@ Run                            Before  After
 ``test=config``, LANES = 2     FAIL    pass; 17 of 28 sectors taken before the
                                        stream stopped
 ``test=config``, LANES = 3     FAIL    pass; 17 of 28 taken
-``test=config``, LANES = 1     --      pass; 17 of 28 taken
+``test=config``, LANES = 1     FAIL    pass; 17 of 28 taken
 unit testbench, seeds 1 to 3   FAIL    pass
 bound self-test                FAIL    pass (the assertion stops the run)
 ============================== ======= ============================================
 
 Before the fix, ``test=config`` at LANES = 2 failed on sectors 7, 10 and 13
 of the case, the sectors with a voxel inside the grid between the aliased
-load and the served sector:
+load and the served sector, and at LANES = 1 and 3 on the same three:
 
 .. code-block:: text
 
@@ -95,8 +95,7 @@ An earlier form of the case, with fourteen one-beat sectors of which four
 held four points of one voxel, failed the same way at LANES = 2 and 3 and
 stopped after only 11 sectors at LANES = 1, where each such sector takes
 four entries of lane 0's queue. The final form gives every one-beat sector
-one entry at any ``LANES``. The before column of LANES = 3 is that of the
-earlier form.
+one entry at any ``LANES``.
 
 The unit testbench failed in its new directed case, where the encoder copy
 loaded at the fourth of the 19 encoder starts ahead of the served sector. The
