@@ -18,9 +18,10 @@ the hand-off views that ``make views`` writes from the finished layout. On
 layout-1.2-5 ``make views`` built them and ``make check-views`` passed. The
 slack figures of sign-off come from its slack check on layout-1.2-5 in run
 check-1.2-5, and the drop and the power from run signoff-1.2-1, a whole
-``make signoff`` from a clean checkout of release 1.2. The release and the
-runs that support it are stated in the project's README. If your chip was balanced to release 1.1 or 1.0.1, read
-*Moving from release 1.1* at the end of this guide as well.
+``make signoff RECORD=1`` on a clean clone of commit d1f34b2, which rebuilt
+layout-1.2-5 byte for byte. The release and the runs that support it are
+stated in the project's README. If your chip was balanced to release 1.1 or
+1.0.1, read *Moving from release 1.1* at the end of this guide as well.
 
 Views
 -----
@@ -139,10 +140,10 @@ edge where the top's grid reaches it. The LEF's M8 obstruction leaves the
 ring's M8 sides free.
 
 The static drop limit is 3% of the supply for block and top together,
-because the drops add. The block uses XX% of it on ``VDD`` and XX% on
-``VSS`` (XX mV and XX mV) at XX mW in the workload, in sign-off's drop
+because the drops add. The block uses 1.41% of it on ``VDD`` and 1.48% on
+``VSS`` (9.9 mV and 10.3 mV) at 45.85 mW in the workload, in sign-off's drop
 check of run signoff-1.2-1, which feeds each net at its M9 pin shapes. The
-top's own drop to the straps must therefore stay within XX%. The power
+top's own drop to the straps must therefore stay within 1.52%. The power
 rests on the specification's SRAM estimates, so the power and the drop are
 estimates.
 
@@ -415,11 +416,11 @@ These figures changed as well:
 Figure                                Release 1.1        Release 1.2        Runs
 ===================================== ================== ================== ==========================
 Placed cells                          150,750            151,219            layout-1.1-2, layout-1.2-5
-Power in the workload, TT, ``func``   45.74 mW           XX mW              power-table-2,
+Power in the workload, TT, ``func``   45.74 mW           45.85 mW           power-table-2,
 (estimate)                                                                  signoff-1.2-1
-Static drop, ``VDD`` and ``VSS``      1.45% and 1.46%    XX% and XX%        signoff-1.1-1,
+Static drop, ``VDD`` and ``VSS``      1.45% and 1.46%    1.41% and 1.48%    signoff-1.1-1,
 (estimate)                                                                  signoff-1.2-1
-Drop left to the top                  1.54%              XX%                the same
+Drop left to the top                  1.54%              1.52%              the same
 ``clk`` in the model, min and max     279.9 and          300.8 and          views of layout-1.1-2 and
 clock tree path at SS                 360.4 ps           377.6 ps           of layout-1.2-5, at zero
                                                                             input slew

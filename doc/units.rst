@@ -195,17 +195,17 @@ sort_window and segment_reduce
 ``sort_window`` takes the ``point_*`` link. It passes one sorted window to
 ``segment_reduce`` in one word:
 
-============================ === ==================================================
-Signal                       Dir Meaning
-============================ === ==================================================
-``window_valid``             out
+============================== === ==================================================
+Signal                         Dir Meaning
+============================== === ==================================================
+``window_valid``               out
 ``window_entry_valid[8L-1:0]`` out entries in ID order, empty ones last
-``window_id[72L-1:0]``       out
-``window_payload[320L-1:0]`` out
-``window_end``               out the marker; no entry is valid with it
-``window_set``               out
-``window_ready``             in
-============================ === ==================================================
+``window_id[72L-1:0]``         out
+``window_payload[320L-1:0]``   out
+``window_end``                 out the marker; no entry is valid with it
+``window_set``                 out
+``window_ready``               in
+============================== === ==================================================
 
 ``segment_reduce`` issues updates to ``acc_file``:
 

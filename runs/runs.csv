@@ -44,3 +44,11 @@ signoff-1.1-1,2026-12-25,da65853,sign-off,+17.2,0,+5.2,0,0,23515,150750,"make si
 signoff-1.1-2,2026-12-26,4920b87,sign-off,+17.2,0,+5.2,0,0,23515,150750,"make signoff RECORD=1 SIGNOFF_JOBS=8 on a clean clone beside the project, 1 h 46 min: SIGNOFF PASS (28 checks, goals 4 of 4, 45.737 mW), own checks pass; final DEF and GDS byte for byte layout-1.1-2's; wrote the new record into runs/signoff.csv"
 release-3,2026-12-26,2c65ab9,sign-off,+17.2,0,+5.2,0,0,23515,150750,"make signoff RELEASE=1 SIGNOFF_JOBS=8 on a clean clone of the release commit of release 1.1 beside the project, 1 h 46 min: SIGNOFF PASS with the release bars (29 checks, record 15 of 15 figures equal, lock compared), own checks pass; final DEF and GDS byte for byte layout-1.1-2's"
 ci-10,2026-12-26,2c65ab9,GDS,+17.2,0,+5.3,0,0,23515,150750,"make ci (.ci/run) on a clean clone of the release commit of release 1.1 beside the project, empty home: passed in 32.3 min, above the 30-minute aim; the function checks (lock, design, bench, coverage, mutants on 4 cores) took 29.5 min of it beside the flow; final DEF and GDS as in release-3"
+layout-1.2-1,2026-12-26,ae52fa6,final DEF,+17.8,0,+8.0,0,0,,153546,"RTL with the 5-bit sector count, flow of release 1.1 (skew bound 30 ps, pins by the placer); FLOW_THREADS=8; flow gate passes; clk mean 382.6 SS, largest 401.2 (over 400), 2767 leaf buffers; pins moved up to 46 um"
+slack-1.2-1,2026-12-26,ae52fa6,sign-off,+17.9,0,+7.9,,,,153546,"signoff run --only slack,electrical on layout-1.2-1: slack 36 of 36 pass (+17.856 / +7.940 ps); electrical FAIL, 9 hold buffers over 320 ps of slew at SS (worst 456.7 ps)"
+layout-1.2-2,2026-12-26,89aa9c6,final DEF,+7.6,0,+8.0,0,0,,154948,"skew bound 45 ps, slew repair and a second hold repair after routing, slew gate; flow gate passes; 7632 cells added after routing; clk mean 356.5 SS, largest 377.2"
+layout-1.2-3,2026-12-26,89aa9c6,final DEF,+7.6,0,+7.1,0,0,,151210,"layout-1.2-2 with one hold repair after routing (as release 1.1); flow gate passes, 0 pins over slew or load limits; clk mean 356.5 SS / 242.0 FF; ring_clk 358.0 / 259.6"
+layout-1.2-4,2026-12-26,bd94655,final DEF,,,,,,,,"release 1.1's signal pins with layout-1.2-2's two hold repairs; built and replaced by layout-1.2-5 before it was judged"
+layout-1.2-5,2026-12-26,bd94655,final DEF,+16.9,0,+6.1,0,0,23541,151219,"release 1.1's signal pins, skew bound 45 ps, one hold repair, slew gate; FLOW_THREADS=8; flow gate, flow reports, check-floorplan, equiv-final pass; clk mean 347.9 SS / 236.3 FF (+4.5 / +4.9 against release 1.1), largest 378.0; ring_clk 363.0 / 263.2; SLVT 16.4%"
+check-1.2-5,2026-12-26,bd94655,sign-off,+17.0,0,+6.0,,,23541,151219,"signoff run --only slack,electrical,clocks on layout-1.2-5: slack 36 of 36 and electrical 13 of 13 pass; the clocks check was stopped unfinished to leave memory to signoff-1.2-1"
+signoff-1.2-1,2026-12-26,d1f34b2,sign-off,+17.0,0,+6.0,0,0,23541,151219,"make signoff RECORD=1 SIGNOFF_JOBS=8 on a clean clone beside the project, 2 h 33 min: SIGNOFF PASS (28 checks, goals 4 of 4, 45.850 mW), own checks pass; final DEF byte for byte layout-1.2-5's; drop 1.41% VDD, 1.48% VSS; audits 60.3 and 56.7 min; wrote the new record into runs/signoff.csv"

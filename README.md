@@ -10,7 +10,7 @@ reads by voxel ID. It is one flat ASAP7 hard macro (level and top module
 
 ![Routed layout](runs/layout_routed.png)
 
-The routed layout of release 1.1 (layout-1.1-2, drawn by `make
+The routed layout of release 1.2 (layout-1.2-5, drawn by `make
 flow-picture-routed`), and its clock tree at the clock tree stage: the
 trunk, the four taps and the clock gates (`make flow-picture-clock`):
 
@@ -18,84 +18,68 @@ trunk, the four taps and the clock gates (`make flow-picture-clock`):
 
 ## Status
 
-**Release 1.1** (commit 2c65ab9) is the signed-off release. Run release-3,
-a whole `make signoff RELEASE=1` on a clean clone of that commit beside the
-project, printed SIGNOFF PASS with the release bars
-([runs/release_3.rst](runs/release_3.rst)). Its record run, signoff-1.1-2,
-was `make signoff RECORD=1` on a clean clone of commit 4920b87, printed
-SIGNOFF PASS and wrote the record that `runs/signoff.csv` holds
-([runs/signoff_1_1_2.rst](runs/signoff_1_1_2.rst)). Commit 2c65ab9 adds
-only that record and documents to 4920b87. Both runs rebuilt layout-1.1-2
-(the flow of commit da65853, which later commits keep unchanged) byte for
-byte, and the project's own checks passed in both. `make ci` passed on a
-clean clone of 2c65ab9 in 32.3 minutes (run ci-10), above the 30 minutes
-that CI aims at, because sign-off's function checks took 29.5 minutes of
-it beside the flow. The integration guide
-([doc/integration.rst](doc/integration.rst)) describes release 1.1, and
-its section *Moving from release 1.0.1* gives what changed at the
+**Release 1.2** (commit bcb9e60) is the signed-off release. It mends the
+configuration core's sector count, so that an update taken while many
+sectors without points inside the grid queue behind a held buffer set loads
+its encoder fields at the sector that it serves (specification,
+*Configuration updates*; [runs/sector_count_1.rst](runs/sector_count_1.rst)).
+Its record run signoff-1.2-1, a whole `make signoff RECORD=1` on a clean
+clone of commit d1f34b2 beside the project, printed SIGNOFF PASS and wrote
+the record that `runs/signoff.csv` holds
+([runs/signoff_1_2_1.rst](runs/signoff_1_2_1.rst)). It rebuilt
+layout-1.2-5 byte for byte, and the project's own checks passed. Commit
+bcb9e60 adds only that record and documents to d1f34b2. The integration
+guide ([doc/integration.rst](doc/integration.rst)) describes release 1.2,
+and its section *Moving from release 1.1* gives what changed at the
 interface.
 
-Release 1.1 draws 15.5% less power than release 1.0.1 on the workload,
-45.74 mW against 54.13 mW (the goal is at most 48.7 mW in
-`signoff/vfe.toml`). Every other target of release 1.0.1 is met, except
-that the clock insertion moved more than a chip balanced to release 1.0.1
-allows (see below and *Open*). It changes four things
-([runs/layout_1_1.rst](runs/layout_1_1.rst)):
+Release 1.2 changes these things against release 1.1 (commit 2c65ab9):
 
-- Register gating (specification, *Register gating*): 92 new clock gates
-  put 2,376 registers that hold their value in most cycles (the hash
-  unit's valid bits, the accumulator file's written-back flags, entry
-  tags, fill targets, request queue and buffer tags) behind gates. The RTL
-  freeze was lifted for this alone, and the new freeze is commit 96a4110.
-  The locked testbench is unchanged, and new unit testbenches stand beside
-  it (review rows RG-1 to RG-6).
-- A designed clock tree (floorplan document, *Clock tree*): a trunk on
-  M6 and M7 with a non-default rule from the west pin to four taps, clock
-  gates placed at the middle of their registers, and leaf buffers sized for
-  their load ([runs/clock_tree_1.rst](runs/clock_tree_1.rst)).
-- The post-route repair and the flow's reports time the layout on the
-  extraction that gives sign-off's figure. The flow's final report reads
-  +17.2 ps of setup and +5.3 ps of hold, against sign-off's +17.217 and
-  +5.238 ps
-  ([runs/repair_extraction_1.rst](runs/repair_extraction_1.rst)).
-- The power grid is built whole from its stage, with both rings closed
-  (setting `macro_grid_halo_in_core`), so the ring ECO stage and its frozen
-  table stay with release 1.0.1's commit.
+- RTL: the core counts sectors modulo 32, and an assertion in the core
+  checks in every RTL simulation that at most 20 sectors lie between the
+  quantizer and the encoder start, the bound that the queues give. The
+  configuration run of the top-level testbench queues 26 one-beat sectors
+  behind a held buffer set and takes an update meanwhile; it failed on the
+  RTL of release 1.1 and passes on release 1.2's at `LANES` = 1, 2 and 3.
+  The configuration unit testbench and `tb/unit/run_cfg_bound.sh` test the
+  count and its assertion.
+- Layout ([runs/layout_1_2.rst](runs/layout_1_2.rst)): the signal pins
+  stand where release 1.1 has them (`flow/pin_places.tcl`, generated from
+  release 1.1's final DEF), the tree builder's skew bound is 45 ps, and the
+  flow gate fails on any pin over Liberty's slew or load limits. The first
+  layout of the new netlist, with the flow of release 1.1, had its largest
+  `clk` insertion at 401.2 ps, nine hold buffers over the slew limit at SS,
+  and pins moved by up to 46 um.
+- Documents: the specification and the interface state the sector bound,
+  the accumulator file's limit, the scene of the sustained workload, the
+  drop rules, the backbone's response timing and request window, the clock
+  ratio, the update's sector, the waits of a probe, `s_axis_tready` and
+  `stat_busy`, and the reset crossings' reasons in `signoff/vfe.toml`. The
+  encoder's rate at L = 3 is listed as not met (see *Open*).
 
-Sign-off's power check, grouped by `make power-table` (runs power-table-1
-on release 1.0.1 and power-table-2 on layout-1.1-2;
-[runs/power_table_1.rst](runs/power_table_1.rst),
-[runs/power_table_2.rst](runs/power_table_2.rst)):
+At the interface, release 1.2 keeps release 1.1's outline, rings,
+constraints and signal pins (all 560 pins compared in both LEFs and final
+DEFs). `clk` arrives 4.5 ps later at SS and 4.9 ps later at FF (flat timing
+of the views), within the 5 ps that a top balanced to release 1.1 allows.
+`ring_clk` arrives 32.4 ps and 29.3 ps later, so a top balanced to release
+1.1 must balance `ring_clk` again: against release 1.1's mean `scan_in[15]`
+misses hold at FF by 5.9 ps. Eight `VDD` and nine `VSS` M9 straps moved by
+up to 0.38 um with the SRAM columns, and three and two stand elsewhere. The
+integration guide gives the port table against both means and the straps.
 
-| Group (mW, TT, `func`, workload) | Release 1.0.1 | Release 1.1 |
-|---|---|---|
-| Clock tree of `clk` | 10.29 (2,782 buffers) | 5.29 (2,425) |
-| Clock tree of `ring_clk` | 0.28 | 0.23 |
-| Clock gates | 0.45 (255) | 0.79 (347) |
-| Registers behind a gate | 7.07 (30,153) | 7.16 (32,529) |
-| Registers on a free-running clock | 6.52 (3,765) | 2.69 (1,389) |
-| Logic and repair buffers | 5.84 | 5.90 |
-| SRAMs, Liberty models | 5.29 | 5.29 |
-| SRAMs, the specification's estimates | 18.40 | 18.40 |
-| Total | 54.13 | 45.74 |
+The workload draws 45.85 mW at TT (sign-off's power check, an estimate
+whose SRAM figures are the specification's), against 45.74 mW in release
+1.1, within the goal of at most 48.7 mW in `signoff/vfe.toml`.
 
-The mean insertion of `clk` moved by more than the 5 ps that a chip
-balanced to release 1.0.1 allows. In flat timing of the views it is
-18.6 ps earlier at SS (343.4 ps) and 23.2 ps earlier at FF (231.4 ps),
-while `ring_clk` stays within 2.5 ps. Release 1.1 therefore changes the
-interface, and the integration guide gives the port slack against both
-means. Every port keeps positive slack against release 1.0.1's mean. Some
-of the block's M9 supply straps also moved with the SRAM columns, by up to
-0.7 um, and two straps at column ends stand elsewhere. The guide lists
-them.
-
+Release 1.1 is built from its own commit: check out 2c65ab9 and run `make
+signoff RELEASE=1` (run release-3, [runs/release_3.rst](runs/release_3.rst)).
 Releases 1.0 and 1.0.1 are built from their own commits. Check out
 cd76692 and run `make signoff RELEASE=1` for release 1.0.1 (run
 release-2, [runs/release_2.rst](runs/release_2.rst)); its `make LAYOUT=1.0
 flow-gds` rebuilds release 1.0's GDS byte for byte. Check out 0265b5e for
-release 1.0 (run release-1). Release 1.0.1 is release 1.0 with its `VSS`
-ring closed by a metal-only ECO and with Liberty models of the `shift`
-mode.
+release 1.0 (run release-1). The scripts of release 1.0.1's ring ECO stand
+in [eco/](eco/README.rst), outside the build and CI, and run at commit
+cd76692.
 
 A repeat of release-2 on a clean checkout of commit 512532a rebuilt both
 GDS files byte for byte and gave the same figures, but ended SIGNOFF FAIL
@@ -108,35 +92,48 @@ layout, printed SIGNOFF PASS with the release bars and gave release-2's
 figures again ([runs/reference_1.rst](runs/reference_1.rst)). The audits
 of release 1.1 took up to 41 minutes.
 
-The figures in the table below are release 1.1's, from the record run
-signoff-1.1-2 unless the run column names another, and release-3
-measured them again. The outline (core 495.288 x 110.430 um, die
-499.608 x 114.750 um) has been frozen since release 1.0. Release 1.0.1's
-figures stand in its records ([runs/signoff_3.rst](runs/signoff_3.rst),
-[runs/release_2.rst](runs/release_2.rst)) and in the integration guide's
-*Moving from release 1.0.1*.
+The figures in the table below are release 1.2's, from the record run
+signoff-1.2-1 unless the run column names another. The outline (core
+495.288 x 110.430 um, die 499.608 x 114.750 um) has been frozen since
+release 1.0. Release 1.1's figures stand in its records
+([runs/signoff_1_1_2.rst](runs/signoff_1_1_2.rst),
+[runs/release_3.rst](runs/release_3.rst)) and in the integration guide's
+*Moving from release 1.1*, and release 1.0.1's in
+[runs/signoff_3.rst](runs/signoff_3.rst) and
+[runs/release_2.rst](runs/release_2.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 1.4 GHz at SS, 5% OCV, 21 ps setup uncertainty | setup +17.2 ps (SS) | signoff-1.1-2 |
-| Hold at FF, 8 ps uncertainty | +5.2 ps (FF); SRAM inputs +24.2 ps | signoff-1.1-2; layout-1.1-2 (flow's report) |
-| Placed timing within 5% of the period | setup +3.9 ps after placement | layout-1.1-2 (flow's placement report) |
-| Sustained workload, 1.4 points a cycle at L = 2 | 1.742 (`test=workload`), goal check passes | signoff-1.1-2 |
-| Power on the workload at most 48.7 mW (release 1.1) | 45.74 mW, goal check passes (estimate, see below) | signoff-1.1-2 |
-| About 88,000 cells (planned) | 125,223 synthesized, 150,750 placed; planned size corrected in the specification | signoff-1.1-2 |
-| Outline about 4.5:1, 62% starting utilization, frozen at RTL freeze | core 495.3 x 110.4 um (4.49:1), 62.2% at the floorplan, 68.8% routed in the flow's report, 69.4% in sign-off's placement check | layout-1.1-2; signoff-1.1-2 |
-| SLVT at most 25% of cells | 14.1% (21,207 of 150,750 cells) | layout-1.1-2 (flow's design report) |
-| Clock insertion at most 400 ps at SS, port registers within 30 ps of the mean | mean 343.4 ps, largest 361.6 ps, skew 61.8 ps, port registers within 24.3 ps | signoff-1.1-2; largest from layout-1.1-2's flow report |
-| Clock-pin slew at most 60 ps at TT | 49.2 ps | signoff-1.1-2 |
-| Static IR drop at most 3% per rail | 1.46% VSS (10.2 mV), 1.45% VDD (10.2 mV), at 45.7 mW | signoff-1.1-2 |
-| Signals on M1 to M7, supplies on M8 and M9 | router DRC 0, routing check passes | signoff-1.1-2 |
-| DRC (no class beyond a stock block's) and LVS | no marker beyond the stock classes in the default draw; LVS passes | signoff-1.1-2; release-3 |
-| Testbench, coverage, mutants | 12 runs pass; 100% of lines (1,810) and branches (759); 30 of 30 and 20 of 20 mutants caught | signoff-1.1-2 |
-| Gate-level simulation, equivalence, crossings | synthesized and final netlists pass every run; final netlist equal to the RTL; crossings all listed | signoff-1.1-2 |
-| Scan chains, reset to known state (DR-9) | 16 chains shift cleanly; no control output or gated configuration register unknown after reset | signoff-1.1-2 (own checks) |
+| 1.4 GHz at SS, 5% OCV, 21 ps setup uncertainty | setup +17.0 ps (SS) | signoff-1.2-1 |
+| Hold at FF, 8 ps uncertainty | +6.0 ps (FF); SRAM inputs +20.9 ps | signoff-1.2-1; layout-1.2-5 (flow's report) |
+| Placed timing within 5% of the period | setup +22.0 ps after placement | layout-1.2-5 (flow's placement report) |
+| Sustained workload, 1.4 points a cycle at L = 2 | 1.742 (`test=workload`), goal check passes | signoff-1.2-1 |
+| Encoder 8/L cycles a voxel, L from 1 to 3 | 8, 4 and 3 cycles at L = 1, 2 and 3; not met at L = 3 (see *Open*) | specification, *Throughput* |
+| Power on the workload at most 48.7 mW | 45.85 mW, goal check passes (estimate, see below) | signoff-1.2-1 |
+| About 88,000 cells (planned) | 125,553 synthesized, 151,219 placed; planned size corrected in the specification | signoff-1.2-1 |
+| Outline about 4.5:1, 62% starting utilization, frozen at RTL freeze | core 495.3 x 110.4 um (4.49:1), 62.2% at the floorplan, 68.9% routed in the flow's report, 69.4% in sign-off's placement check | layout-1.2-5; signoff-1.2-1 |
+| SLVT at most 25% of cells | 16.4% (24,752 of 151,219 cells) | layout-1.2-5 (flow's design report) |
+| Clock insertion at most 400 ps at SS, port registers within 30 ps of the mean | mean 347.9 ps, largest 378.0 ps, skew 60.0 ps, port registers within 27.3 ps | signoff-1.2-1; largest from layout-1.2-5's flow report |
+| Clock-pin slew at most 60 ps at TT | 49.0 ps | signoff-1.2-1 |
+| Static IR drop at most 3% per rail | 1.48% VSS (10.3 mV), 1.41% VDD (9.9 mV), at 45.85 mW | signoff-1.2-1 |
+| Signals on M1 to M7, supplies on M8 and M9 | router DRC 0, routing check passes | signoff-1.2-1 |
+| DRC (no class beyond a stock block's) and LVS | no marker beyond the stock classes in the default draw; LVS passes | signoff-1.2-1 |
+| Testbench, coverage, mutants | 12 runs pass; 100% of lines (1,813) and branches (761); 30 of 30 and 20 of 20 mutants caught | signoff-1.2-1 |
+| Gate-level simulation, equivalence, crossings | synthesized and final netlists pass every run; final netlist equal to the RTL; crossings all listed | signoff-1.2-1 |
+| Scan chains, reset to known state (DR-9) | 16 chains shift cleanly; no control output or gated configuration register unknown after reset | signoff-1.2-1 (own checks) |
 
 ### Closed
 
+- Release 1.2: SIGNOFF PASS recorded in signoff-1.2-1 on a clean clone, at
+  every target of the table above but the encoder rate at L = 3, with the
+  final netlist equal to the mended RTL. The sector count, its bound and
+  assertion, the tests that failed on release 1.1's RTL, and the layout
+  with release 1.1's pins, as listed above.
+- Documents: the specification, the interface, the integration guide and
+  the reset crossings' reasons state what the design does where they had
+  said otherwise or nothing (the file's limit, the workload's scene, the
+  drop rules, the backbone's timing, the clock ratio, the update's sector,
+  the waits of a probe, `s_axis_tready`, `stat_busy`, stopping `ring_clk`).
 - Release 1.1: SIGNOFF PASS with the release bars in release-3, on a clean
   clone of the release commit, and SIGNOFF PASS recorded in signoff-1.1-2,
   with the power goal met (45.74 mW, at most 48.7) and every target of
@@ -210,38 +207,48 @@ figures stand in its records ([runs/signoff_3.rst](runs/signoff_3.rst),
 - Hand-off views: `make views` writes the GDS, LEF, Liberty at SS, FF and
   TT, SPEF, netlist, the SDC of both modes and the scan chain order into
   `build/flow/views/`, and `make signoff` builds and checks them too. On
-  layout-1.1-2 the LEF equals the database, the SPEF is sign-off's
+  layout-1.2-5 the LEF equals the database, the SPEF is sign-off's
   extraction, and each Liberty model agrees with flat timing of the routed
-  block within 0.9 ps at SS and FF, when the top derates the model's delay
+  block within 0.7 ps at SS and FF, when the top derates the model's delay
   arcs by the same 5%. The integration guide is in
   [doc/integration.rst](doc/integration.rst). Its port budget table gives
-  layout-1.1-2's flat timing of the views under the closed constraints, as
-  `make port-budgets` prints it (least setup slack 28.9 ps at SS on
-  `bb_rsp_ready`, least hold slack 21.1 ps at FF on the point stream).
+  layout-1.2-5's flat timing of the views under the closed constraints, as
+  `make port-budgets` prints it (least setup slack 24.1 ps at SS on
+  `bb_rsp_ready`, least hold slack 15.4 ps at FF on the point stream).
 
 ### Open
 
-- The mean insertion of `clk` in release 1.1 is 18.6 ps earlier at SS and
-  23.2 ps earlier at FF than release 1.0.1's (flat timing of the views),
-  beyond the 5 ps that a chip balanced to release 1.0.1 allows. By
-  sign-off's own extraction it is 22.3 ps earlier at SS. The tree was
-  tuned on release 1.0.1's placement, and on the gated netlist the
-  builder balanced the tree below the taps anew: removing the trunk's
-  middle buffer moved the mean by more than that buffer's delay, and the
-  skew rose to 61.8 ps at SS. No change to the trunk alone brings both
-  corners within 5 ps, since the tree below the taps slows about 1.65
-  times from FF to SS against 1.42 times for release 1.0.1's. The
-  insertion is therefore not set by the trunk alone, and release 1.1
-  states the interface change in the integration guide.
-- Hold at FF is +5.2 ps at sign-off, just above the 5 ps register margin
-  of *Timing margins*, with a skew of 45.5 ps at FF.
-- DRC judged only the default draw of 120 windows on release 1.1's
-  layout, so most of the die's windows are unjudged on it. On release
-  1.0.1, 73 of the 600 windows were not judged in 27 draws
+- The encoder's rate at L = 3 is not met. It computes 2L = 6 of a voxel's
+  16 outputs a cycle, so it needs 3 cycles a voxel against the 8/L = 2.67
+  that the requirements give, 12.5% more time a voxel (11% less rate).
+  The specification (*Throughput*, *Encoder*) lists the miss and keeps
+  ceil(8/L) as the design's figure. L = 1 and 2 are met.
+- `ring_clk` arrives 32.4 ps later at SS and 29.3 ps later at FF than in
+  release 1.1 (flat timing of the views), beyond the 5 ps that a top
+  balanced to release 1.1 allows. Against release 1.1's mean
+  `scan_in[15]` misses hold at FF by 5.9 ps and the ring inputs keep
+  4.6 ps, so such a top must balance `ring_clk` again. The builder's own
+  estimate of the ring tree was already later, and the cause was not
+  traced ([runs/layout_1_2.rst](runs/layout_1_2.rst)). `clk` is within
+  5 ps.
+- No release run: `make signoff RELEASE=1`, whose bars compare a run with
+  the record, was not run on release 1.2, only the record run. CI's `make
+  ci` was run on bcb9e60 (CIRUN).
+- Hold at FF is +6.0 ps at sign-off, just above the 5 ps register margin
+  of *Timing margins*, and the port registers of `clk` stand within
+  27.4 ps of its mean at SS against a limit of 30 ps (layout-1.2-5's flow
+  report).
+- DRC judged only the default draw on release 1.2's layout, so most of
+  the die's windows are unjudged on it. On release 1.0.1, 73 of the 600
+  windows were not judged in 27 draws
   ([runs/drc_windows.rst](runs/drc_windows.rst)).
-- `make ci` took 32.3 minutes in ci-10 (28.6 in ci-9 on the same layout),
-  above the 30 minutes that CI aims at. Sign-off's bench, coverage and
-  mutants checks on four cores take most of it.
+- The specification states the accumulator file's limit (one new entry a
+  cycle) and that scenes whose ground voxels scatter give less than the
+  workload's scene, without figures: no project run builds a stream that
+  visits a new voxel with every point or such a scene.
+- `make ci` took 32.3 minutes in ci-10, above the 30 minutes that CI aims
+  at. Sign-off's bench, coverage and mutants checks on four cores take
+  most of it.
 - The SRAM figures (timing, power, drop) rest on typical-only views and are
   estimates.
 - The views' make rules are remade by file dates, not by content, so a new
@@ -272,8 +279,8 @@ Yosys, OpenROAD, KLayout and Python 3. Sign-off needs the `signoff` command,
 which is a required tool: only its verdict SIGNOFF PASS counts as signed off.
 
 The test command is `make ci`. It runs lint, the unit testbenches (the
-valid-bit and written-back flag benches and the core reset sweep among
-them), sign-off's lock, design, bench, coverage and mutants checks on four
+valid-bit and written-back flag benches, the core reset sweep and the
+configuration core's broken-bound case among them), sign-off's lock, design, bench, coverage and mutants checks on four
 cores beside synthesis and the whole flow to the GDS, the floorplan check
 and its self-test, the early sign-off run on the placed design, the flow
 gate (setup, hold, router DRC, unrouted nets, placement, supplies) and its
@@ -305,7 +312,9 @@ A whole `make signoff` took 2 h 39 min with the command on four cores
 48 min. Reference-1's sign-off run took 1 h 32 min on eight cores once
 its layout was built. Release 1.1's record run and release run
 (signoff-1.1-2 and release-3) each took 1 h 46 min on eight cores from a
-clean clone, with audits of 35.6 to 41.2 minutes. In release-2 the
+clean clone, with audits of 35.6 to 41.2 minutes. Release 1.2's record run
+(signoff-1.2-1) took 2 h 33 min on eight cores, with audits of 60.3 and
+56.7 minutes, while other runs shared the machine in its first hour. In release-2 the
 longest tools were the timing
 audits of `func` and `shift` at SS (43 and 40 minutes, one core each), the
 gate-level simulation build for the activity (28 minutes) and flat timing
