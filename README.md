@@ -137,10 +137,12 @@ release 1.0. Release 1.1's figures stand in its records
 - Release 1.1: SIGNOFF PASS with the release bars in release-3, on a clean
   clone of the release commit, and SIGNOFF PASS recorded in signoff-1.1-2,
   with the power goal met (45.74 mW, at most 48.7) and every target of
-  release 1.0.1 held but the insertion rule under *Open*. Register gating,
-  the designed clock tree, the repair on sign-off's extraction and the grid
-  built whole, as listed above, with the power table of both releases and
-  review rows PR-1 to PR-5.
+  release 1.0.1 held but the insertion rule, whose change its integration
+  guide stated. Register gating, the designed clock tree, the repair on
+  sign-off's extraction and the grid built whole
+  ([runs/layout_1_1.rst](runs/layout_1_1.rst)), with the power table of
+  releases 1.0.1 and 1.1 ([runs/power_table_2.rst](runs/power_table_2.rst))
+  and review rows PR-1 to PR-5.
 - Specification, interface, unit interfaces, floorplan document and review
   table (DR-1 to DR-20).
 - Reference model, workload and the throughput estimate that led to the
@@ -314,9 +316,8 @@ its layout was built. Release 1.1's record run and release run
 (signoff-1.1-2 and release-3) each took 1 h 46 min on eight cores from a
 clean clone, with audits of 35.6 to 41.2 minutes. Release 1.2's record run
 (signoff-1.2-1) took 2 h 33 min on eight cores, with audits of 60.3 and
-56.7 minutes, while other runs shared the machine in its first hour. In release-2 the
-longest tools were the timing
-audits of `func` and `shift` at SS (43 and 40 minutes, one core each), the
+56.7 minutes, while other runs shared the machine in its first hour. In
+release-2 the longest tools were the timing audits of `func` and `shift` at SS (43 and 40 minutes, one core each), the
 gate-level simulation build for the activity (28 minutes) and flat timing
 at FF (23 minutes), and the routing check finished last, 92 minutes in
 (`make signoff-times`). The machine's memory in use peaked near 36 GB, and a
