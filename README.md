@@ -271,6 +271,7 @@ were rewritten as decoded writes so that both readings agree.
 | [doc/integration.rst](doc/integration.rst) | placing the block in the chip: outline, pins, supply, clocks, resets, budgets, scan, views |
 | [doc/design_review.rst](doc/design_review.rst) | review findings DR-1 to DR-20, PR-1 to PR-5 and RG-1 to RG-6 with fixes and tests |
 | [runs/](runs/) | table of runs (runs.csv) and a record of each run that decided something |
+| [eco/](eco/README.rst) | ECO scripts of earlier layouts, outside the build and CI, with the commit at which each runs |
 | [tools/README.rst](tools/README.rst) | the synthesis, place-and-route, simulation and equivalence tools, their versions and the steps they run |
 
 ## Building
