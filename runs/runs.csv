@@ -52,3 +52,4 @@ layout-1.2-4,2026-12-26,bd94655,final DEF,,,,,,,,"release 1.1's signal pins with
 layout-1.2-5,2026-12-26,bd94655,final DEF,+16.9,0,+6.1,0,0,23541,151219,"release 1.1's signal pins, skew bound 45 ps, one hold repair, slew gate; FLOW_THREADS=8; flow gate, flow reports, check-floorplan, equiv-final pass; clk mean 347.9 SS / 236.3 FF (+4.5 / +4.9 against release 1.1), largest 378.0; ring_clk 363.0 / 263.2; SLVT 16.4%"
 check-1.2-5,2026-12-26,bd94655,sign-off,+17.0,0,+6.0,,,23541,151219,"signoff run --only slack,electrical,clocks on layout-1.2-5: slack 36 of 36 and electrical 13 of 13 pass; the clocks check was stopped unfinished to leave memory to signoff-1.2-1"
 signoff-1.2-1,2026-12-26,d1f34b2,sign-off,+17.0,0,+6.0,0,0,23541,151219,"make signoff RECORD=1 SIGNOFF_JOBS=8 on a clean clone beside the project, 2 h 33 min: SIGNOFF PASS (28 checks, goals 4 of 4, 45.850 mW), own checks pass; final DEF byte for byte layout-1.2-5's; drop 1.41% VDD, 1.48% VSS; audits 60.3 and 56.7 min; wrote the new record into runs/signoff.csv"
+ci-11,2026-12-26,bcb9e60,GDS,+16.9,0,+6.1,0,0,23541,151219,"make ci (.ci/run) on a clean clone of the release commit of release 1.2 beside the project, empty home: passed in 46.7 min, above the 30-minute aim; function checks (lock, design, bench, coverage, mutants on 4 cores) pass, the bench's build about 25 min; layout and own checks pass; final DEF and GDS as in signoff-1.2-1"

@@ -234,8 +234,9 @@ release 1.0. Release 1.1's figures stand in its records
   traced ([runs/layout_1_2.rst](runs/layout_1_2.rst)). `clk` is within
   5 ps.
 - No release run: `make signoff RELEASE=1`, whose bars compare a run with
-  the record, was not run on release 1.2, only the record run. CI's `make
-  ci` was run on bcb9e60 (CIRUN).
+  the record, was not run on release 1.2, only the record run. `make ci`
+  passed on a clean clone of bcb9e60 (run ci-11) and rebuilt the same DEF
+  and GDS.
 - Hold at FF is +6.0 ps at sign-off, just above the 5 ps register margin
   of *Timing margins*, and the port registers of `clk` stand within
   27.4 ps of its mean at SS against a limit of 30 ps (layout-1.2-5's flow
@@ -248,9 +249,10 @@ release 1.0. Release 1.1's figures stand in its records
   cycle) and that scenes whose ground voxels scatter give less than the
   workload's scene, without figures: no project run builds a stream that
   visits a new voxel with every point or such a scene.
-- `make ci` took 32.3 minutes in ci-10, above the 30 minutes that CI aims
-  at. Sign-off's bench, coverage and mutants checks on four cores take
-  most of it.
+- `make ci` took 46.7 minutes in ci-11 (32.3 in ci-10 on release 1.1),
+  above the 30 minutes that CI aims at. Sign-off's function checks on four
+  cores took all of it beside the flow: the bench's build alone took about
+  25 minutes.
 - The SRAM figures (timing, power, drop) rest on typical-only views and are
   estimates.
 - The views' make rules are remade by file dates, not by content, so a new
