@@ -87,6 +87,10 @@ def self_test():
         pending.write_text("flow_setup    3.5 ps short\nflow_router_drc  two markers\n")
         if check(summary, pending):
             return 1
+        print("check_flow: self-test, pins over the slew limit at SS")
+        summary.write_text(good.replace("slew_cap_violations_func_slow 0", "slew_cap_violations_func_slow 9"))
+        if check(summary, pending) != 1:
+            return 1
         print("check_flow: self-test, a missing figure")
         summary.write_text(good.replace("unrouted_nets 0\n", ""))
         if check(summary, pending) != 1:
