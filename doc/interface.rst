@@ -107,11 +107,14 @@ before it is taken. A response is taken at an edge where ``bb_rsp_valid`` and
 ``bb_rsp_ready`` are high.
 
 The block keeps at most 9 responses owed (8 in the response FIFO and one in
-the output register). ``bb_req_ready`` rises together with
-``bb_sector_valid``, unless 9 are owed, and stays high while ``bb_rsp_ready``
-is high. While ``bb_rsp_ready`` is low, ``bb_req_ready`` falls after the
-request that makes 9 responses owed and rises again after a response is
-taken, so no response is lost.
+the output register). ``bb_req_ready`` counts a request at every edge at
+which it is high, whether or not one is taken there. After an edge it is
+high if a sector is offered and the responses owed before that edge
+(requests taken at earlier edges less responses taken at earlier edges),
+plus one if ``bb_req_ready`` was high at that edge, number fewer than 9, so
+no response is lost. It can be low for a cycle while 8 are owed, also with
+``bb_rsp_ready`` high, and after a response is taken from 9 owed it rises
+after the next edge.
 
 Configuration ring
 ------------------

@@ -69,11 +69,10 @@ Estimated port slack        +103.2 ps     +113.9 ps
 =========================== ============= =============
 
 Release 1.2 lifts the freeze for the configuration core's sector count
-alone (*Configuration updates*). The reason is a failing case of the
-top-level testbench, in which an update loaded its encoder fields at the
-wrong sector. The RTL is frozen again at commit ae52fa6. Its synthesis at
-the SS corner gives 125,553 cells, 33,924 flops (the six new bits of the
-counts) and 19,891.0 um2 of cell area, so the outline stays as it is.
+alone (*Configuration updates*). The RTL is frozen again at commit
+ae52fa6. Its synthesis at the SS corner gives 125,553 cells, 33,924 flops
+(the six new bits of the counts) and 19,891.0 um2 of cell area, so the
+outline stays as it is.
 
 The 92 new gates add 123 cells that serve their enables alone, and the rest
 of their enables reuse existing signals. Synthesis chose a different build

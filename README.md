@@ -129,11 +129,6 @@ release 1.0. Release 1.1's figures stand in its records
   final netlist equal to the mended RTL. The sector count, its bound and
   assertion, the tests that failed on release 1.1's RTL, and the layout
   with release 1.1's pins, as listed above.
-- Documents: the specification, the interface, the integration guide and
-  the reset crossings' reasons state what the design does where they had
-  said otherwise or nothing (the file's limit, the workload's scene, the
-  drop rules, the backbone's timing, the clock ratio, the update's sector,
-  the waits of a probe, `s_axis_tready`, `stat_busy`, stopping `ring_clk`).
 - Release 1.1: SIGNOFF PASS with the release bars in release-3, on a clean
   clone of the release commit, and SIGNOFF PASS recorded in signoff-1.1-2,
   with the power goal met (45.74 mW, at most 48.7) and every target of
