@@ -53,4 +53,5 @@ layout-1.2-5,2026-12-26,bd94655,final DEF,+16.9,0,+6.1,0,0,23541,151219,"release
 check-1.2-5,2026-12-26,bd94655,sign-off,+17.0,0,+6.0,,,23541,151219,"signoff run --only slack,electrical,clocks on layout-1.2-5: slack 36 of 36 and electrical 13 of 13 pass; the clocks check was stopped unfinished to leave memory to signoff-1.2-1"
 signoff-1.2-1,2026-12-26,d1f34b2,sign-off,+17.0,0,+6.0,0,0,23541,151219,"make signoff RECORD=1 SIGNOFF_JOBS=8 on a clean clone beside the project, 2 h 33 min: SIGNOFF PASS (28 checks, goals 4 of 4, 45.850 mW), own checks pass; final DEF byte for byte layout-1.2-5's; drop 1.41% VDD, 1.48% VSS; audits 60.3 and 56.7 min; wrote the new record into runs/signoff.csv"
 ci-11,2026-12-26,bcb9e60,GDS,+16.9,0,+6.1,0,0,23541,151219,"make ci (.ci/run) on a clean clone of the release commit of release 1.2 beside the project, empty home: passed in 46.7 min, above the 30-minute aim; function checks (lock, design, bench, coverage, mutants on 4 cores) pass, the bench's build about 25 min; layout and own checks pass; final DEF and GDS as in signoff-1.2-1"
+ci-12,2026-12-26,88dcfa3,GDS,+16.9,0,+6.1,0,0,23541,151219,"make ci (.ci/run) on a clean clone of 88dcfa3 (documents changed since bcb9e60) beside the project, empty home: passed in 44.4 min, above the 30-minute aim; function checks and layout and own checks pass; final DEF (ef4be268...) and GDS (7d5ca226...) byte for byte those of signoff-1.2-1, so the timing figures are that layout's"
 workload-seeds-1,2026-12-26,8c89b89,bench,,,,,,,,"testbench run test=workload with +seed=1 to 8 on the RTL of release 1.2, Verilator 5.046: 1.742, 1.729, 1.715, 1.684, 1.772, 1.754, 1.746, 1.725 points a cycle; the spread that the specification's Sustained workload gives"
