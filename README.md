@@ -230,8 +230,8 @@ release 1.0. Release 1.1's figures stand in its records
   5 ps.
 - No release run: `make signoff RELEASE=1`, whose bars compare a run with
   the record, was not run on release 1.2, only the record run. `make ci`
-  passed on a clean clone of bcb9e60 (run ci-11) and rebuilt the same DEF
-  and GDS.
+  passed on clean clones of bcb9e60 (run ci-11) and 88dcfa3 (run ci-12)
+  and rebuilt the same DEF and GDS.
 - Hold at FF is +6.0 ps at sign-off, just above the 5 ps register margin
   of *Timing margins*, and the port registers of `clk` stand within
   27.4 ps of its mean at SS against a limit of 30 ps (layout-1.2-5's flow
@@ -244,10 +244,10 @@ release 1.0. Release 1.1's figures stand in its records
   cycle) and that scenes whose ground voxels scatter give less than the
   workload's scene, without figures: no project run builds a stream that
   visits a new voxel with every point or such a scene.
-- `make ci` took 46.7 minutes in ci-11 (32.3 in ci-10 on release 1.1),
-  above the 30 minutes that CI aims at. Sign-off's function checks on four
-  cores took all of it beside the flow: the bench's build alone took about
-  25 minutes.
+- `make ci` took 44.4 minutes in ci-12 and 46.7 in ci-11 (32.3 in ci-10
+  on release 1.1), above the 30 minutes that CI aims at. Sign-off's
+  function checks on four cores took all of it beside the flow: in ci-11
+  the bench's build alone took about 25 minutes.
 - The SRAM figures (timing, power, drop) rest on typical-only views and are
   estimates.
 - The views' make rules are remade by file dates, not by content, so a new
@@ -280,13 +280,14 @@ which is a required tool: only its verdict SIGNOFF PASS counts as signed off.
 
 The test command is `make ci`. It runs lint, the unit testbenches (the
 valid-bit and written-back flag benches, the core reset sweep and the
-configuration core's broken-bound case among them), sign-off's lock, design, bench, coverage and mutants checks on four
-cores beside synthesis and the whole flow to the GDS, the floorplan check
-and its self-test, the early sign-off run on the placed design, the flow
-gate (setup, hold, router DRC, unrouted nets, placement, supplies) and its
-self-test, and the equivalence check of the routed netlist against the
-RTL, the scan shift simulation and the four-state reset check, each of the
-project's own checks with its self-test.
+configuration core's broken-bound case among them), sign-off's lock, design,
+bench, coverage and mutants checks on four cores beside synthesis and the
+whole flow to the GDS, the floorplan check and its self-test, the early
+sign-off run on the placed design, the flow gate (setup, hold, router DRC,
+unrouted nets, placement, supplies) and its self-test, and the equivalence
+check of the routed netlist against the RTL, the scan shift simulation and
+the four-state reset check, each of the project's own checks with its
+self-test.
 
 | Command | What it does |
 |---|---|
@@ -308,18 +309,18 @@ project's own checks with its self-test.
 
 A whole `make signoff` took 2 h 39 min with the command on four cores
 (signoff-2), 2 h 9 min on six (release-1) and 1 h 57 min on eight
-(release-2), and a repeat of release-2 stopped at the time-out after 2 h
-48 min. Reference-1's sign-off run took 1 h 32 min on eight cores once
-its layout was built. Release 1.1's record run and release run
-(signoff-1.1-2 and release-3) each took 1 h 46 min on eight cores from a
-clean clone, with audits of 35.6 to 41.2 minutes. Release 1.2's record run
-(signoff-1.2-1) took 2 h 33 min on eight cores, with audits of 60.3 and
-56.7 minutes, while other runs shared the machine in its first hour. In
-release-2 the longest tools were the timing audits of `func` and `shift` at SS (43 and 40 minutes, one core each), the
-gate-level simulation build for the activity (28 minutes) and flat timing
-at FF (23 minutes), and the routing check finished last, 92 minutes in
-(`make signoff-times`). The machine's memory in use peaked near 36 GB, and a
-second sign-off run beside it was stopped by the kernel for want of
-memory, so run one at a time. Build results go to `build/`,
-which is never committed. A stage is redone
-when the content of its inputs changes.
+(release-2), and a repeat of release-2 stopped at the time-out after 2 h 48
+min. Reference-1's sign-off run took 1 h 32 min on eight cores once its
+layout was built. Release 1.1's record run and release run (signoff-1.1-2
+and release-3) each took 1 h 46 min on eight cores from a clean clone, with
+audits of 35.6 to 41.2 minutes. Release 1.2's record run (signoff-1.2-1)
+took 2 h 33 min on eight cores, with audits of 60.3 and 56.7 minutes, while
+other runs shared the machine in its first hour. In release-2 the longest
+tools were the timing audits of `func` and `shift` at SS (43 and 40 minutes,
+one core each), the gate-level simulation build for the activity (28
+minutes) and flat timing at FF (23 minutes), and the routing check finished
+last, 92 minutes in (`make signoff-times`). The machine's memory in use
+peaked near 36 GB, and a second sign-off run beside it was stopped by the
+kernel for want of memory, so run one at a time. Build results go to
+`build/`, which is never committed. A stage is redone when the content of
+its inputs changes.
